@@ -3,7 +3,7 @@ design = "designs/beam_partition.json"
 
 [files]
 synth = "build/beam_partition/results/1_2_yosys.v"
-odb = "build/beam_partition/results/6_final.odb"
+odb = "build/beam_partition/results/3_4_placed.odb"
 gds = "build/beam_partition/results/6_final.gds"
 
 [[mode]]
@@ -18,6 +18,14 @@ sdc = ["constraints/beam_partition_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
+input_ns = [0.2, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
 input_ns = [0.2, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"

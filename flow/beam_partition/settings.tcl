@@ -1,0 +1,16 @@
+# FLOORPLAN
+set utilization 0.54             ;# cell area after scan over the core less macros and halos
+set aspect_ratio 2.0             ;# core width over height
+set macro_halo 20.0              ;# keep-out around each SRAM, um
+set core_margin_x 4.80
+set core_margin_y 3.78
+
+# SCAN
+set scan_chains 4
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set supply_pin_layer TopMetal1
