@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset", "+test=frames", "+test=upstream", "+test=head", "+test=link", "+test=queue", "+test=config", "+test=delays", "+test=swap", "+test=arrival", "+test=random"]
   },
   "spec": "doc/spec.rst",
   "model": "model/beam_model.py",
