@@ -3,8 +3,11 @@ PYTHON := python3
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 HASH := $(PYTHON) flow/scripts/stage_hash.py
 
-.PHONY: all FORCE
+.PHONY: all ci FORCE
 all: partition-place
+
+# Other levels add their own prerequisites to ci.
+ci: partition-check partition-early
 
 FORCE:
 
@@ -78,6 +81,58 @@ $(eval $(call partition_stage,detail_place,3_3_repair_design.odb,3_4_placed.odb)
 
 .PHONY: partition-place
 partition-place: partition-detail_place
+
+# FLOORPLAN AND SCAN CHECK
+.PHONY: partition-check
+partition-check: $(PARTITION_RESULTS)/3_4_placed.odb
+	CHECK_DB=$(PARTITION_RESULTS)/3_4_placed.odb CHECK_SETTINGS=$(PARTITION_FLOW)/settings.tcl \
+	CHECK_FLOORPLAN_REPORT=$(PARTITION_REPORTS)/floorplan.txt CHECK_CHAINS_REPORT=$(PARTITION_REPORTS)/scan_chains.txt \
+		$(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# EARLY SIGN-OFF
+.PHONY: partition-early
+partition-early: $(PARTITION_RESULTS)/3_4_placed.odb
+	signoff run signoff/beam_partition.toml --early $< --out $(PARTITION_BUILD)/signoff_early
+
+# ABSTRACT
+# The LEF comes from the power grid database, the first with pins and supply
+# pins. Timing views come from the placed database, one session per corner.
+PARTITION_ABSTRACT := $(PARTITION_BUILD)/abstract
+
+$(PARTITION_STAMPS)/abstract_lef.hash: $(PARTITION_RESULTS)/2_5_power_grid.odb FORCE
+	@$(HASH) $@ $< $(PARTITION_FLOW)/abstract_lef.tcl
+
+$(PARTITION_ABSTRACT)/beam_partition.lef: $(PARTITION_STAMPS)/abstract_lef.hash
+	@mkdir -p $(PARTITION_ABSTRACT)
+	INPUT=$(PARTITION_RESULTS)/2_5_power_grid.odb OUTPUT=$@ \
+		$(OPENROAD) $(PARTITION_FLOW)/abstract_lef.tcl > $(PARTITION_LOGS)/abstract_lef.log 2>&1 \
+		|| (tail -20 $(PARTITION_LOGS)/abstract_lef.log; exit 1)
+
+$(PARTITION_ABSTRACT)/beam_partition_model.sdc: constraints/beam_partition_func.sdc
+	@mkdir -p $(PARTITION_ABSTRACT)
+	grep -v set_driving_cell $< > $@
+
+PARTITION_LIBS_slow = $(PARTITION_SLOW_LIBS)
+PARTITION_LIBS_fast = $(PARTITION_FAST_LIBS)
+PARTITION_LIBS_typ = $(PARTITION_TYP_LIBS)
+
+define partition_model
+$$(PARTITION_STAMPS)/model_$(1).hash: $$(PARTITION_RESULTS)/3_4_placed.odb $$(PARTITION_ABSTRACT)/beam_partition_model.sdc FORCE
+	@$$(HASH) $$@ $$(PARTITION_RESULTS)/3_4_placed.odb $$(PARTITION_ABSTRACT)/beam_partition_model.sdc \
+		$$(PARTITION_FLOW)/timing_model.tcl
+
+$$(PARTITION_ABSTRACT)/beam_partition_$(1).lib: $$(PARTITION_STAMPS)/model_$(1).hash
+	CORNER=$(1) CORNER_LIBS="$$(PARTITION_LIBS_$(1))" INPUT=$$(PARTITION_RESULTS)/3_4_placed.odb \
+		MODEL_SDC=$$(PARTITION_ABSTRACT)/beam_partition_model.sdc OUTPUT=$$@ \
+		$$(OPENROAD) $$(PARTITION_FLOW)/timing_model.tcl > $$(PARTITION_LOGS)/timing_model_$(1).log 2>&1 \
+		|| (tail -20 $$(PARTITION_LOGS)/timing_model_$(1).log; exit 1)
+endef
+$(foreach corner,slow fast typ,$(eval $(call partition_model,$(corner))))
+
+.PHONY: partition-abstract-lef partition-abstract-lib partition-abstract
+partition-abstract-lef: $(PARTITION_ABSTRACT)/beam_partition.lef
+partition-abstract-lib: $(foreach corner,slow fast typ,$(PARTITION_ABSTRACT)/beam_partition_$(corner).lib)
+partition-abstract: partition-abstract-lef partition-abstract-lib
 
 # ==============================================================================
 # OTHER LEVELS

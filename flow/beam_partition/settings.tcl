@@ -14,3 +14,13 @@ set tie_high_cell sg13g2_tiehi
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set supply_pin_layer TopMetal1
+
+# PLACEMENT RULES
+# SRAM master, the core edge it lies on and the orientation that turns its pin
+# row (the bottom edge of the macro) toward the logic band.
+set macro_rules {
+  RM_IHPSG13_1P_256x64_* south MX
+  RM_IHPSG13_2P_256x32_* north R0
+}
+set pin_edge north
+set pin_layers {Metal2 Metal4}
