@@ -97,7 +97,7 @@ run (``+test=...``) or flow run that covers it.
        with an older frame's sums and no flag.
      - high
      - The arrival rule bounds the k-th sample by min(8k + 100, 144 + k). P is
-       derived from both bounds (sums complete by 260, P = 276, latency bound
+       derived from both bounds (sums complete by 254, P = 276, latency bound
        met at up to 283). An early release sets ``late_sums``.
      - ``arrival_limits``
    * - S2

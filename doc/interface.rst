@@ -85,8 +85,10 @@ at most 520 cycles after the first rising edge with ``rst_n`` high.
 Partition ports
 ---------------
 
-All partition ports are on its spine edge. Every input goes into a register
-inside the partition, and every output comes from one.
+All partition ports are on its spine edge. Every functional input goes into a
+register inside the partition, and every output comes from one. ``scan_enable``
+drives only the clock gates' test enables, and ``test_mode`` and ``scan_in``
+reach the scan chains that layout adds.
 
 =====================  ===  =====  =================================================
 port                   dir  width  meaning
@@ -129,7 +131,7 @@ For a slot with a sample, the partition:
 An empty slot reads and writes nothing. After the last slot of a frame the
 partition pushes its 8 sums, beam 0 first, in 8 consecutive cycles, the first
 in cycle s + ``PUSH_DELAY`` for a last slot that starts in cycle s. ``PUSH_DELAY``
-is set in the package from the lane pipeline and is at most 24.
+is set in the package from the lane pipeline and is 18.
 
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
@@ -143,9 +145,9 @@ read can never meet on one address.
 Resets
 ~~~~~~
 
-The partition clears both memories in the 256 cycles after ``rst_n`` rises.
-The top sends no slot and no write before its own clear ends, which takes
-longer.
+The partition registers ``rst_n`` once and clears both memories in the 256
+cycles that follow, ignoring its inputs. The top sends no slot and no write
+before its own clear ends, which takes longer.
 
 Where requests meet
 -------------------
@@ -182,8 +184,8 @@ figure                                 value  from
 =====================================  =====  ==========================================
 D_IN, west sample to slot start        5      sample at a, broadcast at the partition in a + 5 or later
 slot start to table reads              10     ``TABLE_READ_DELAY``
-slot start to first push               24     ``PUSH_DELAY``, at most
-D_SUM, last slot start to sum buffer   32     last push in s + 31, plus the spine register
+slot start to first push               18     ``PUSH_DELAY``
+D_SUM, last slot start to sum buffer   26     last push in s + 25, plus the spine register
 chain pass-through                     5      ``CHAIN_LATENCY``
 release                                276    ``RELEASE_CYCLE``
 =====================================  =====  ==========================================

@@ -306,20 +306,20 @@ The backlog from frame n-1 ends earlier than this bound, since frame n-1's last
 slot starts by F(n) + 63 + D_IN. From the last slot's start, its sums reach the
 sum buffer after D_SUM cycles (window fill, 8 products, the lane pipeline and
 the push). The sums are therefore complete by F(n) + 223 + D_IN + D_SUM. With
-the RTL's pipeline, D_IN = 5 and D_SUM = 32 (interface document, section Timing),
-which gives 260.
+the RTL's pipeline, D_IN = 5 and D_SUM = 26 (interface document, section Timing),
+which gives 254.
 
 The latency bound asks that frame n's last sum leaves within 200 cycles of the
 frame's last sample. The last sum leaves in F(n) + P + 37 and the last sample
 enters no earlier than F(n) + 120, so P <= 283. P = 276 lies between the two
-bounds, with 16 cycles of margin below and 7 above.
+bounds, with 22 cycles of margin below and 7 above.
 
 ===================================================  =====================
 step                                                 cycles after F(n)
 ===================================================  =====================
 last sample, latest                                  159
 last slot starts, latest                             228
-last sums in the sum buffer, latest                  260
+last sums in the sum buffer, latest                  254
 release P                                            276
 marker leaves east                                   281
 last sum leaves east                                 313
@@ -407,6 +407,21 @@ One clock, ``clk``, drives every register and every memory port. There are no
 other clocks. Clock gates (``sg13g2_slgcp_1`` behind a wrapper, with
 ``scan_enable`` as the test enable) sit on the beam accumulators, the window
 register halves, the sum buffer banks, the write queue and the delay table.
+
+The engine has two modes, which the timing constraints name:
+
+=========  ==========  =========================================================
+mode       clock       inputs
+=========  ==========  =========================================================
+``func``   120 MHz     ``scan_enable`` = 0, ``test_mode`` = 0
+``shift``  50 MHz      ``scan_enable`` = 1, ``test_mode`` = 1
+=========  ==========  =========================================================
+
+To enter test, the clock is slowed to the shift rate (or stopped) before
+``test_mode`` and ``scan_enable`` rise. Capture cycles run with ``scan_enable``
+low and ``test_mode`` high. To leave test, both fall with the clock at the shift
+rate, and ``rst_n`` is then held low for at least 4 cycles at the functional
+rate. The state after test is not defined until that reset.
 
 Test uses full scan with four chains in each partition and four at the top. Top
 chain k runs through the top's own segment k and then chain k of partitions 0
