@@ -82,6 +82,26 @@ $(eval $(call partition_stage,detail_place,3_3_repair_design.odb,3_4_placed.odb)
 .PHONY: partition-place
 partition-place: partition-detail_place
 
+# TIMING AT PLACEMENT
+# Each mode in a session of its own, with the constraints as sign-off reads them.
+$(PARTITION_STAMPS)/timing.hash: $(PARTITION_RESULTS)/3_4_placed.odb FORCE
+	@$(HASH) $@ $< $(PARTITION_FLOW)/report_timing.tcl constraints/beam_partition_func.sdc \
+		constraints/beam_partition_shift.sdc
+
+$(PARTITION_REPORTS)/3_4_placed_figures.txt: $(PARTITION_STAMPS)/timing.hash
+	rm -f $@.part
+	for mode in func shift; do \
+		$(PARTITION_ENV) INPUT=$(PARTITION_RESULTS)/3_4_placed.odb MODE=$$mode FIGURES=$@.part \
+		MODE_SDC=constraints/beam_partition_$$mode.sdc \
+		$(OPENROAD) $(PARTITION_FLOW)/report_timing.tcl > $(PARTITION_LOGS)/3_4_timing_$$mode.log 2>&1 \
+		|| { tail -20 $(PARTITION_LOGS)/3_4_timing_$$mode.log; exit 1; }; \
+	done
+	mv $@.part $@
+	@cat $@
+
+.PHONY: partition-timing
+partition-timing: $(PARTITION_REPORTS)/3_4_placed_figures.txt
+
 # FLOORPLAN AND SCAN CHECK
 .PHONY: partition-check
 partition-check: $(PARTITION_RESULTS)/3_4_placed.odb
@@ -108,9 +128,11 @@ $(PARTITION_ABSTRACT)/beam_partition.lef: $(PARTITION_STAMPS)/abstract_lef.hash
 		$(OPENROAD) $(PARTITION_FLOW)/abstract_lef.tcl > $(PARTITION_LOGS)/abstract_lef.log 2>&1 \
 		|| (tail -20 $(PARTITION_LOGS)/abstract_lef.log; exit 1)
 
+# The views' constraints drop the driving cell, which write_timing_model would
+# add into every arc, and the case analysis, so that the scan arcs are kept.
 $(PARTITION_ABSTRACT)/beam_partition_model.sdc: constraints/beam_partition_func.sdc
 	@mkdir -p $(PARTITION_ABSTRACT)
-	grep -v set_driving_cell $< > $@
+	grep -v -e set_driving_cell -e set_case_analysis $< > $@
 
 PARTITION_LIBS_slow = $(PARTITION_SLOW_LIBS)
 PARTITION_LIBS_fast = $(PARTITION_FAST_LIBS)

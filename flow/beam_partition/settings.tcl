@@ -9,6 +9,8 @@ set core_margin_y 3.78
 set scan_chains 4
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
+set scan_out_gate_cell sg13g2_and2_1
+set scan_out_enable test_mode
 
 # ROUTING
 set min_signal_layer Metal2

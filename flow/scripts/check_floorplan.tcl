@@ -260,6 +260,25 @@ proc next_in_chain {net} {
   return $found
 }
 
+# The port that drives a net, through repair buffers.
+proc source_port {net} {
+  while {1} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      return ""
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+
 set lengths {}
 set chain_count 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -281,19 +300,29 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set inst [lindex $next 0]
     if {[[$inst getMaster] getName] eq $lockup_cell} {
-      set latch_q [[$inst findITerm Q] getNet]
-      set ends [lmap term [$latch_q getBTerms] {$term getName}]
-      foreach iterm [$latch_q getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [$master getName]]} {
-          foreach term [[[[$iterm getInst] findITerm X] getNet] getBTerms] {
-            lappend ends [$term getName]
+      set ends {}
+      set pending [list [[$inst findITerm Q] getNet]]
+      while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach term [$current getBTerms] {
+          lappend ends [$term getName]
+        }
+        foreach iterm [$current getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+            lappend pending [[[$iterm getInst] findITerm X] getNet]
+          } elseif {![$iterm isOutputSignal] && [$master getName] eq $::scan_out_gate_cell} {
+            if {[source_port [[[$iterm getInst] findITerm B] getNet]] ne $::scan_out_enable} {
+              set ok 0
+              set detail "output gate [[$iterm getInst] getName] is not enabled by $::scan_out_enable"
+            }
+            lappend pending [[[$iterm getInst] findITerm X] getNet]
           }
         }
       }
       if {"scan_out\[$chain\]" ni $ends} {
         set ok 0
-        set detail "lockup latch [$inst getName] drives $ends"
+        set detail "lockup latch [$inst getName] reaches $ends"
       }
       if {$ok} {
         set detail "ends in lockup latch [$inst getName]"

@@ -67,8 +67,10 @@ proc scan_replace {block scan_enable} {
 # Orders the scan flops by a serpentine through horizontal bands, cuts the order
 # into equal chains and ends each chain in a lockup latch that drives its scan
 # output. The latch opens on the low phase, so the next level's first flop gets
-# half a cycle of hold margin. Writes one line per chain to the report.
-proc scan_stitch {block scan_inputs scan_outputs lockup_cell tie_cell band report} {
+# half a cycle of hold margin. An AND gate with the test-mode port holds each
+# scan output at 0 outside test, as the RTL has it, so the latch's half-cycle
+# path to the port exists in test only. Writes one line per chain to the report.
+proc scan_stitch {block scan_inputs scan_outputs lockup_cell tie_cell gate_cell gate_port band report} {
   set db [ord::get_db]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set scan_masters [dict values $::scan_twins]
@@ -128,9 +130,17 @@ proc scan_stitch {block scan_inputs scan_outputs lockup_cell tie_cell band repor
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
     }
+    set latch_net [odb::dbNet_create $block scan_lockup_q_$chain]
+    [$latch findITerm Q] connect $latch_net
+
+    # OUTPUT GATE
+    set gate [odb::dbInst_create $block [$db findMaster $gate_cell] scan_out_gate_$chain]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $latch_net
+    [$gate findITerm B] connect [port_net $block $gate_port]
     set port [lindex $scan_outputs $chain]
-    set port_net [release_port_net $block $port scan_lockup_q_$chain]
-    [$latch findITerm Q] connect $port_net
+    [$gate findITerm X] connect [release_port_net $block $port scan_out_net_$chain]
 
     puts $out "chain $chain [llength $members] [lindex $scan_inputs $chain] [[lindex $members 0 3] getName] [$last getName] scan_lockup_$chain $port"
   }

@@ -1,0 +1,48 @@
+source $::env(PARTITION_FLOW)/settings.tcl
+
+define_corners slow fast
+foreach lib $::env(PARTITION_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(PARTITION_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(INPUT)
+read_sdc $::env(MODE_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+estimate_parasitics -placement
+
+# PATHS
+set mode $::env(MODE)
+set report $::env(REPORTS)/3_4_placed_timing_$mode.txt
+report_checks -path_delay max -group_path_count 20 -scenes slow -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 10 -scenes fast -digits 3 >> $report
+report_checks -path_delay min -group_path_count 10 -scenes slow -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# FIGURES
+set figures [open $::env(FIGURES) a]
+foreach scene {slow fast} {
+  set corner [sta::find_scene $scene]
+  puts $figures [format "setup_wns_%s_%s_ns %.3f" $mode $scene [expr {[sta::worst_slack_scene $corner max] * 1e9}]]
+  puts $figures [format "setup_tns_%s_%s_ns %.3f" $mode $scene [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}]]
+  puts $figures [format "hold_wns_%s_%s_ns %.3f" $mode $scene [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
+}
+if {$mode eq "func"} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      incr cells
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  puts $figures "placed_cells $cells"
+  puts $figures [format "cell_area_um2 %.0f" $cell_area]
+}
+close $figures
