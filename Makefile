@@ -3,6 +3,9 @@ PYTHON := python3
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 HASH := $(PYTHON) flow/scripts/stage_hash.py
 
+# Stamps and trial packages are kept, so that content hashes decide what reruns.
+.SECONDARY:
+
 .PHONY: all ci FORCE
 all: partition-place
 
@@ -42,6 +45,33 @@ $(PARTITION_RESULTS)/1_2_yosys.v: $(PARTITION_STAMPS)/synth.hash
 
 .PHONY: partition-synth
 partition-synth: $(PARTITION_RESULTS)/1_2_yosys.v
+
+# TAP COUNT TRIALS
+# The partition is synthesised at every tap count that the plan allows, from a
+# copy of the package with TAPS changed, to pick the one nearest the planned size.
+PARTITION_TAPS := 3 4 5 6
+PARTITION_TRIALS := $(PARTITION_BUILD)/taps
+
+$(PARTITION_TRIALS)/%/beam_pkg.sv: rtl/beam_pkg.sv
+	@mkdir -p $(dir $@)
+	sed -E 's/(localparam int TAPS = )[0-9]+;/\1$*;/' $< > $@
+	grep -q "localparam int TAPS = $*;" $@
+
+$(PARTITION_TRIALS)/%/inputs.hash: $(PARTITION_TRIALS)/%/beam_pkg.sv FORCE
+	@$(HASH) $@ $< $(filter-out rtl/beam_pkg.sv,$(PARTITION_RTL)) $(PARTITION_FLOW)/config.mk
+
+$(PARTITION_TRIALS)/%/cell_count.txt: $(PARTITION_TRIALS)/%/inputs.hash
+	$(call orfs_partition,$(PARTITION_TRIALS)/$*,$(patsubst rtl/beam_pkg.sv,$(PARTITION_TRIALS)/$*/beam_pkg.sv,$(PARTITION_RTL))) clean_synth
+	$(call orfs_partition,$(PARTITION_TRIALS)/$*,$(patsubst rtl/beam_pkg.sv,$(PARTITION_TRIALS)/$*/beam_pkg.sv,$(PARTITION_RTL))) \
+		$(abspath $(PARTITION_TRIALS)/$*/results/1_2_yosys.v) > $(PARTITION_TRIALS)/$*/synth.log 2>&1
+	$(PYTHON) flow/scripts/cell_count.py $(PARTITION_TRIALS)/$*/reports/synth_stat.txt \
+		$(firstword $(PARTITION_SLOW_LIBS)) > $@
+
+.PHONY: partition-taps
+partition-taps: $(foreach taps,$(PARTITION_TAPS),$(PARTITION_TRIALS)/$(taps)/cell_count.txt)
+	@for taps in $(PARTITION_TAPS); do \
+		echo "TAPS=$$taps $$(tr '\n' ' ' < $(PARTITION_TRIALS)/$$taps/cell_count.txt)"; \
+	done | tee $(PARTITION_TRIALS)/summary.txt
 
 # STAGES
 # Each stage reads the database before it and writes its own. A stage reruns
