@@ -132,6 +132,16 @@ $(PARTITION_REPORTS)/3_4_placed_figures.txt: $(PARTITION_STAMPS)/timing.hash
 .PHONY: partition-timing
 partition-timing: $(PARTITION_REPORTS)/3_4_placed_figures.txt
 
+# LAYOUT PICTURE
+$(PARTITION_REPORTS)/3_4_placed.png: $(PARTITION_RESULTS)/3_4_placed.odb
+	INPUT=$< OUTPUT=$(PARTITION_RESULTS)/3_4_placed.def $(OPENROAD) $(PARTITION_FLOW)/write_def.tcl \
+		> $(PARTITION_LOGS)/3_4_placed_def.log 2>&1 || (tail -20 $(PARTITION_LOGS)/3_4_placed_def.log; exit 1)
+	$$PYTHON_EXE flow/scripts/layout_image.py $(PARTITION_RESULTS)/3_4_placed.def $@ \
+		$(foreach lef,$(PARTITION_TECH_LEF) $(PARTITION_CELL_LEF) $(PARTITION_SRAM_LEFS),--lef $(lef))
+
+.PHONY: partition-image
+partition-image: $(PARTITION_REPORTS)/3_4_placed.png
+
 # FLOORPLAN AND SCAN CHECK
 .PHONY: partition-check
 partition-check: $(PARTITION_RESULTS)/3_4_placed.odb

@@ -5,9 +5,6 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(INPUT)
 
-# The model's SDC has no driving cell, which write_timing_model would add into
-# every arc. Scan stays free, so the shift arcs are in the model too.
-set ::flow_scan_free 1
 read_sdc $::env(MODEL_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("png")
+parser.add_argument("--lef", action="append", required=True)
+parser.add_argument("--width", type=int, default=800)
+args = parser.parse_args()
+
+# READ
+options = db.LoadLayoutOptions()
+config = db.LEFDEFReaderConfiguration()
+config.lef_files = args.lef
+config.read_lef_with_def = False
+# Cells from their LEF outlines, since no GDS is read here.
+config.macro_resolution_mode = 1
+options.lefdef_config = config
+placed = db.Layout()
+placed.read(args.def_file, options)
+top = placed.top_cell()
+if top is None or top.bbox().empty():
+    sys.exit(f"layout_image.py: {args.def_file} has nothing to draw")
+
+# CLASSES
+# Each placed cell is drawn as a filled box in the colour of its kind.
+kinds = [
+    ("sram", r"^RM_IHPSG13_", 0x505050),
+    ("scan flop", r"^sg13g2_sdf", 0x2060c0),
+    ("lockup and gate", r"^sg13g2_(dllrq|and2|slgcp)", 0xe00000),
+    ("buffer or tie", r"^sg13g2_(buf|tie|dlygate)", 0xf0a000),
+    ("logic", r"^sg13g2_", 0x60b060),
+]
+picture = db.Layout()
+picture.dbu = placed.dbu
+canvas = picture.create_cell("partition")
+layers = {name: picture.layer(index + 1, 0) for index, (name, _, _) in enumerate(kinds)}
+outline = picture.layer(10, 0)
+pins = picture.layer(11, 0)
+straps = picture.layer(12, 0)
+
+canvas.shapes(outline).insert(top.bbox())
+for instance in top.each_inst():
+    master = instance.cell.name
+    for name, pattern, _ in kinds:
+        if re.match(pattern, master):
+            canvas.shapes(layers[name]).insert(instance.bbox())
+            break
+
+# Pins: signal pins are widened to be seen, supply straps drawn as they are.
+for layer_index in placed.layer_indexes():
+    info = placed.get_info(layer_index)
+    if "PIN" in (info.name or "").upper():
+        for shape in top.shapes(layer_index).each():
+            box = shape.bbox()
+            if box.height() * placed.dbu > 50 or box.width() * placed.dbu > 50:
+                canvas.shapes(straps).insert(box)
+            else:
+                canvas.shapes(pins).insert(box.enlarged(int(1.0 / placed.dbu), int(2.0 / placed.dbu)))
+
+# RENDER
+view = lay.LayoutView()
+view.show_layout(picture, False)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.max_hier()
+view.clear_layers()
+
+def add_layer(layer, colour, filled):
+    node = lay.LayerPropertiesNode()
+    node.source = f"{picture.get_info(layer).layer}/0"
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 0 if filled else 1
+    view.insert_layer(view.end_layers(), node)
+
+for name, _, colour in kinds:
+    add_layer(layers[name], colour, True)
+add_layer(straps, 0xc8a0e0, True)
+add_layer(outline, 0x000000, False)
+add_layer(pins, 0xd000d0, True)
+
+box = canvas.dbbox()
+view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.02))
+height = int(args.width * box.height() / box.width())
+view.save_image(args.png, args.width, height)
+counts = ", ".join(f"{name} {canvas.shapes(layers[name]).size()}" for name, _, _ in kinds)
+print(f"layout_image: {args.png} {args.width} x {height}: {counts}, pins {canvas.shapes(pins).size()}, straps {canvas.shapes(straps).size()}")
