@@ -10,7 +10,7 @@ HASH := $(PYTHON) flow/scripts/stage_hash.py
 all: partition-place
 
 # Other levels add their own prerequisites to ci.
-ci: partition-check partition-early
+ci: partition-timing partition-check partition-early
 
 FORCE:
 
@@ -90,7 +90,8 @@ $$(PARTITION_STAMPS)/$(1).hash: $$(PARTITION_RESULTS)/$(2) FORCE
 
 $$(PARTITION_RESULTS)/$(3): $$(PARTITION_STAMPS)/$(1).hash
 	@mkdir -p $$(PARTITION_LOGS) $$(PARTITION_REPORTS)
-	$$(PARTITION_ENV) INPUT=$$(PARTITION_RESULTS)/$(2) OUTPUT=$$@ \
+	@echo "$(1): $$(PARTITION_RESULTS)/$(2) -> $$@"
+	@$$(PARTITION_ENV) INPUT=$$(PARTITION_RESULTS)/$(2) OUTPUT=$$@ \
 		$$(OPENROAD) $$(PARTITION_FLOW)/$(1).tcl > $$(PARTITION_LOGS)/$(basename $(3)).log 2>&1 \
 		|| (tail -20 $$(PARTITION_LOGS)/$(basename $(3)).log; exit 1)
 	@grep -h "^[a-z_]*: " $$(PARTITION_LOGS)/$(basename $(3)).log || true
@@ -119,8 +120,8 @@ $(PARTITION_STAMPS)/timing.hash: $(PARTITION_RESULTS)/3_4_placed.odb FORCE
 		constraints/beam_partition_shift.sdc
 
 $(PARTITION_REPORTS)/3_4_placed_figures.txt: $(PARTITION_STAMPS)/timing.hash
-	rm -f $@.part
-	for mode in func shift; do \
+	@rm -f $@.part
+	@for mode in func shift; do \
 		$(PARTITION_ENV) INPUT=$(PARTITION_RESULTS)/3_4_placed.odb MODE=$$mode FIGURES=$@.part \
 		MODE_SDC=constraints/beam_partition_$$mode.sdc \
 		$(OPENROAD) $(PARTITION_FLOW)/report_timing.tcl > $(PARTITION_LOGS)/3_4_timing_$$mode.log 2>&1 \
@@ -184,7 +185,8 @@ $$(PARTITION_STAMPS)/model_$(1).hash: $$(PARTITION_RESULTS)/3_4_placed.odb $$(PA
 		$$(PARTITION_FLOW)/timing_model.tcl
 
 $$(PARTITION_ABSTRACT)/beam_partition_$(1).lib: $$(PARTITION_STAMPS)/model_$(1).hash
-	CORNER=$(1) CORNER_LIBS="$$(PARTITION_LIBS_$(1))" INPUT=$$(PARTITION_RESULTS)/3_4_placed.odb \
+	@echo "timing model $(1): $$@"
+	@CORNER=$(1) CORNER_LIBS="$$(PARTITION_LIBS_$(1))" INPUT=$$(PARTITION_RESULTS)/3_4_placed.odb \
 		MODEL_SDC=$$(PARTITION_ABSTRACT)/beam_partition_model.sdc OUTPUT=$$@ \
 		$$(OPENROAD) $$(PARTITION_FLOW)/timing_model.tcl > $$(PARTITION_LOGS)/timing_model_$(1).log 2>&1 \
 		|| (tail -20 $$(PARTITION_LOGS)/timing_model_$(1).log; exit 1)
