@@ -72,7 +72,10 @@ Open
   coefficient table), worst -0.160 ns at fast and -0.342 ns at slow, with
   ideal clocks. They are for hold repair once the clock tree is built.
 - Global placement ended at a weighted routing congestion of 1.087 (RUDY),
-  above its target. Nothing is routed yet, so this is unconfirmed.
+  above its target. A trial global route of the placed database in a scratch
+  session (Metal2 to Metal5, layer adjustments 0.65, 0.5, 0.15 and 0.15) had
+  no overflow, 927,799 um of wire and Metal2 and Metal3 at 53% and 54%, with
+  setup at +0.26 ns on its parasitics. The flow has no routing stage yet.
 - The Metal5 straps are over the SRAMs only (see the stand-in record).
 
 .. image:: beam_partition_placed.png

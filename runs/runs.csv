@@ -1,5 +1,5 @@
 run,date,level,stage reached,WNS,TNS,hold,overflow,DRC count,area,commit
 beam_partition_standin,2026-12-24,beam_partition,detailed placement,-2.267,-141.567,-0.686,,,192557,d61f80e
 beam_partition_first_placement_before,2026-12-24,beam_partition,detailed placement,-1.341,-3.446,-0.359,,,255693,c74ce59
-beam_partition_first_placement,2026-12-24,beam_partition,detailed placement,0.715,0.000,-0.342,,,255800,6f60718
+beam_partition_first_placement,2026-12-24,beam_partition,detailed placement,0.715,0.000,-0.342,0,,255800,6f60718
 beam_partition_taps,2026-12-24,beam_partition,synthesis,,,,,,215101,2a054fa
