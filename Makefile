@@ -35,7 +35,7 @@ orfs_partition = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # SYNTHESIS
 $(PARTITION_STAMPS)/synth.hash: FORCE
-	@$(HASH) $@ $(PARTITION_RTL) $(PARTITION_FLOW)/config.mk constraints/beam_partition_func.sdc
+	@$(HASH) $@ $(PARTITION_RTL) $(PARTITION_FLOW)/config.mk $(PARTITION_FLOW)/views.mk
 
 $(PARTITION_RESULTS)/1_2_yosys.v: $(PARTITION_STAMPS)/synth.hash
 	$(call orfs_partition,$(PARTITION_BUILD),$(PARTITION_RTL)) clean_synth
@@ -58,7 +58,8 @@ $(PARTITION_TRIALS)/%/beam_pkg.sv: rtl/beam_pkg.sv
 	grep -q "localparam int TAPS = $*;" $@
 
 $(PARTITION_TRIALS)/%/inputs.hash: $(PARTITION_TRIALS)/%/beam_pkg.sv FORCE
-	@$(HASH) $@ $< $(filter-out rtl/beam_pkg.sv,$(PARTITION_RTL)) $(PARTITION_FLOW)/config.mk
+	@$(HASH) $@ $< $(filter-out rtl/beam_pkg.sv,$(PARTITION_RTL)) $(PARTITION_FLOW)/config.mk \
+		$(PARTITION_FLOW)/views.mk
 
 $(PARTITION_TRIALS)/%/cell_count.txt: $(PARTITION_TRIALS)/%/inputs.hash
 	$(call orfs_partition,$(PARTITION_TRIALS)/$*,$(patsubst rtl/beam_pkg.sv,$(PARTITION_TRIALS)/$*/beam_pkg.sv,$(PARTITION_RTL))) clean_synth
@@ -134,8 +135,12 @@ $(PARTITION_REPORTS)/3_4_placed_figures.txt: $(PARTITION_STAMPS)/timing.hash
 partition-timing: $(PARTITION_REPORTS)/3_4_placed_figures.txt
 
 # LAYOUT PICTURE
-$(PARTITION_REPORTS)/3_4_placed.png: $(PARTITION_RESULTS)/3_4_placed.odb
-	INPUT=$< OUTPUT=$(PARTITION_RESULTS)/3_4_placed.def $(OPENROAD) $(PARTITION_FLOW)/write_def.tcl \
+$(PARTITION_STAMPS)/image.hash: $(PARTITION_RESULTS)/3_4_placed.odb FORCE
+	@$(HASH) $@ $< $(PARTITION_FLOW)/write_def.tcl flow/scripts/layout_image.py
+
+$(PARTITION_REPORTS)/3_4_placed.png: $(PARTITION_STAMPS)/image.hash
+	INPUT=$(PARTITION_RESULTS)/3_4_placed.odb OUTPUT=$(PARTITION_RESULTS)/3_4_placed.def \
+		$(OPENROAD) $(PARTITION_FLOW)/write_def.tcl \
 		> $(PARTITION_LOGS)/3_4_placed_def.log 2>&1 || (tail -20 $(PARTITION_LOGS)/3_4_placed_def.log; exit 1)
 	$$PYTHON_EXE flow/scripts/layout_image.py $(PARTITION_RESULTS)/3_4_placed.def $@ \
 		$(foreach lef,$(PARTITION_TECH_LEF) $(PARTITION_CELL_LEF) $(PARTITION_SRAM_LEFS),--lef $(lef))
@@ -171,9 +176,12 @@ $(PARTITION_ABSTRACT)/beam_partition.lef: $(PARTITION_STAMPS)/abstract_lef.hash
 
 # The views' constraints drop the driving cell, which write_timing_model would
 # add into every arc, and the case analysis, so that the scan arcs are kept.
-$(PARTITION_ABSTRACT)/beam_partition_model.sdc: constraints/beam_partition_func.sdc
+$(PARTITION_STAMPS)/model_sdc.hash: FORCE
+	@$(HASH) $@ constraints/beam_partition_func.sdc
+
+$(PARTITION_ABSTRACT)/beam_partition_model.sdc: $(PARTITION_STAMPS)/model_sdc.hash
 	@mkdir -p $(PARTITION_ABSTRACT)
-	grep -v -e set_driving_cell -e set_case_analysis $< > $@
+	grep -v -e set_driving_cell -e set_case_analysis constraints/beam_partition_func.sdc > $@
 
 PARTITION_LIBS_slow = $(PARTITION_SLOW_LIBS)
 PARTITION_LIBS_fast = $(PARTITION_FAST_LIBS)
