@@ -3,3 +3,5 @@ beam_partition_standin,2026-12-24,beam_partition,detailed placement,-2.267,-141.
 beam_partition_first_placement_before,2026-12-24,beam_partition,detailed placement,-1.341,-3.446,-0.359,,,255693,c74ce59
 beam_partition_first_placement,2026-12-24,beam_partition,detailed placement,0.715,0.000,-0.342,0,,255800,6f60718
 beam_partition_taps,2026-12-24,beam_partition,synthesis,,,,,,215101,2a054fa
+beam_partition_taps5,2026-12-24,beam_partition,detailed placement,0.241,0.000,-0.282,,,271398,7e229c3
+beam_partition_taps6,2026-12-24,beam_partition,detailed placement,0.894,0.000,-0.433,,,275127,7e229c3
