@@ -8,8 +8,8 @@ write_abstract_lef -bloat_occupied_layers $lef
 set handle [open $lef]
 set text [read $handle]
 close $handle
-set obstruction {\n *LAYER TopMetal1 ;\n *RECT [^\n]*;}
-if {![regsub $obstruction $text {} text]} {
+set obstruction {(\n *OBS\n(?:(?!\n *END)[^\n]*\n)*?) *LAYER TopMetal1 ;\n *RECT [^\n]*;\n}
+if {![regsub $obstruction $text {\1} text]} {
   error "abstract_lef: no TopMetal1 obstruction in $lef"
 }
 set handle [open $lef w]
