@@ -62,6 +62,11 @@ Checks
   R0, the check failed on orientation, edge, keep-out (4,116 cells), rows and
   utilization (56.1%). With the chains report removed, it stopped with
   ``FAIL inputs: CHECK_CHAINS_REPORT does not name a file``.
+- A supply check added to the floorplan check later found 6,622 supply pins
+  off their nets in this placement: the cells that global placement, scan
+  stitching and repair add after the grid had never been joined to VDD and
+  VSS. Those stages now end with ``global_connect``, and the check passes
+  with no floating supply pin. Timing did not move.
 - ``signoff run --early`` on the placed database: lock, sdc (20 items),
   constrained (19) and exceptions (3) pass, SIGNOFF PARTIAL.
 

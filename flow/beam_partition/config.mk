@@ -31,7 +31,7 @@ export LIB_FILES = $(PARTITION_SLOW_LIBS)
 export ADDITIONAL_LIBS = $(filter-out $(firstword $(PARTITION_SLOW_LIBS)),$(PARTITION_SLOW_LIBS))
 
 # SYNTHESIS
-# The area script maps for delay and gave faster logic on this kit than the speed script.
+# ABC's area script also maps for delay, and gives faster logic on this kit than its speed script.
 export ABC_AREA = 1
 export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_MEMORY_MAX_BITS = 16384

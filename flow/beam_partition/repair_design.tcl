@@ -10,4 +10,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 repair_design -match_cell_footprint
 
+# Cells added here join the supply nets by the rules stored with the grid.
+global_connect
+
 write_db $::env(OUTPUT)

@@ -14,4 +14,7 @@ set flops [scan_stitch $block $scan_inputs $scan_outputs $lockup_cell $tie_high_
   $scan_out_gate_cell $scan_out_enable 30.24 $::env(REPORTS)/scan_chains.txt]
 puts "scan_stitch: $flops scan flops in $scan_chains chains"
 
+# Cells added here join the supply nets by the rules stored with the grid.
+global_connect
+
 write_db $::env(OUTPUT)

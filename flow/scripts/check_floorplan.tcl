@@ -138,6 +138,20 @@ foreach inst [$block getInsts] {
 }
 result [expr {$unplaced == 0}] placed "$unplaced instances not placed"
 
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+result [expr {![llength $floating]}] supply_pins "[llength $floating] supply pins off their net [lrange $floating 0 2]"
+
 # UTILIZATION
 # The plan's figure: cell area after scan replacement over the core less the
 # macros and their halos. OpenROAD's counts the macros in.
