@@ -11,14 +11,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails and TopMetal1 straps, which are the partition's supply pins. The
-# rails join TopMetal1 through a via stack at every crossing. Metal5 straps over
-# the logic would run parallel to the rails and reach them only through
-# TopMetal1, and pdngen then stops on rail channels it cannot repair (PDN-0179),
-# so Metal5 carries supply only where it meets the SRAM pins.
+# rails join TopMetal1 through a via stack at every crossing.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# METAL5 STRAPS
+# Metal5 runs parallel to the rails and meets only TopMetal1. In the core grid
+# itself pdngen stops on rail channels it cannot repair (PDN-0179), so the
+# straps form a grid of their own on the same TopMetal1 straps. Each strap is
+# centred between two rails (offset 4.5 rows from the core edge, pitch 10
+# rows), clear of the rails' via stacks.
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 37.8 -offset 17.01
+add_pdn_stripe -grid straps -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAMs' supply pins run upright on Metal4 (VDD!, VDDARRAY!, VSS!). Metal5
