@@ -81,6 +81,7 @@ Open
   session (Metal2 to Metal5, layer adjustments 0.65, 0.5, 0.15 and 0.15) had
   no overflow, 927,799 um of wire and Metal2 and Metal3 at 53% and 54%, with
   setup at +0.26 ns on its parasitics. The flow has no routing stage yet.
-- The Metal5 straps are over the SRAMs only (see the stand-in record).
+- The Metal5 straps were over the SRAMs only in this run. The power grid
+  record adds them over the core.
 
 .. image:: beam_partition_placed.png
