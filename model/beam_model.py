@@ -147,6 +147,7 @@ def beam_term(window, fields, taps=4):
 @dataclasses.dataclass(frozen=True)
 class Timing:
     input_delay: int = 5         # west sample to slot start
+    table_delay: int = 10        # slot start to its first table read
     sum_delay: int = 32          # last slot start to sums in the sum buffer
     enqueue_delay: int = 2       # last payload word to write queue
     flag_delay: tuple = (1,) * 8  # event to flag visible, by status bit
@@ -389,13 +390,18 @@ class Engine:
             return True
         if frame.closed is None:
             return False
-        return frame.slot_starts[-1] + SLOT_CYCLES <= cycle
+        return frame.slot_starts[-1] + self.timing.table_delay + SLOT_CYCLES <= cycle
 
     def run_queue(self):
         length = self.phase.length
+        # entries are written only in cycles in which no slot reads the table
         busy = bytearray(length + 1)
         for slot in self.slots:
-            busy[slot.start:min(length, slot.start + SLOT_CYCLES)] = b"\x01" * (min(length, slot.start + SLOT_CYCLES) - min(length, slot.start))
+            if slot.subarray is None:
+                continue
+            first = slot.start + self.timing.table_delay
+            for cycle in range(first, min(length, first + SLOT_CYCLES)):
+                busy[cycle] = 1
         arrivals = collections.defaultdict(list)
         for cycle, order, kind, address, value in sorted(self.config_items, key=lambda item: item[1]):
             arrivals[cycle + self.timing.enqueue_delay].append((cycle, kind, address, value))
@@ -436,7 +442,7 @@ class Engine:
             frame = next((frame for frame in self.frames if frame.strobe > header), None)
             if frame is None or not frame.slot_starts:
                 continue
-            start = frame.slot_starts[0]
+            start = frame.slot_starts[0] + self.timing.table_delay
             late = [write for write in self.table_writes if write[4] == number and write[0] > start]
             late += [item for item in self.unwritten if item[4] == number]
             if late:
@@ -476,7 +482,7 @@ class Engine:
         for frame in self.frames:
             frame.sums = [(0, 0)] * BEAMS
         for slot in sorted(self.slots, key=lambda slot: slot.start):
-            while position < len(writes) and writes[position][0] < slot.start:
+            while position < len(writes) and writes[position][0] < slot.start + self.timing.table_delay:
                 _, bank, address, value, _ = writes[position]
                 table[bank][address] = value
                 position += 1

@@ -286,7 +286,9 @@ def run_workload():
     cases.append(head)
 
     chain = Case("workload chain", chip_id=3, edges=6, fall=0.6, rise=0.2, measure=True)
-    cycle = load_and_swap(chain, 10, 3, beam_rows(rng, spread(rng, 2)), delays=[rng.randint(0, 3) for _ in range(16)])
+    # all-chip packets pass east as well, so every word that enters west leaves east
+    cycle = load_and_swap(chain, 10, ALL_CHIPS, beam_rows(rng, spread(rng, 2)),
+                          delays=[rng.randint(0, 3) for _ in range(16)])
     first = cycle + 20
     strobes = add_frames(chain, first, 21, rng)
     for strobe in strobes:
@@ -375,8 +377,8 @@ def run_frames():
     entries = beam_rows(rng, spread(rng))
     last = load(case, 30, 0, entries)
     case.put(last + SWAP_SPACING, control(0, swap=True))
-    case.expect(100, model.FRAME_ERROR, 0)
-    strobe = 120
+    case.expect(last + 10, model.FRAME_ERROR, 0)
+    strobe = last + 40
     strobes = []
     for _ in range(20):
         add_frame(case, strobe, even_offsets(), rng)
