@@ -667,7 +667,26 @@ def run_queue():
     case.expect(case.length - 1, model.LATE_SUMS, 0)
     case.expect(case.length - 1, model.CONFIG_ERROR, 0)
     case.exact_words(0, case.length - 1)
-    return [case], 20
+
+    # entries behind a waiting swap cannot drain, which pins the capacity:
+    # 16 entries fit beside the swap, the 17th is dropped
+    full = Case("queue capacity", chip_id=0, edges=4)
+    cycle = load_and_swap(full, 0, 0, beam_rows(rng, spread(rng)))
+    strobes = add_frames(full, cycle + 10, 16, rng)
+    sixteen = {16 * beam + s: random_entry(rng) for beam in (2, 17) for s in range(8)}
+    full.put(strobes[2] + 20, control(0, swap=True))
+    load(full, strobes[2] + 21, 0, sixteen)
+    full.expect(strobes[2] + 90, model.QUEUE_OVERFLOW, 0)
+    seventeen = [random_entry(rng) for _ in range(17)]
+    full.put(strobes[7] + 20, control(0, swap=True))
+    full.put_words(strobes[7] + 21, coefficient_words(0, 16 * 11 + 3, seventeen))
+    full.expect(strobes[7] + 20, model.QUEUE_OVERFLOW, 0)
+    full.expect(strobes[7] + 90, model.QUEUE_OVERFLOW, 1)
+    full.put(strobes[11] + 20, control(0, swap=True))
+    full.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
+    full.expect(full.length - 1, model.CONFIG_ERROR, 0)
+    full.exact_words(0, full.length - 1)
+    return [case, full], 20
 
 
 def run_config():
@@ -733,6 +752,17 @@ def run_config():
     case.expect(cycle + 20, model.CONFIG_ERROR, 1)
     case.put(cycle + 30, model.header_word(3, model.TARGET_RESERVED, 0, 0))
 
+    # reserved control types are ignored like a reserved target, and pass on
+    # when they carry chip 7 in the header's chip field
+    cycle = window()
+    case.put(cycle, model.control_word(0, 4 << 17))
+    case.put_words(cycle + 2, delay_words(4, 10, [2]))
+    case.expect(cycle + 20, model.CONFIG_ERROR, 1)
+    cycle = window()
+    case.put(cycle, model.control_word(15, 7 << 17))
+    case.put_words(cycle + 1, delay_words(4, 11, [1]))
+    case.expect(cycle + 20, model.CONFIG_ERROR, 1)
+
     # a control word before the last payload word ends the packet
     cycle = window()
     values = [random_entry(rng) for _ in range(4)]
@@ -781,7 +811,9 @@ def run_delays():
         order = [0, 1, 2, 3, 4, 5]
         rng.shuffle(order)
         count = 16 if index == 67 else 6
-        add_frame(case, strobe, [8 * k for k in range(count)], rng, order=order + list(range(6, 16)))
+        # frame 64 misses subarray 2, so frame 67 reads the entry that frame 0 wrote
+        skip = (order.index(2),) if index == 64 else ()
+        add_frame(case, strobe, [8 * k for k in range(count)], rng, order=order + list(range(6, 16)), skip=skip)
         strobes.append(strobe)
         strobe += FRAME
 
