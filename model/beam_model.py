@@ -157,9 +157,9 @@ class Timing:
 NOMINAL = Timing()
 VARIANTS = (
     NOMINAL,
-    Timing(input_delay=6, sum_delay=20, enqueue_delay=6, flag_delay=(9,) * 8, clear_delay=3),
-    Timing(input_delay=5, sum_delay=32, enqueue_delay=1, flag_delay=(9,) * 8, clear_delay=1),
-    Timing(input_delay=6, sum_delay=26, enqueue_delay=4, flag_delay=(1, 5, 9, 3, 7, 2, 8, 4), clear_delay=2),
+    Timing(input_delay=6, sum_delay=20, enqueue_delay=6, flag_delay=(8,) * 8, clear_delay=3),
+    Timing(input_delay=5, sum_delay=32, enqueue_delay=1, flag_delay=(8,) * 8, clear_delay=1),
+    Timing(input_delay=6, sum_delay=26, enqueue_delay=4, flag_delay=(1, 5, 8, 3, 7, 2, 6, 4), clear_delay=2),
 )
 
 

@@ -386,12 +386,9 @@ def run_frames():
         strobe += FRAME
     case.expect(strobe - 1, model.FRAME_ERROR, 0)
 
-    def clear_then_check(strobe):
-        clear(case, strobe + 2, 0)
-        case.expect(strobe + 20, model.FRAME_ERROR, 0)
-
     # missing sample: subarray 4, read later through its delay and the window
-    clear_then_check(strobe)
+    clear(case, strobe + 2, 0)
+    case.expect(strobe + 20, model.FRAME_ERROR, 0)
     order = list(range(16))
     add_frame(case, strobe, even_offsets(), rng, order=order, skip=(4,))
     strobe += FRAME
