@@ -798,21 +798,24 @@ def run_delays():
     case = Case("coarse and residual delays", chip_id=6, edges=4)
     entries = {}
     for beam in spread(rng, 3):
-        for subarray in range(6):
+        for subarray in range(16):
             entries[beam * 16 + subarray] = random_entry(rng, residual=beam % 4)
-    delays = [0, 62, 1, 5, 61, 2] + [0] * 10
+
+    # subarrays 6 to 15 take delays with alternate bits set, and the complement later
+    pattern = [42 if subarray % 2 == 0 else 21 for subarray in range(6, 16)]
+    delays = [0, 62, 1, 5, 61, 2] + pattern
     cycle = load_and_swap(case, 0, 6, entries, delays=delays)
     strobes = []
     strobe = cycle + 5
     for index in range(68):
         order = [0, 1, 2, 3, 4, 5]
         rng.shuffle(order)
-        count = 16 if index == 67 else 6
         # frame 64 misses subarray 2, so frame 67 reads the entry that frame 0 wrote
         skip = (order.index(2),) if index == 64 else ()
-        add_frame(case, strobe, [8 * k for k in range(count)], rng, order=order + list(range(6, 16)), skip=skip)
+        add_frame(case, strobe, even_offsets(), rng, order=order + list(range(6, 16)), skip=skip)
         strobes.append(strobe)
         strobe += FRAME
+    case.put_words(strobes[46] + 40, delay_words(6, 6, [63 - delay for delay in pattern]))
 
     # delay 63 keeps 5 for subarray 3
     case.put_words(strobes[10] + 40, delay_words(6, 3, [63]))
@@ -828,7 +831,7 @@ def run_delays():
     case.put_words(strobes[24] - 1, delay_words(6, first, [4]))
     case.put_words(strobes[28] - 1, delay_words(6, 5, [7]))
 
-    for index in [6, 7, 8, 9, 20, 21, 22, 24, 25, 26, 28, 29, 30] + list(range(60, 68)):
+    for index in [6, 7, 8, 9, 20, 21, 22, 24, 25, 26, 28, 29, 30, 44, 45, 46] + list(range(60, 68)):
         add_block(case, case.free_at(strobes[index] + RELEASE + rng.randint(0, 30), 33), rng)
     case.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
     case.expect(case.length - 1, model.CONFIG_ERROR, 0)
@@ -877,6 +880,30 @@ def run_swap():
     case.expect(case.length - 1, model.CONFIG_ERROR, 0)
     case.exact_words(0, case.length - 1)
 
+    # a frame that reads the old bank is still open when the swap comes, so the
+    # entries behind the swap must wait for its last slot, for either bank
+    open_frame = Case("swap while a frame is open", chip_id=0, edges=4)
+    loaded = spread(rng)
+    cycle = load_and_swap(open_frame, 0, 0, beam_rows(rng, loaded))
+    strobes = add_frames(open_frame, cycle + 10, 16, rng,
+                         pattern=lambda index: worst_offsets() if index in (2, 8) else even_offsets())
+
+    def late_entries(strobe):
+        arrivals = sorted((cycle, value[2]) for cycle, value in open_frame.samples.items()
+                          if strobe <= cycle < strobe + FRAME and value[1])
+        late = [subarray for _, subarray in arrivals[-8:]]
+        addresses = [16 * beam + subarray for beam in loaded[:2] for subarray in late][:15]
+        return {address: random_entry(rng) for address in addresses}
+
+    for index in (2, 8):
+        open_frame.put(strobes[index] + 20, control(0, swap=True))
+        load(open_frame, strobes[index] + 21, 0, late_entries(strobes[index]))
+    open_frame.put(strobes[12] + 20, control(0, swap=True))
+    open_frame.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
+    for bit in (model.CONFIG_ERROR, model.QUEUE_OVERFLOW):
+        open_frame.expect(open_frame.length - 1, bit, 0)
+    open_frame.exact_words(0, open_frame.length - 1)
+
     # strobes stop: a swap still takes effect once the lane is idle
     quiet = Case("swap without frames", chip_id=0, edges=4)
     first = beam_rows(rng, (6, 25))
@@ -890,7 +917,7 @@ def run_swap():
     quiet.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
     quiet.expect(quiet.length - 1, model.CONFIG_ERROR, 0)
     quiet.exact_words(0, quiet.length - 1)
-    return [case, quiet], 20
+    return [case, open_frame, quiet], 20
 
 
 def run_arrival():
