@@ -25,6 +25,7 @@ EXPECT_WORD = 1
 EXPECT_PHASE = 2
 EXPECT_LOOSE = 3
 
+TAPS = 4
 CHECK_INTERVAL = 256
 FRAME = model.FRAME_CYCLES
 RELEASE = model.RELEASE_CYCLE
@@ -157,18 +158,24 @@ def load_and_swap(case, cycle, chip, entries, delays=None):
     return swap + 1
 
 
-def random_entry(rng, residual=None, large=False, unused=0):
+def random_entry(rng, residual=None, large=False):
+    top = 1 << (model.weight_bits(TAPS) - 1)
     if large:
-        coefficients = [rng.choice((-128, 127, 100, -100)) for _ in range(4)]
-        weight_i = rng.choice((2047, -2048, 2000, -2000))
-        weight_q = rng.choice((2047, -2048, 1900, -1900))
+        coefficients = [rng.choice((-128, 127, 100, -100)) for _ in range(TAPS)]
+        weight_i = rng.choice((top - 1, -top, top - 48, 48 - top))
+        weight_q = rng.choice((top - 1, -top, top - 148, 148 - top))
     else:
-        coefficients = [rng.randint(-128, 127) for _ in range(4)]
-        weight_i = rng.randint(-2048, 2047)
-        weight_q = rng.randint(-2048, 2047)
+        coefficients = [rng.randint(-128, 127) for _ in range(TAPS)]
+        weight_i = rng.randint(-top, top - 1)
+        weight_q = rng.randint(-top, top - 1)
     if residual is None:
         residual = rng.randint(0, 3)
-    return model.encode_entry(coefficients, residual, weight_i, weight_q, unused=unused)
+    return model.encode_entry(coefficients, residual, weight_i, weight_q, taps=TAPS)
+
+
+def unused_bits():
+    """Position of the entry bits above the weight, which are read as don't care."""
+    return 8 * TAPS + 2 + 2 * model.weight_bits(TAPS)
 
 
 def beam_rows(rng, beams, residual=None, large=False):
@@ -575,7 +582,7 @@ def run_link():
     # own entries with don't-care top bits, an address wrap and large weights
     entries = beam_rows(rng, spread(rng), large=True)
     for address in list(entries)[::5]:
-        entries[address] |= rng.choice((0x3F, 0x2A, 0x15)) << 58
+        entries[address] |= (rng.getrandbits(64) << unused_bits()) & ((1 << 64) - 1)
     case.put_words(0, delay_words(2, 14, [1, 2, 0, 1]))
     last = load(case, 10, 2, entries)
     wrap = [random_entry(rng, large=True) for _ in range(4)]
@@ -1016,7 +1023,7 @@ def predict(case):
     phase = model.Phase(case.chip_id, case.length,
                         {c: v for c, v in case.samples.items() if c < case.length},
                         {c: v for c, v in case.chain.items() if c < case.length})
-    prediction = model.Prediction(phase)
+    prediction = model.Prediction(phase, taps=TAPS)
     if prediction.disputed_valid:
         raise CaseError(f"{case.label}: output valid depends on open timing in cycles {prediction.disputed_valid[:8]}")
     for first, last in case.exact:
@@ -1126,9 +1133,13 @@ def write_run(name, cases, preroll):
 
 
 def main():
+    global TAPS
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    parser.add_argument("--taps", type=int, default=TAPS, choices=range(3, 7),
+                        help="interpolator taps of the RTL package")
     args = parser.parse_args()
+    TAPS = args.taps
     failed = False
     for name in args.runs:
         try:
