@@ -822,7 +822,13 @@ def run_delays():
         add_frame(case, strobe, even_offsets(), rng, order=order + list(range(6, 16)), skip=skip)
         strobes.append(strobe)
         strobe += FRAME
-    case.put_words(strobes[46] + 40, delay_words(6, 6, [63 - delay for delay in pattern]))
+
+    # every single-bit delay on every subarray, then the complement of the pattern
+    for setting in range(6):
+        values = [1 << ((subarray + setting) % 6) for subarray in range(16)]
+        case.put_words(strobes[31 + 3 * setting] + 40, delay_words(6, 0, values))
+    restore = [0, 62, 3, 5, 61, 7] + [63 - delay for delay in pattern]
+    case.put_words(strobes[49] + 40, delay_words(6, 0, restore))
 
     # delay 63 keeps 5 for subarray 3
     case.put_words(strobes[10] + 40, delay_words(6, 3, [63]))
@@ -838,7 +844,7 @@ def run_delays():
     case.put_words(strobes[24] - 1, delay_words(6, first, [4]))
     case.put_words(strobes[28] - 1, delay_words(6, 5, [7]))
 
-    for index in [6, 7, 8, 9, 20, 21, 22, 24, 25, 26, 28, 29, 30, 44, 45, 46] + list(range(60, 68)):
+    for index in [6, 7, 8, 9, 20, 21, 22, 24, 25, 26, 28, 29, 30, 32, 35, 38, 41, 44, 47] + list(range(60, 68)):
         add_block(case, case.free_at(strobes[index] + RELEASE + rng.randint(0, 30), 33), rng)
     case.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
     case.expect(case.length - 1, model.CONFIG_ERROR, 0)
@@ -888,23 +894,28 @@ def run_swap():
     case.exact_words(0, case.length - 1)
 
     # a frame that reads the old bank is still open when the swap comes, so the
-    # entries behind the swap must wait for its last slot, for either bank
+    # entries behind the swap must wait for its last slot, for either bank. The
+    # last sample comes late, so that slot's reads follow idle table cycles.
     open_frame = Case("swap while a frame is open", chip_id=0, edges=4)
     loaded = spread(rng)
     cycle = load_and_swap(open_frame, 0, 0, beam_rows(rng, loaded))
+    late_last = even_offsets()[:15] + [150]
     strobes = add_frames(open_frame, cycle + 10, 16, rng,
-                         pattern=lambda index: worst_offsets() if index in (2, 8) else even_offsets())
+                         pattern=lambda index: late_last if index in (2, 8) else even_offsets())
 
     def late_entries(strobe):
         arrivals = sorted((cycle, value[2]) for cycle, value in open_frame.samples.items()
                           if strobe <= cycle < strobe + FRAME and value[1])
-        late = [subarray for _, subarray in arrivals[-8:]]
-        addresses = [16 * beam + subarray for beam in loaded[:2] for subarray in late][:15]
-        return {address: random_entry(rng) for address in addresses}
+        late = [subarray for _, subarray in reversed(arrivals[-8:])]
+        addresses = [16 * beam + late[0] for beam in loaded]
+        addresses += [16 * beam + subarray for beam in loaded[:2] for subarray in late[1:]]
+        return {address: random_entry(rng) for address in addresses[:15]}
 
     for index in (2, 8):
         open_frame.put(strobes[index] + 20, control(0, swap=True))
-        load(open_frame, strobes[index] + 21, 0, late_entries(strobes[index]))
+        cycle = strobes[index] + 21
+        for address, value in late_entries(strobes[index]).items():
+            cycle = open_frame.put_words(cycle, coefficient_words(0, address, [value]))
     open_frame.put(strobes[12] + 20, control(0, swap=True))
     open_frame.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
     for bit in (model.CONFIG_ERROR, model.QUEUE_OVERFLOW):
@@ -915,8 +926,9 @@ def run_swap():
     quiet = Case("swap without frames", chip_id=0, edges=4)
     first = beam_rows(rng, (6, 25))
     last = load(quiet, 0, 0, first)
-    quiet.put(last + SWAP_SPACING, control(0, swap=True))
-    strobes = add_frames(quiet, last + SWAP_SPACING + 30, 4, rng)
+    # the swap directly behind the last entry must stay behind it in the queue
+    quiet.put(last + 1, control(0, swap=True))
+    strobes = add_frames(quiet, last + 60, 4, rng)
     quiet.put(strobes[-1] + 300, control(0, swap=True))
     second = beam_rows(rng, (6, 25))
     last = load(quiet, strobes[-1] + 302, 0, second)
