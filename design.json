@@ -20,21 +20,64 @@
     "rtl/beam_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.333, "target_ns": 8.333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "beam_engine_tb",
-    "files": ["tb/beam_engine_tb.sv"],
+    "files": [
+      "tb/beam_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=reset", "+test=frames", "+test=upstream", "+test=head", "+test=link", "+test=queue", "+test=config", "+test=delays", "+test=swap", "+test=arrival", "+test=random"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=frames",
+      "+test=upstream",
+      "+test=head",
+      "+test=link",
+      "+test=queue",
+      "+test=config",
+      "+test=delays",
+      "+test=swap",
+      "+test=arrival",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/beam_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "beam_partition"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/beam_engine/config.mk", "sdc": ["constraints/beam_engine_func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/beam_engine/config.mk",
+    "sdc": [
+      "constraints/beam_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

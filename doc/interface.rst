@@ -62,9 +62,9 @@ Status port
 ~~~~~~~~~~~
 
 ``status`` is a register. A flag is set at most 8 cycles after the word, sample
-or release that sets it, and stays set until a reset or a clear. A clear packet
-clears the flags in the cycle after its header is taken, and a flag set in the
-same cycle stays set.
+or release that sets it, and stays set until a reset or a clear. For a clear
+header that enters in cycle t, ``status`` reads the cleared flags from cycle
+t + 2. An event whose flag falls due in the cycle of the clear sets it again.
 
 Reset timing
 ~~~~~~~~~~~~
@@ -173,7 +173,8 @@ two upstream blocks in one window                 the first claims the frame, th
 sample and strobe in one cycle                    the sample is the new frame's first (unless the strobe is ignored)
 two packets and samples                           independent: the order between the sample port and the chain
                                                   port is free except for the strobe rules above
-clear packet and a flag event in one cycle        the flag stays set
+clear packet and a flag event in one cycle        the flag stays set (not checked by the testbench, since a
+                                                  flag may take up to 8 cycles to rise)
 ================================================  =============================================================
 
 Timing

@@ -35,8 +35,8 @@ Sizes
 ========================  =====  ==============================================
 parameter                 value  note
 ========================  =====  ==============================================
-``TAPS``                  4      interpolator taps, 3 to 6, set from the cell count
-``W``                     12     weight width, min(12, (62 - 8 TAPS) / 2)
+``TAPS``                  5      interpolator taps, 3 to 6, set from the cell count
+``W``                     11     weight width, min(12, (62 - 8 TAPS) / 2)
 ``RELEASE_CYCLE`` (P)     276    release of local frame n at F(n) + P
 ``CHAIN_LATENCY``         5      west-to-east pass-through of every word
 ``CLAIM_WINDOW``          96     cycles in which an upstream marker claims a frame
@@ -86,7 +86,9 @@ delay of 63 would read. The range therefore ends at 62.
 
 Delays are written by configuration packets. A delay written by a packet whose
 header enters in cycle t applies from the first frame whose strobe enters in
-cycle t + 1 or later.
+cycle t + 1 or later. A sample of that frame that enters before the payload word
+that carries its subarray's delay still uses the old delay, so the
+configuration source sends a delay packet whole before the next strobe.
 
 Lane schedule
 ~~~~~~~~~~~~~
@@ -148,8 +150,8 @@ bits                                       field
 above                                      unused, read as don't care
 =========================================  ==================================
 
-At TAPS = 4 and W = 12 the fields are c_0 to c_3 in bits 31 to 0, r in bits 33
-to 32, wt_I in bits 45 to 34 and wt_Q in bits 57 to 46.
+At TAPS = 5 and W = 11 the fields are c_0 to c_4 in bits 39 to 0, r in bits 41
+to 40, wt_I in bits 52 to 42 and wt_Q in bits 63 to 53, so every bit is used.
 
 Chain adder
 ~~~~~~~~~~~
@@ -230,7 +232,11 @@ control           operation bits      none: bit 0 bank swap, bit 1 clear status
 ================  ==================  ==========================================
 
 The address increments by one for each entry, modulo 512 for coefficients and
-16 for delays. A header for this chip is consumed. A header for all chips (chip
+16 for delays. A control header has no payload whatever its count field, and
+its operation bits other than 0 and 1 are ignored. A header with target 3 is
+followed by count + 1 payload words, which are ignored. A reserved control type
+is handled like a header of target 3, with its chip field deciding whether it
+passes east. A header for this chip is consumed. A header for all chips (chip
 7) is applied here and also passed east with its payload. Any other packet
 passes east unchanged. Passed words leave 5 cycles after they entered.
 
@@ -257,6 +263,12 @@ Rules for the configuration source:
 
 Errors in configuration
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet sets flags only where it applies, that is for this chip or for all
+chips. A malformed packet for another chip passes east as it came and sets
+nothing here. A word that is neither a control word nor expected by the packet
+or block before it counts as a stray payload word after a packet and as a stray
+sum after a frame block or before any control word since reset.
 
 =====================================================  ======================================  ===================
 case                                                   outcome                                 flag

@@ -2,6 +2,7 @@
 import argparse
 import pathlib
 import random
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -25,7 +26,16 @@ EXPECT_WORD = 1
 EXPECT_PHASE = 2
 EXPECT_LOOSE = 3
 
-TAPS = 4
+
+def package_taps():
+    text = (ROOT / "rtl" / "beam_pkg.sv").read_text()
+    found = re.search(r"localparam int TAPS = (\d+);", text)
+    if not found:
+        raise SystemExit("gen_cases: no TAPS in rtl/beam_pkg.sv")
+    return int(found.group(1))
+
+
+TAPS = package_taps()
 CHECK_INTERVAL = 256
 FRAME = model.FRAME_CYCLES
 RELEASE = model.RELEASE_CYCLE
