@@ -223,13 +223,13 @@ idle cycles may fall between their words.
 Packets
 ~~~~~~~
 
-================  ==================  ==========================================
-target            address             payload
-================  ==================  ==========================================
-coefficients      {beam[4:0], s[3:0]}  two words an entry, bits 31:0 of the entry first
-coarse delays     s (low 4 bits)      one word a delay, delay in bits 5:0
-control           operation bits      none: bit 0 bank swap, bit 1 clear status
-================  ==================  ==========================================
+================  ====================  ================================================
+target            address               payload
+================  ====================  ================================================
+coefficients      {beam[4:0], s[3:0]}   two words an entry, bits 31:0 of the entry first
+coarse delays     s (low 4 bits)        one word a delay, delay in bits 5:0
+control           operation bits        none: bit 0 bank swap, bit 1 clear status
+================  ====================  ================================================
 
 The address increments by one for each entry, modulo 512 for coefficients and
 16 for delays. A control header has no payload whatever its count field, and
@@ -270,24 +270,42 @@ nothing here. A word that is neither a control word nor expected by the packet
 or block before it counts as a stray payload word after a packet and as a stray
 sum after a frame block or before any control word since reset.
 
-=====================================================  ======================================  ===================
-case                                                   outcome                                 flag
-=====================================================  ======================================  ===================
-entry or swap that finds the queue full                dropped                                 ``queue_overflow``
-second swap while one waits                            dropped                                 ``queue_overflow``
-entry ahead of a swap still queued when the swap's      written to its bank, in a cycle not     ``config_error``
-frame starts                                           defined here
-delay of 63                                            ignored, the old delay stays            ``config_error``
-target 3, or a reserved control type                   header and payload ignored (passed on   ``config_error``
-                                                       if for all chips or another chip)
-control word before a packet's last payload word        the packet ends there, a half entry     ``config_error``
-                                                       is dropped, the control word is taken
-payload word with no open packet                       dropped                                 ``config_error``
-control word before a frame block's 32nd sum            the block ends there, the control       ``stray_block``
-                                                       word is taken
-sum word outside a frame block                         dropped                                 ``stray_block``
-forwarded word due to leave in the head's block cycles  dropped                                 ``dropped_word``
-=====================================================  ======================================  ===================
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - flag
+   * - entry or swap that finds the queue full
+     - dropped
+     - ``queue_overflow``
+   * - second swap while one waits
+     - dropped
+     - ``queue_overflow``
+   * - entry ahead of a swap still queued when the swap's frame starts
+     - written to its bank, in a cycle not defined here
+     - ``config_error``
+   * - delay of 63
+     - ignored, the old delay stays
+     - ``config_error``
+   * - target 3, or a reserved control type
+     - header and payload ignored, passed on if for all chips or another chip
+     - ``config_error``
+   * - control word before a packet's last payload word
+     - the packet ends there, a half entry is dropped, the control word is taken
+     - ``config_error``
+   * - payload word with no open packet
+     - dropped
+     - ``config_error``
+   * - control word before a frame block's 32nd sum
+     - the block ends there, the control word is taken
+     - ``stray_block``
+   * - sum word outside a frame block
+     - dropped
+     - ``stray_block``
+   * - forwarded word due to leave in the head's block cycles
+     - dropped
+     - ``dropped_word``
 
 Schedule and latency
 --------------------
@@ -351,14 +369,14 @@ cycles.
 Memories
 --------
 
-======================  ============================  ======  ======================
-memory                  macro                         where   address
-======================  ============================  ======  ======================
-coarse-delay buffer 0   RM_IHPSG13_2P_512x32_c2_bm_bist  top     {s[2:0], f[5:0]}, s < 8
-coarse-delay buffer 1   RM_IHPSG13_2P_512x32_c2_bm_bist  top     {s[2:0], f[5:0]}, s >= 8
-window buffer           RM_IHPSG13_2P_256x32_c2_bm_bist  each partition  {s[3:0], f[3:0]}
-coefficient table       RM_IHPSG13_1P_256x64_c2_bm_bist  each partition  {bank, beam[2:0], s[3:0]}
-======================  ============================  ======  ======================
+=====================  ================================  ==============  ===========================
+memory                 macro                             where           address
+=====================  ================================  ==============  ===========================
+coarse-delay buffer 0  RM_IHPSG13_2P_512x32_c2_bm_bist   top             {s[2:0], f[5:0]}, s < 8
+coarse-delay buffer 1  RM_IHPSG13_2P_512x32_c2_bm_bist   top             {s[2:0], f[5:0]}, s >= 8
+window buffer          RM_IHPSG13_2P_256x32_c2_bm_bist   each partition  {s[3:0], f[3:0]}
+coefficient table      RM_IHPSG13_1P_256x64_c2_bm_bist   each partition  {bank, beam[2:0], s[3:0]}
+=====================  ================================  ==============  ===========================
 
 After reset every word of every memory is written with zeros before the ports
 accept traffic, so no output depends on an unwritten word. A memory word keeps
