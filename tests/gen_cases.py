@@ -461,7 +461,20 @@ def run_frames():
     case.expect(strobe + RELEASE - 2, model.LATE_SUMS, 0)
     case.expect(strobe + RELEASE + 12, model.LATE_SUMS, 1)
     case.exact_words(strobes[0] + model.HEAD_BLOCK_FIRST, strobe - 1)
-    return [case], 20
+
+    # short frames with a late backlog, each closed by a strobe that brings the
+    # next frame's first sample, so the empty slot and that sample enter the slot
+    # queue together at every queue position (15 slots a frame, 32 positions)
+    short = Case("short frames behind a backlog", chip_id=0, edges=4)
+    cycle = load_and_swap(short, 0, 0, beam_rows(rng, spread(rng)), delays=[rng.randint(0, 3) for _ in range(16)])
+    late = [0] + worst_offsets()[1:14]
+    strobes = add_frames(short, cycle + 10, 34, rng, pattern=lambda index: late if index < 33 else even_offsets())
+    short.expect(strobes[0] - 1, model.FRAME_ERROR, 0)
+    short.expect(strobes[1] + 12, model.FRAME_ERROR, 1)
+    short.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
+    short.expect(short.length - 1, model.LATE_SUMS, 0)
+    short.exact_words(0, short.length - 1)
+    return [case, short], 20
 
 
 def run_upstream():
@@ -905,13 +918,19 @@ def run_swap():
 
     # a frame that reads the old bank is still open when the swap comes, so the
     # entries behind the swap must wait for its last slot, for either bank. The
-    # last sample comes late, so that slot's reads follow idle table cycles.
+    # last sample comes in the frame's last cycle, so its slot starts as the next
+    # strobe binds the swap, and idle table cycles come before its reads.
     open_frame = Case("swap while a frame is open", chip_id=0, edges=4)
     loaded = spread(rng)
     cycle = load_and_swap(open_frame, 0, 0, beam_rows(rng, loaded))
-    late_last = even_offsets()[:15] + [150]
-    strobes = add_frames(open_frame, cycle + 10, 16, rng,
-                         pattern=lambda index: late_last if index in (2, 8) else even_offsets())
+    late_last = even_offsets()[:15] + [159]
+
+    def open_pattern(index):
+        if index == 17:
+            return worst_offsets()
+        return late_last if index in (2, 8) else even_offsets()
+
+    strobes = add_frames(open_frame, cycle + 10, 20, rng, pattern=open_pattern)
 
     def late_entries(strobe):
         arrivals = sorted((cycle, value[2]) for cycle, value in open_frame.samples.items()
@@ -927,6 +946,13 @@ def run_swap():
         for address, value in late_entries(strobes[index]).items():
             cycle = open_frame.put_words(cycle, coefficient_words(0, address, [value]))
     open_frame.put(strobes[12] + 20, control(0, swap=True))
+
+    # a swap away from bank 0 while frame 17 still has slots queued at the next
+    # strobe, so the entries behind it wait for its last slot's reads
+    open_frame.put(strobes[17] + 20, control(0, swap=True))
+    cycle = strobes[17] + 21
+    for address, value in list(late_entries(strobes[17]).items())[:14]:
+        cycle = open_frame.put_words(cycle, coefficient_words(0, address, [value]))
     open_frame.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
     for bit in (model.CONFIG_ERROR, model.QUEUE_OVERFLOW):
         open_frame.expect(open_frame.length - 1, bit, 0)
