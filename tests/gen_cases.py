@@ -548,7 +548,31 @@ def run_upstream():
     for bit in (model.LATE_SUMS, model.STRAY_BLOCK, model.UNCLAIMED, model.CONFIG_ERROR):
         case.expect(case.length - 1, bit, 0)
     case.exact_words(0, case.length - 1)
-    return [case], 20
+    cases = [case]
+
+    # a word that is not a control word, with no control word before it since
+    # reset, is a stray sum even when it looks like a payload word
+    for chip in (2, 0):
+        stray = Case(f"stray word after reset, chip {chip}", chip_id=chip, edges=4)
+        stray.put(1, model.payload_word(0x00C0FFEE))
+        stray.expect(0, model.STRAY_BLOCK, 0)
+        stray.expect(14, model.STRAY_BLOCK, 1)
+        stray.expect(14, model.CONFIG_ERROR, 0)
+        clear(stray, 20, chip)
+        stray.expect(25, model.STRAY_BLOCK, 0)
+        strobes = add_frames(stray, 40, 3, rng)
+        if chip:
+            for strobe in strobes:
+                add_block(stray, strobe + RELEASE, rng)
+            stray.put(strobes[-1] + 30, model.sum_word(*random_sum(rng)))
+            stray.expect(strobes[-1] + 29, model.STRAY_BLOCK, 0)
+            stray.expect(strobes[-1] + 45, model.STRAY_BLOCK, 1)
+        stray.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
+        for bit in (model.CONFIG_ERROR, model.UNCLAIMED, model.LATE_SUMS):
+            stray.expect(stray.length - 1, bit, 0)
+        stray.exact_words(0, stray.length - 1)
+        cases.append(stray)
+    return cases, 20
 
 
 def run_head():
@@ -804,6 +828,33 @@ def run_config():
     case.put(end + 2, model.payload_word(0x1234))
     case.expect(end + 20, model.CONFIG_ERROR, 1)
 
+    # malformed packets for other chips pass east as they came and set nothing
+    cycle = window()
+    words = coefficient_words(3, 7 * 16 + 4, [random_entry(rng) for _ in range(4)])[:6]
+    words += [model.header_word(5, model.TARGET_RESERVED, 0x155, 2)] + [rng.getrandbits(32) for _ in range(3)]
+    words += [model.control_word(9, 6 << 17 | 1), rng.getrandbits(32)]
+    words += delay_words(1, 3, [63, 5, 9])[:3]
+    words += [model.control_word(0, 0x1F)]
+    end = case.put_words(cycle, words)
+    case.put_words(end, delay_words(4, 6, [1]))
+    case.expect(end + 20, model.CONFIG_ERROR, 0)
+
+    # a control header has no payload whatever its count, and its operation
+    # bits above bit 1 are ignored
+    cycle = window()
+    case.put(cycle, model.header_word(4, model.TARGET_CONTROL, 0x1FC, 42))
+    end = case.put_words(cycle + 1, delay_words(4, 13, [3]))
+    case.put(end + 2, model.header_word(ALL_CHIPS, model.TARGET_CONTROL, 0x154, 63))
+    end = case.put_words(end + 3, delay_words(4, 14, [0]))
+    case.expect(end + 20, model.CONFIG_ERROR, 0)
+    case.put(end + 22, model.payload_word(0x2A))
+    case.expect(end + 40, model.CONFIG_ERROR, 1)
+    case.put(end + 42, model.header_word(4, model.TARGET_CONTROL, 0x1F6, 7))
+    case.expect(end + 46, model.CONFIG_ERROR, 0)
+    case.put(end + 50, model.payload_word(0x2B))
+    case.expect(end + 49, model.CONFIG_ERROR, 0)
+    case.expect(end + 70, model.CONFIG_ERROR, 1)
+
     # entries still queued when their swap's frame starts: a frame after a
     # late one keeps the lane busy, so few of them drain before the next strobe
     strobe = strobes[11]
@@ -912,6 +963,17 @@ def run_swap():
     case.put(strobes[index] + 50, control(0, swap=True))
     case.put(strobes[index] + 51, control(0, swap=True))
     case.expect(strobes[index] + 70, model.QUEUE_OVERFLOW, 1)
+
+    # a swap with every reserved operation bit set and a count, then one with
+    # reserved bits alone, which does nothing
+    index += 4
+    clear(case, strobes[index] + 10, 0)
+    case.put(strobes[index] + 30, model.header_word(0, model.TARGET_CONTROL, 0x1FD, 21))
+    case.put(strobes[index] + 31, model.payload_word(0x15))
+    case.expect(strobes[index] + 28, model.CONFIG_ERROR, 0)
+    case.expect(strobes[index] + 50, model.CONFIG_ERROR, 1)
+    clear(case, strobes[index] + 60, 0)
+    case.put(strobes[index + 3] + 30, model.header_word(0, model.TARGET_CONTROL, 0x1FC, 0))
     case.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
     case.expect(case.length - 1, model.CONFIG_ERROR, 0)
     case.exact_words(0, case.length - 1)
