@@ -1,0 +1,87 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))views.mk
+
+TOP_FLOW_DIR := $(TOP_ROOT)/flow/beam_engine
+TOP_BUILD ?= $(TOP_ROOT)/build/beam_engine
+TOP_RESULTS = $(TOP_BUILD)/results
+TOP_LOGS = $(TOP_BUILD)/logs
+TOP_REPORTS = $(TOP_BUILD)/reports
+TOP_STAMPS = $(TOP_BUILD)/stamps
+TOP_CPUS ?= 8-11
+TOP_THREADS ?= 4
+TOP_SDC_FILES = $(TOP_ROOT)/constraints/beam_engine_func.sdc $(TOP_ROOT)/constraints/beam_engine_shift.sdc
+
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_BUILD) \
+	RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_LOGS) REPORTS_DIR=$(TOP_REPORTS) \
+	OBJECTS_DIR=$(TOP_BUILD)/objects NUM_CORES=$(TOP_THREADS) \
+	TOP_RTL_FILES="$(TOP_RTL_FILES)" TOP_PARTITION_ABSTRACT=$(TOP_PARTITION_ABSTRACT)
+
+TOP_OPENROAD = cd $(TOP_ROOT) && env TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) \
+	TOP_PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	TOP_SDC=$(TOP_ROOT)/constraints/beam_engine_func.sdc \
+	taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+.PHONY: top-force
+top-force:
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes. Each stamp holds their
+# checksums and is rewritten only when these differ, so its date moves only then.
+define top_stamp
+$(TOP_STAMPS)/$(1).sha: $(2) top-force
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# SYNTHESIS
+$(eval $(call top_stamp,synth,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOP_FLOW_DIR)/config.mk \
+	$(TOP_FLOW_DIR)/views.mk $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_TYP_MACRO_LIBS) $(TOP_MACRO_LEFS),$(TOP_RTL_FILES)))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+
+# OWN STAGES
+# $(1) stage script, $(2) input database, $(3) output database
+define top_stage
+$(call top_stamp,$(1),$(TOP_FLOW_DIR)/$(1).tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_RESULTS)/$(2) $(TOP_SDC_FILES),)
+$(TOP_RESULTS)/$(3): $(TOP_STAMPS)/$(1).sha
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "top: $(1)"
+	@$(TOP_OPENROAD) $(TOP_FLOW_DIR)/$(1).tcl > $(TOP_LOGS)/$(1).log 2>&1 || \
+		{ tail -n 30 $(TOP_LOGS)/$(1).log; echo "top: $(1) failed, see $(TOP_LOGS)/$(1).log"; exit 1; }
+	@test -f $$@ || { echo "top: $(1) wrote no $(3)"; exit 1; }
+endef
+
+$(eval $(call top_stage,floorplan,1_synth.odb,2_1_floorplan.odb))
+$(eval $(call top_stage,macro_place,2_1_floorplan.odb,2_2_macro_place.odb))
+$(eval $(call top_stage,pin_place,2_2_macro_place.odb,2_3_pin_place.odb))
+$(eval $(call top_stage,scan_replace,2_3_pin_place.odb,2_4_scan_replace.odb))
+$(eval $(call top_stage,pdn,2_4_scan_replace.odb,2_5_pdn.odb))
+$(eval $(call top_stage,global_place,2_5_pdn.odb,3_1_global_place.odb))
+$(eval $(call top_stage,scan_stitch,3_1_global_place.odb,3_2_scan_stitch.odb))
+$(eval $(call top_stage,resize,3_2_scan_stitch.odb,3_3_resize.odb))
+$(eval $(call top_stage,detail_place,3_3_resize.odb,3_4_detail_place.odb))
+
+.PHONY: top-synth top-floorplan top-macro-place top-pin-place top-scan-replace top-pdn \
+	top-global-place top-scan-stitch top-resize top-place top-check-floorplan top-early
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_1_floorplan.odb
+top-macro-place: $(TOP_RESULTS)/2_2_macro_place.odb
+top-pin-place: $(TOP_RESULTS)/2_3_pin_place.odb
+top-scan-replace: $(TOP_RESULTS)/2_4_scan_replace.odb
+top-pdn: $(TOP_RESULTS)/2_5_pdn.odb
+top-global-place: $(TOP_RESULTS)/3_1_global_place.odb
+top-scan-stitch: $(TOP_RESULTS)/3_2_scan_stitch.odb
+top-resize: $(TOP_RESULTS)/3_3_resize.odb
+top-place: $(TOP_RESULTS)/3_4_detail_place.odb
+
+# CHECKS
+top-check-floorplan: $(TOP_RESULTS)/3_4_detail_place.odb
+	$(TOP_OPENROAD) -python $(TOP_FLOW_DIR)/check_floorplan_top.py $< $(TOP_FLOW_DIR)/floorplan.tcl \
+		$(TOP_ROOT)/signoff/beam_engine.toml
+
+top-early: $(TOP_RESULTS)/3_4_detail_place.odb
+	cd $(TOP_ROOT) && signoff run signoff/beam_engine.toml --early $< --out $(TOP_BUILD)/signoff_early

@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 3_2_scan_stitch.odb
+
+# LEGALISATION
+# Global placement leaves a few cells over the partitions. They are moved out
+# before the repair, so that it buffers the wires they really have.
+detailed_placement
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+report_design_area
+
+save_stage 3_3_resize.odb
