@@ -28,3 +28,61 @@ name = "beam_partition"
 lef = "build/beam_partition/abstract/beam_partition.lef"
 gds = "build/beam_partition/results/6_final.gds"
 lib = { slow = "build/beam_partition/abstract/beam_partition_slow.lib", fast = "build/beam_partition/abstract/beam_partition_fast.lib", typical = "build/beam_partition/abstract/beam_partition_typ.lib" }
+
+# PORT BUDGETS
+# Ports that the specification leaves to the design: the strap, status and
+# scan ports in functional mode, and every port in shift mode.
+[[timing.port]]
+name = "chip_id*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "status*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_enable"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "chain_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "chip_id*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "chain_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "status*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
