@@ -1,3 +1,6 @@
+# Relative to the project's root, so that the partition's own rules (in the
+# root Makefile) build these views when they are out of date.
+TOP_PARTITION_ABSTRACT ?= build/beam_partition/abstract
 include $(dir $(lastword $(MAKEFILE_LIST)))views.mk
 
 TOP_FLOW_DIR := $(TOP_ROOT)/flow/beam_engine
@@ -14,7 +17,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_BUILD) \
 	RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_LOGS) REPORTS_DIR=$(TOP_REPORTS) \
 	OBJECTS_DIR=$(TOP_BUILD)/objects NUM_CORES=$(TOP_THREADS) \
-	TOP_RTL_FILES="$(TOP_RTL_FILES)" TOP_PARTITION_ABSTRACT=$(TOP_PARTITION_ABSTRACT)
+	TOP_RTL_FILES="$(TOP_RTL_FILES)" TOP_PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION_ABSTRACT))
 
 TOP_OPENROAD = cd $(TOP_ROOT) && env TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) \
 	TOP_PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" TOP_FAST_LIBS="$(TOP_FAST_LIBS)" \
@@ -66,7 +69,7 @@ $(eval $(call top_stage,resize,3_2_scan_stitch.odb,3_3_resize.odb))
 $(eval $(call top_stage,detail_place,3_3_resize.odb,3_4_detail_place.odb))
 
 .PHONY: top-synth top-floorplan top-macro-place top-pin-place top-scan-replace top-pdn \
-	top-global-place top-scan-stitch top-resize top-place top-check-floorplan top-early
+	top-global-place top-scan-stitch top-resize top-place
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_1_floorplan.odb
 top-macro-place: $(TOP_RESULTS)/2_2_macro_place.odb
@@ -78,10 +81,32 @@ top-scan-stitch: $(TOP_RESULTS)/3_2_scan_stitch.odb
 top-resize: $(TOP_RESULTS)/3_3_resize.odb
 top-place: $(TOP_RESULTS)/3_4_detail_place.odb
 
+# TIMING AND PICTURE OF THE PLACED TOP
+$(eval $(call top_stamp,image,$(TOP_RESULTS)/3_4_detail_place.odb $(TOP_FLOW_DIR)/layout_image.py $(TOP_MACRO_LEFS),))
+
+$(TOP_REPORTS)/3_4_detail_place.png: $(TOP_STAMPS)/image.sha
+	@mkdir -p $(TOP_REPORTS)
+	cd $(TOP_ROOT) && echo "read_db $(TOP_RESULTS)/3_4_detail_place.odb; write_def $(TOP_RESULTS)/3_4_detail_place.def" \
+		> $(TOP_BUILD)/write_def.tcl && openroad -no_init -no_splash -exit $(TOP_BUILD)/write_def.tcl > $(TOP_LOGS)/write_def.log 2>&1
+	$$PYTHON_EXE $(TOP_FLOW_DIR)/layout_image.py $(TOP_RESULTS)/3_4_detail_place.def $@ --width 900 \
+		$(foreach lef,$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_MACRO_LEFS),--lef $(abspath $(lef)))
+
+.PHONY: top-image
+top-image: $(TOP_REPORTS)/3_4_detail_place.png
+
 # CHECKS
+.PHONY: top-check-floorplan top-early top-early-synth
 top-check-floorplan: $(TOP_RESULTS)/3_4_detail_place.odb
-	$(TOP_OPENROAD) -python $(TOP_FLOW_DIR)/check_floorplan_top.py $< $(TOP_FLOW_DIR)/floorplan.tcl \
-		$(TOP_ROOT)/signoff/beam_engine.toml
+	cd $(TOP_ROOT) && CHECK_DB=$(TOP_RESULTS)/3_4_detail_place.odb CHECK_COMMON=$(TOP_FLOW_DIR)/common.tcl \
+		openroad -no_init -no_splash -exit $(TOP_FLOW_DIR)/check_floorplan_top.tcl > $(TOP_REPORTS)/check_floorplan_top.txt; \
+		status=$$?; grep -e "^PASS" -e "^FAIL" -e "^CHECK" $(TOP_REPORTS)/check_floorplan_top.txt; exit $$status
 
 top-early: $(TOP_RESULTS)/3_4_detail_place.odb
-	cd $(TOP_ROOT) && signoff run signoff/beam_engine.toml --early $< --out $(TOP_BUILD)/signoff_early
+	cd $(TOP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/beam_engine.toml --early $< --out $(TOP_BUILD)/signoff_early
+
+# In CI the top is synthesised, not placed.
+top-early-synth: $(TOP_RESULTS)/1_synth.odb
+	cd $(TOP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/beam_engine.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+		--out $(TOP_BUILD)/signoff_early_synth
+
+ci: top-early-synth
