@@ -212,3 +212,97 @@ partition-abstract: partition-abstract-lef partition-abstract-lib
 ifneq ($(wildcard flow/beam_engine/flow.mk),)
 include flow/beam_engine/flow.mk
 endif
+
+# ==============================================================================
+# SCAN
+# ==============================================================================
+# Shift simulation of every chain in Icarus. The expected chain lengths are
+# traced in each database, the partition's chains counted into the top's. The
+# databases and netlists are read as they stand: a missing one fails the
+# target, which never starts the layout flow.
+SCAN_BUILD := build/scan
+SCAN_CHAINS := 4
+SCAN_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+SCAN_TRACE := tests/scan/chain_lengths.tcl
+SCAN_SIM := tests/scan/run_scan_shift.py tests/scan/scan_shift_tb.sv
+SCAN_PARTITION_DB := $(PARTITION_RESULTS)/6_final.odb
+SCAN_PARTITION_NETLIST := $(PARTITION_RESULTS)/6_final.v
+
+# The newest placed or routed database of the top.
+SCAN_TOP_RESULTS := $(or $(TOP_RESULTS),build/beam_engine/results)
+SCAN_TOP_DB := $(firstword $(wildcard $(SCAN_TOP_RESULTS)/6_final.odb $(SCAN_TOP_RESULTS)/3_4_detail_place.odb))
+
+# $(1) run name, $(2) netlists, top first, $(3) top module, $(4) chain report
+define scan_sim
+$(SCAN_BUILD)/$(1)/sim.hash: $(4) FORCE
+	@$$(HASH) $$@ $(2) $(4) $(SCAN_SIM)
+
+$(SCAN_BUILD)/$(1)/result.txt: $(SCAN_BUILD)/$(1)/sim.hash
+	@rm -f $$@
+	@$(PYTHON) tests/scan/run_scan_shift.py $(foreach netlist,$(2),--netlist $(netlist)) --top $(3) \
+		--chains $(SCAN_CHAINS) --lengths $(4) --work $(SCAN_BUILD)/$(1) > $$@.part 2>&1 \
+		|| { grep -v "^shift" $$@.part | tail -n 40; exit 1; }
+	@grep -q "^SCAN SHIFT PASS" $$@.part && mv $$@.part $$@
+endef
+
+# PARTITION
+$(SCAN_BUILD)/partition/lengths.hash: FORCE
+	@$(HASH) $@ $(SCAN_PARTITION_DB) $(SCAN_TRACE)
+
+$(SCAN_BUILD)/partition/chains.txt: $(SCAN_BUILD)/partition/lengths.hash
+	@mkdir -p $(@D)
+	@SCAN_DB=$(SCAN_PARTITION_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_REPORT=$@ \
+		$(SCAN_OPENROAD) $(SCAN_TRACE) > $(@D)/chains.log 2>&1 || { tail -5 $(@D)/chains.log; exit 1; }
+	@grep "^chain" $@
+
+$(eval $(call scan_sim,partition,$(SCAN_PARTITION_NETLIST),beam_partition,$(SCAN_BUILD)/partition/chains.txt))
+
+.PHONY: partition-scan-sim
+partition-scan-sim: $(SCAN_BUILD)/partition/result.txt
+	@grep -E "^(chain|time|SCAN)" $<
+
+# TOP
+# The top's netlist is written from the same database that its lengths come
+# from, and the partitions inside it are the partition's routed netlist.
+.PHONY: top-scan-db
+top-scan-db:
+	@test -n "$(SCAN_TOP_DB)" || { echo "top-scan-sim: no 6_final.odb or 3_4_detail_place.odb in $(SCAN_TOP_RESULTS)"; exit 1; }
+
+$(SCAN_BUILD)/top/lengths.hash: $(SCAN_BUILD)/partition/chains.txt top-scan-db FORCE
+	@$(HASH) $@ $(SCAN_TOP_DB) $(SCAN_BUILD)/partition/chains.txt $(SCAN_TRACE)
+
+$(SCAN_BUILD)/top/chains.txt: $(SCAN_BUILD)/top/lengths.hash
+	@mkdir -p $(@D)
+	@echo "top-scan-sim: $(SCAN_TOP_DB)"
+	@SCAN_DB=$(SCAN_TOP_DB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_REPORT=$@ \
+		SCAN_PARTITION_REPORT=$(SCAN_BUILD)/partition/chains.txt SCAN_NETLIST_OUT=$(@D)/beam_engine.v \
+		$(SCAN_OPENROAD) $(SCAN_TRACE) > $(@D)/chains.log 2>&1 || { tail -5 $(@D)/chains.log; exit 1; }
+	@grep "^chain" $@
+
+$(SCAN_BUILD)/top/beam_engine.v: $(SCAN_BUILD)/top/chains.txt
+	@test -f $@
+
+$(eval $(call scan_sim,top,$(SCAN_BUILD)/top/beam_engine.v $(SCAN_PARTITION_NETLIST),beam_engine,$(SCAN_BUILD)/top/chains.txt))
+
+.PHONY: top-scan-sim
+top-scan-sim: $(SCAN_BUILD)/top/result.txt
+	@grep -E "^(chain|time|SCAN)" $<
+
+# BAD INPUTS
+# Copies of the partition netlist with chain 1 cut at its input and with its
+# first flop swapped into another chain. The target passes only when the
+# simulation fails on both.
+.PHONY: partition-scan-sim-bad
+partition-scan-sim-bad: $(SCAN_BUILD)/partition/chains.txt
+	@for mode in cut swap; do \
+		$(PYTHON) tests/scan/break_netlist.py $(SCAN_PARTITION_NETLIST) $(SCAN_BUILD)/bad_$$mode/beam_partition.v \
+			--mode $$mode --chain 1 || exit 1; \
+		$(PYTHON) tests/scan/run_scan_shift.py --netlist $(SCAN_BUILD)/bad_$$mode/beam_partition.v \
+			--top beam_partition --chains $(SCAN_CHAINS) --lengths $< --work $(SCAN_BUILD)/bad_$$mode \
+			> $(SCAN_BUILD)/bad_$$mode/result.txt 2>&1; \
+		status=$$?; grep -E "^(FAIL|SCAN|chain)" $(SCAN_BUILD)/bad_$$mode/result.txt | head -12; \
+		if [ $$status -eq 0 ] || ! grep -q "^FAIL chain 1 bit" $(SCAN_BUILD)/bad_$$mode/result.txt; then \
+			echo "partition-scan-sim-bad: the $$mode netlist was not caught"; exit 1; \
+		fi; \
+		echo "partition-scan-sim-bad: the $$mode netlist fails as it must"; \
+	done
