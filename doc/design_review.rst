@@ -83,7 +83,7 @@ run (``+test=...``) or flow run that covers it.
      - medium
      - The top times ``cfg_write`` to reach the table in a free cycle. The
        partition asserts that a write never meets a read.
-     - ``config_traffic``, assertion in ``coefficient_table``
+     - ``config_traffic``, assertion in ``beam_partition``
    * - R10
      - The plan's 54% utilisation (cells over the core less macros) is not
        the figure that the tools report (cells and macros over the core).
