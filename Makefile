@@ -7,7 +7,7 @@ HASH := $(PYTHON) flow/scripts/stage_hash.py
 .SECONDARY:
 
 .PHONY: all ci FORCE
-all: partition-place
+all: partition-final partition-abstract
 
 # Other levels add their own prerequisites to ci.
 ci: partition-timing partition-check partition-early
@@ -114,25 +114,71 @@ $(eval $(call partition_stage,detail_place,3_3_repair_design.odb,3_4_placed.odb)
 .PHONY: partition-place
 partition-place: partition-detail_place
 
-# TIMING AT PLACEMENT
+$(eval $(call partition_stage,clock_tree,3_4_placed.odb,4_1_cts.odb))
+$(eval $(call partition_stage,global_route,4_1_cts.odb,5_1_global_route.odb))
+$(eval $(call partition_stage,detail_route,5_1_global_route.odb,5_2_route.odb))
+$(eval $(call partition_stage,fill,5_2_route.odb,5_3_fill.odb))
+$(eval $(call partition_stage,final,5_3_fill.odb,6_final.odb))
+
+# The final stage writes its DEF, netlist and SPEF beside the database.
+$(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef: \
+		$(PARTITION_RESULTS)/6_final.odb
+	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
+
+.PHONY: partition-route partition-final
+partition-route: partition-fill
+partition-final: partition-gds partition-timing-final
+
+# GDS
+# The routed DEF streamed with the kit's layer map, with the cells and SRAMs
+# taken from their GDS.
+PARTITION_CELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+PARTITION_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(PARTITION_STAMPS)/gds.hash: $(PARTITION_RESULTS)/6_final.def FORCE
+	@$(HASH) $@ $< flow/scripts/merge_gds.py
+
+$(PARTITION_RESULTS)/6_final.gds: $(PARTITION_STAMPS)/gds.hash
+	$$PYTHON_EXE flow/scripts/merge_gds.py $(PARTITION_RESULTS)/6_final.def $@ --top beam_partition \
+		--map $(PARTITION_LAYER_MAP) $(foreach lef,$(PARTITION_TECH_LEF) $(PARTITION_CELL_LEF) $(PARTITION_SRAM_LEFS),--lef $(lef)) \
+		$(foreach gds,$(PARTITION_CELL_GDS) $(PARTITION_SRAM_GDS),--cells $(gds)) \
+		> $(PARTITION_LOGS)/6_final_gds.log 2>&1 || (tail -20 $(PARTITION_LOGS)/6_final_gds.log; exit 1)
+	@tail -1 $(PARTITION_LOGS)/6_final_gds.log
+
+.PHONY: partition-gds
+partition-gds: $(PARTITION_RESULTS)/6_final.gds
+
+# TIMING REPORTS
 # Each mode in a session of its own, with the constraints as sign-off reads them.
-$(PARTITION_STAMPS)/timing.hash: $(PARTITION_RESULTS)/3_4_placed.odb FORCE
-	@$(HASH) $@ $< $(PARTITION_FLOW)/report_timing.tcl constraints/beam_partition_func.sdc \
-		constraints/beam_partition_shift.sdc
+# $(1) database without extension, $(2) parasitics (placement, global_routing or
+# a SPEF), $(3) 1 once the clock tree is built, $(4) further inputs
+define partition_timing
+$$(PARTITION_STAMPS)/timing_$(1).hash: $$(PARTITION_RESULTS)/$(1).odb $(4) FORCE
+	@$$(HASH) $$@ $$(PARTITION_RESULTS)/$(1).odb $(4) $$(PARTITION_FLOW)/report_timing.tcl $$(PARTITION_FLOW)/settings.tcl \
+		constraints/beam_partition_func.sdc constraints/beam_partition_shift.sdc
 
-$(PARTITION_REPORTS)/3_4_placed_figures.txt: $(PARTITION_STAMPS)/timing.hash
-	@rm -f $@.part
+$$(PARTITION_REPORTS)/$(1)_figures.txt: $$(PARTITION_STAMPS)/timing_$(1).hash
+	@rm -f $$@.part
 	@for mode in func shift; do \
-		$(PARTITION_ENV) INPUT=$(PARTITION_RESULTS)/3_4_placed.odb MODE=$$mode FIGURES=$@.part \
-		MODE_SDC=constraints/beam_partition_$$mode.sdc \
-		$(OPENROAD) $(PARTITION_FLOW)/report_timing.tcl > $(PARTITION_LOGS)/3_4_timing_$$mode.log 2>&1 \
-		|| { tail -20 $(PARTITION_LOGS)/3_4_timing_$$mode.log; exit 1; }; \
+		$$(PARTITION_ENV) INPUT=$$(PARTITION_RESULTS)/$(1).odb STAGE=$(1) MODE=$$$$mode FIGURES=$$@.part \
+		MODE_SDC=constraints/beam_partition_$$$$mode.sdc PARASITICS=$(2) CLOCK_TREE_BUILT=$(3) \
+		$$(OPENROAD) $$(PARTITION_FLOW)/report_timing.tcl > $$(PARTITION_LOGS)/$(1)_timing_$$$$mode.log 2>&1 \
+		|| { tail -20 $$(PARTITION_LOGS)/$(1)_timing_$$$$mode.log; exit 1; }; \
 	done
-	mv $@.part $@
-	@cat $@
+	mv $$@.part $$@
+	@cat $$@
+endef
 
-.PHONY: partition-timing
+$(eval $(call partition_timing,3_4_placed,placement,0))
+$(eval $(call partition_timing,4_1_cts,placement,1))
+$(eval $(call partition_timing,5_1_global_route,global_routing,1))
+$(eval $(call partition_timing,6_final,$(PARTITION_RESULTS)/6_final.spef,1,$(PARTITION_RESULTS)/6_final.spef))
+
+.PHONY: partition-timing partition-timing-cts partition-timing-route partition-timing-final
 partition-timing: $(PARTITION_REPORTS)/3_4_placed_figures.txt
+partition-timing-cts: $(PARTITION_REPORTS)/4_1_cts_figures.txt
+partition-timing-route: $(PARTITION_REPORTS)/5_1_global_route_figures.txt
+partition-timing-final: $(PARTITION_REPORTS)/6_final_figures.txt
 
 # LAYOUT PICTURE
 $(PARTITION_STAMPS)/image.hash: $(PARTITION_RESULTS)/3_4_placed.odb FORCE
@@ -145,8 +191,15 @@ $(PARTITION_REPORTS)/3_4_placed.png: $(PARTITION_STAMPS)/image.hash
 	$$PYTHON_EXE flow/scripts/layout_image.py $(PARTITION_RESULTS)/3_4_placed.def $@ \
 		$(foreach lef,$(PARTITION_TECH_LEF) $(PARTITION_CELL_LEF) $(PARTITION_SRAM_LEFS),--lef $(lef))
 
+$(PARTITION_STAMPS)/image_routed.hash: $(PARTITION_RESULTS)/6_final.def FORCE
+	@$(HASH) $@ $< flow/scripts/layout_image.py
+
+$(PARTITION_REPORTS)/6_final.png: $(PARTITION_STAMPS)/image_routed.hash
+	$$PYTHON_EXE flow/scripts/layout_image.py $(PARTITION_RESULTS)/6_final.def $@ \
+		$(foreach lef,$(PARTITION_TECH_LEF) $(PARTITION_CELL_LEF) $(PARTITION_SRAM_LEFS),--lef $(lef))
+
 .PHONY: partition-image
-partition-image: $(PARTITION_REPORTS)/3_4_placed.png
+partition-image: $(PARTITION_REPORTS)/3_4_placed.png $(PARTITION_REPORTS)/6_final.png
 
 # FLOORPLAN AND SCAN CHECK
 .PHONY: partition-check
@@ -161,16 +214,16 @@ partition-early: $(PARTITION_RESULTS)/3_4_placed.odb
 	signoff run signoff/beam_partition.toml --early $< --out $(PARTITION_BUILD)/signoff_early
 
 # ABSTRACT
-# The LEF comes from the power grid database, the first with pins and supply
-# pins. Timing views come from the placed database, one session per corner.
+# The LEF and the timing views come from the routed partition. Each view is
+# written in a session with its corner alone and the routed layout's SPEF.
 PARTITION_ABSTRACT := $(PARTITION_BUILD)/abstract
 
-$(PARTITION_STAMPS)/abstract_lef.hash: $(PARTITION_RESULTS)/2_5_power_grid.odb FORCE
+$(PARTITION_STAMPS)/abstract_lef.hash: $(PARTITION_RESULTS)/6_final.odb FORCE
 	@$(HASH) $@ $< $(PARTITION_FLOW)/abstract_lef.tcl
 
 $(PARTITION_ABSTRACT)/beam_partition.lef: $(PARTITION_STAMPS)/abstract_lef.hash
 	@mkdir -p $(PARTITION_ABSTRACT)
-	INPUT=$(PARTITION_RESULTS)/2_5_power_grid.odb OUTPUT=$@ \
+	INPUT=$(PARTITION_RESULTS)/6_final.odb OUTPUT=$@ \
 		$(OPENROAD) $(PARTITION_FLOW)/abstract_lef.tcl > $(PARTITION_LOGS)/abstract_lef.log 2>&1 \
 		|| (tail -20 $(PARTITION_LOGS)/abstract_lef.log; exit 1)
 
@@ -188,14 +241,15 @@ PARTITION_LIBS_fast = $(PARTITION_FAST_LIBS)
 PARTITION_LIBS_typ = $(PARTITION_TYP_LIBS)
 
 define partition_model
-$$(PARTITION_STAMPS)/model_$(1).hash: $$(PARTITION_RESULTS)/3_4_placed.odb $$(PARTITION_ABSTRACT)/beam_partition_model.sdc FORCE
-	@$$(HASH) $$@ $$(PARTITION_RESULTS)/3_4_placed.odb $$(PARTITION_ABSTRACT)/beam_partition_model.sdc \
-		$$(PARTITION_FLOW)/timing_model.tcl
+$$(PARTITION_STAMPS)/model_$(1).hash: $$(PARTITION_RESULTS)/6_final.odb $$(PARTITION_RESULTS)/6_final.spef \
+		$$(PARTITION_ABSTRACT)/beam_partition_model.sdc FORCE
+	@$$(HASH) $$@ $$(PARTITION_RESULTS)/6_final.odb $$(PARTITION_RESULTS)/6_final.spef \
+		$$(PARTITION_ABSTRACT)/beam_partition_model.sdc $$(PARTITION_FLOW)/timing_model.tcl
 
 $$(PARTITION_ABSTRACT)/beam_partition_$(1).lib: $$(PARTITION_STAMPS)/model_$(1).hash
 	@echo "timing model $(1): $$@"
-	@CORNER=$(1) CORNER_LIBS="$$(PARTITION_LIBS_$(1))" INPUT=$$(PARTITION_RESULTS)/3_4_placed.odb \
-		MODEL_SDC=$$(PARTITION_ABSTRACT)/beam_partition_model.sdc OUTPUT=$$@ \
+	@CORNER=$(1) CORNER_LIBS="$$(PARTITION_LIBS_$(1))" INPUT=$$(PARTITION_RESULTS)/6_final.odb \
+		SPEF=$$(PARTITION_RESULTS)/6_final.spef MODEL_SDC=$$(PARTITION_ABSTRACT)/beam_partition_model.sdc OUTPUT=$$@ \
 		$$(OPENROAD) $$(PARTITION_FLOW)/timing_model.tcl > $$(PARTITION_LOGS)/timing_model_$(1).log 2>&1 \
 		|| (tail -20 $$(PARTITION_LOGS)/timing_model_$(1).log; exit 1)
 endef
@@ -205,6 +259,24 @@ $(foreach corner,slow fast typ,$(eval $(call partition_model,$(corner))))
 partition-abstract-lef: $(PARTITION_ABSTRACT)/beam_partition.lef
 partition-abstract-lib: $(foreach corner,slow fast typ,$(PARTITION_ABSTRACT)/beam_partition_$(corner).lib)
 partition-abstract: partition-abstract-lef partition-abstract-lib
+
+# PIN MAP
+# The committed pin map is written from the routed partition.
+$(PARTITION_STAMPS)/pins.hash: $(PARTITION_RESULTS)/6_final.odb FORCE
+	@$(HASH) $@ $< flow/scripts/pin_map.tcl
+
+doc/partition_pins.rst: $(PARTITION_STAMPS)/pins.hash
+	INPUT=$(PARTITION_RESULTS)/6_final.odb OUTPUT=$@ $(OPENROAD) flow/scripts/pin_map.tcl \
+		> $(PARTITION_LOGS)/pin_map.log 2>&1 || (tail -20 $(PARTITION_LOGS)/pin_map.log; exit 1)
+
+.PHONY: partition-pins
+partition-pins: doc/partition_pins.rst
+
+# SIGN-OFF
+# Every check in both modes, on the routed partition. It takes a while.
+.PHONY: partition-signoff
+partition-signoff: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/1_2_yosys.v
+	signoff run signoff/beam_partition.toml --out $(PARTITION_BUILD)/signoff_full
 
 # ==============================================================================
 # OTHER LEVELS

@@ -12,10 +12,33 @@ set tie_high_cell sg13g2_tiehi
 set scan_out_gate_cell sg13g2_and2_1
 set scan_out_enable test_mode
 
+# CLOCK TREE
+set clock_cluster_size 8         ;# Liberty's fanout limit
+set clock_cluster_diameter 60    ;# um
+set clock_buffer_distance 100    ;# um between trunk buffers
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# TIMING REPAIR
+set setup_margin 0.10            ;# ns
+set hold_margin 0.10             ;# ns
+
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set supply_pin_layer TopMetal1
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Global-route capacity kept back on each layer, most on Metal2 where the pins are.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# WIRE RC
+# The platform's Metal5 capacitance is half what the extraction rules give for
+# this partition's Metal5 signal wires, which run between the Metal5 straps
+# (0.174 fF/um fitted over all routed nets). Estimates use the fitted figure
+# times sign-off's 1.12 at the slow corner. The other layers' figures lie at or
+# above extraction and stay. set_layer_rc needs the resistance as well, or it
+# sets it to zero, so the platform's figure is repeated.
+set metal5_rc {-resistance 6.84051e-4 -capacitance 1.95e-4}   ;# kOhm/um, pF/um
 
 # PLACEMENT RULES
 # SRAM master, the core edge it lies on and the orientation that turns its pin

@@ -5,8 +5,9 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(INPUT)
 
+# The port budgets count from the registers' mean clock arrival on the built tree.
+set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(SPEF)
 
 write_timing_model -library_name beam_partition_$::env(CORNER) -cell_name beam_partition $::env(OUTPUT)

@@ -47,6 +47,9 @@ straps = picture.layer(12, 0)
 canvas.shapes(outline).insert(top.bbox())
 for instance in top.each_inst():
     master = instance.cell.name
+    # Fillers would cover the free rows.
+    if re.match(r"^sg13g2_fill_", master):
+        continue
     for name, pattern, _ in kinds:
         if re.match(pattern, master):
             canvas.shapes(layers[name]).insert(instance.bbox())
