@@ -8,10 +8,11 @@ set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Each round of diodes reroutes the nets that it touched.
+# Each round of diodes reroutes the nets that it touched. On detailed routes
+# repair_antennas runs one iteration a call.
 set round 0
 while {[check_antennas] && $round < 3} {
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+  repair_antennas $antenna_cell -ratio_margin 30
   detailed_route {*}$route_args
   incr round
 }
