@@ -284,6 +284,7 @@ partition-signoff: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final
 ifneq ($(wildcard flow/beam_engine/flow.mk),)
 include flow/beam_engine/flow.mk
 endif
+include tests/verify.mk
 
 # ==============================================================================
 # SCAN

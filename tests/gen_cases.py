@@ -1243,13 +1243,16 @@ def write_run(name, cases, preroll):
 
 
 def main():
-    global TAPS
+    global TAPS, CASES
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
     parser.add_argument("--taps", type=int, default=TAPS, choices=range(3, 7),
                         help="interpolator taps of the RTL package")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES,
+                        help="folder of the cases, tests/cases by default")
     args = parser.parse_args()
     TAPS = args.taps
+    CASES = args.out
     failed = False
     for name in args.runs:
         try:
