@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 # inputs need up to 0.9 ns of hold at the slow corner and their read paths are
 # the longest in the partition, so the chain is taken out down to the buffer
 # that drives the pins. The SRAMs are then clocked about 0.8 ns before the
-# registers, which the write paths' 6 ns of setup slack allows.
+# registers, which leaves the write paths 4 ns of setup slack.
 set chain {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
