@@ -3,7 +3,7 @@ design = "designs/beam_partition.json"
 
 [files]
 synth = "build/beam_partition/results/1_2_yosys.v"
-odb = "build/beam_partition/results/3_4_placed.odb"
+odb = "build/beam_partition/results/6_final.odb"
 gds = "build/beam_partition/results/6_final.gds"
 
 [[mode]]
@@ -36,3 +36,19 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The top's bench tests the partition where it stands, with the top's own SRAMs.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into four chains after synthesis, each ending in a lockup latch and a gate with test_mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch (sg13g2_dllrq_1), which gives the next level's first flop half a cycle of hold margin"
