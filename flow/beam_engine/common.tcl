@@ -53,7 +53,7 @@ proc floorplan_geometry {} {
     sram_height [ord::dbu_to_microns [$sram getHeight]] \
     west_strip 725.28 \
     east_strip 384.00 \
-    spine 100.38 \
+    spine 140.28 \
     column_channel 20.16 \
     edge_channel 20.16 \
     core_margin_x 4.80 \

@@ -81,6 +81,19 @@ top-scan-stitch: $(TOP_RESULTS)/3_2_scan_stitch.odb
 top-resize: $(TOP_RESULTS)/3_3_resize.odb
 top-place: $(TOP_RESULTS)/3_4_detail_place.odb
 
+# TRIAL GLOBAL ROUTE OF THE PLACED TOP
+$(eval $(call top_stamp,route_trial,$(TOP_FLOW_DIR)/route_trial.tcl $(TOP_FLOW_DIR)/common.tcl \
+	$(TOP_RESULTS)/3_4_detail_place.odb $(TOP_SDC_FILES),))
+
+$(TOP_REPORTS)/3_5_route_trial.log: $(TOP_STAMPS)/route_trial.sha
+	@echo "top: route_trial"
+	@$(TOP_OPENROAD) $(TOP_FLOW_DIR)/route_trial.tcl > $@.part 2>&1 || { tail -n 30 $@.part; exit 1; }
+	@mv $@.part $@
+	@grep -A 9 "GRT-0096" $@
+
+.PHONY: top-route-trial
+top-route-trial: $(TOP_REPORTS)/3_5_route_trial.log
+
 # TIMING AND PICTURE OF THE PLACED TOP
 $(eval $(call top_stamp,image,$(TOP_RESULTS)/3_4_detail_place.odb $(TOP_FLOW_DIR)/layout_image.py $(TOP_MACRO_LEFS),))
 

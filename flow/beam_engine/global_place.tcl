@@ -50,7 +50,7 @@ foreach entry $rows {
 puts "sum buffer: [llength $rows] registers in 48 bands from y [ord::dbu_to_microns $first_row_y] um"
 
 # GLOBAL PLACEMENT
-global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+global_placement -density 0.60 -pad_left 1 -pad_right 1
 
 foreach entry $rows {
   [lindex $entry 2] setPlacementStatus PLACED
