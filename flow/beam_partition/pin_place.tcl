@@ -58,9 +58,15 @@ set segment_start [expr {[[$block getCoreArea] xMin] / double($dbu) + 2.0}]
 set segment_end [expr {[[$window getBBox] xMin] / double($dbu) - 2.0}]
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
-# Neighbouring pins alternate between Metal2 and Metal4, on the 0.48 um
-# vertical track grid, spread evenly over the segment.
-set track 0.48
+# Neighbouring pins alternate between Metal2 and Metal4, so pins on one layer
+# stand two pitches apart. The pitch is the largest whole number of the layers'
+# tracks that fits every pin in the segment, and at least two tracks.
+set track 0
+foreach layer $pin_layers {
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  set track [expr {max($track, [lindex [$grid getGridPatternX 0] 2])}]
+}
+set track [expr {double($track) / $dbu}]
 set pitch [expr {floor(($segment_end - $segment_start) / [llength $ordered] / $track) * $track}]
 if {$pitch < 2 * $track} {
   error "pin_place: [llength $ordered] pins do not fit in [format %.1f [expr {$segment_end - $segment_start}]] um"
@@ -68,7 +74,7 @@ if {$pitch < 2 * $track} {
 set x [expr {ceil($segment_start / $track) * $track}]
 set index 0
 foreach name $ordered {
-  set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
+  set layer [lindex $pin_layers [expr {$index % 2}]]
   place_pin -pin_name $name -layer $layer -location [list $x $die_top] -pin_size {0.20 0.80} -force_to_die_boundary
   set x [expr {$x + $pitch}]
   incr index

@@ -1,9 +1,18 @@
 # FLOORPLAN
 set utilization 0.54             ;# cell area after scan over the core less macros and halos
-set aspect_ratio 2.0             ;# core width over height
 set macro_halo 20.0              ;# keep-out around each SRAM, um
 set core_margin_x 4.80
 set core_margin_y 3.78
+
+# TOP OUTLINE
+# The top places the partitions 2x2 between its west and east strips, so the
+# partition's own aspect is derived from these widths in the floorplan stage.
+set top_aspect_ratio 2.0         ;# die width over height
+set top_west_strip 725.0         ;# coarse-delay SRAMs and the west-edge logic, um
+set top_column_channel 20.0      ;# between the partition columns, um
+set top_east_strip 300.0         ;# chain adder and sum buffer, um
+set top_spine 100.0              ;# buses between the partition rows, um
+set top_edge_channels 43.0       ;# south and north channels with the rounding to rows, um
 
 # SCAN
 set scan_chains 4

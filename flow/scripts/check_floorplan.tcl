@@ -174,10 +174,18 @@ set openroad_utilization [expr {($cell_area + $macro_area) / $core_area}]
 result [expr {abs($planned - $utilization) <= 0.01}] utilization \
   [format "%.1f%% at the floorplan (target %.0f%%), %.1f%% placed with repair cells, OpenROAD's figure %.1f%%" \
     [expr {100 * $planned}] [expr {100 * $utilization}] [expr {100 * $placed_utilization}] [expr {100 * $openroad_utilization}]]
-set width [um [$core dx]]
-set height [um [$core dy]]
-result [expr {abs($width / $height - $aspect_ratio) <= 0.1}] aspect_ratio \
-  [format "core %.2f x %.2f um, ratio %.2f" $width $height [expr {$width / $height}]]
+
+# ASPECT
+# The partition's shape serves the top's: four dies about the spine between
+# the top's strips must give the top's ratio.
+set width [um [$die dx]]
+set height [um [$die dy]]
+set top_width [expr {$top_west_strip + $top_column_channel + $top_east_strip + 2 * $width}]
+set top_height [expr {$top_spine + $top_edge_channels + 2 * $height}]
+set top_ratio [expr {$top_width / $top_height}]
+result [expr {abs($top_ratio - $top_aspect_ratio) <= 0.05}] aspect_ratio \
+  [format "die %.2f x %.2f um (ratio %.2f, core %.2f x %.2f um), top %.0f x %.0f um, ratio %.3f (target %.1f)" \
+    $width $height [expr {$width / $height}] [um [$core dx]] [um [$core dy]] $top_width $top_height $top_ratio $top_aspect_ratio]
 
 # PINS
 set window_left [$core xMax]
