@@ -9,3 +9,4 @@ beam_partition_power_grid,2026-12-24,beam_partition,detailed placement,0.715,0.0
 beam_engine_first_placement_before,2026-12-24,beam_engine,detailed placement,-1.216,-9.448,-0.251,,,,
 beam_engine_first_placement,2026-12-24,beam_engine,detailed placement,-0.007,-0.054,-0.106,,,573604,6983bbc
 beam_partition_routed,2026-12-24,beam_partition,signoff,0.692,0.000,0.093,0,0,296605,90f26d2
+beam_partition_outline,2026-12-24,beam_partition,signoff,0.703,0.000,0.066,0,0,294613,0718aea
