@@ -109,8 +109,8 @@ figure                             before                  after
 partition die (um)                 1171.20 x 593.46        1004.16 x 691.74
 partition core (um)                1161.60 x 585.90        994.56 x 684.18
 partition ratio                    1.97                    1.45
-top, 300 um east strip (um)        3387 x 1330, 2.55       3053 x 1526, 2.00
-top, 384 um east strip (um)        3472 x 1331, 2.61       3138 x 1527, 2.05
+top, plan's strips (um)            3387 x 1330, 2.55       3053 x 1526, 2.00
+top, present strips (um)           3472 x 1368, 2.54       3138 x 1565, 2.01
 pin pitch, span (um)               2.40, 7.2 to 417.6      1.44, 7.2 to 253.4
 setup, func, slow / typ / fast     +0.692 / +2.269 /       +0.703 / +2.169 /
 (ns)                               +2.950                  +2.884
@@ -138,8 +138,11 @@ before.
 Not checked
 -----------
 
-- The top was not rebuilt on the new abstract. Its present geometry, with a
-  384 um east strip, gives a ratio of 2.05 with this partition.
+- The top was not rebuilt on the new abstract in this run. The derivation
+  uses the plan's 300 um east strip and 100 um spine. The top as now laid out
+  has a 384 um east strip and a 140 um spine (the row of present strips
+  above). They add 84 um to the width and 40 um to the height, so the ratio
+  stays at 2.01.
 - DRC ran without the density rules, and the SRAMs are black boxes to DRC and
   LVS, as before.
 - The timing views use the nominal SPEF, which sign-off scales per corner.
