@@ -2,6 +2,12 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_3_resize.odb
 
 # LEGALISATION AND SETUP REPAIR
+# The resizer puts some buffers on the straight line between their pins, over
+# the partitions, and legalisation moves them hundreds of um. Their nets are
+# repaired once more before the setup repair.
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0

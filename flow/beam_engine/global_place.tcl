@@ -8,13 +8,15 @@ dict with geometry {}
 # SUM BUFFER
 # The chain adder's sum buffer (2 banks x 4 partitions x 8 beams x 48 bits) is
 # placed by bit before anything else: the 64 registers of bit i fill a band of
-# seven rows at the east edge of the east strip, bit 0 to the south. Each band
-# then holds its own 64-to-1 read multiplexer and the spine data bit that writes
+# rows at the east edge of the east strip, bit 0 to the south. Each band then
+# holds its own 64-to-1 read multiplexer and the spine data bit that writes
 # it. Left to itself, the placer drew a third of these registers, with the
-# adder's control, to the partitions' pins in the west.
+# adder's control, to the partitions' pins in the west. Bands of eight rows,
+# or registers closer than one per 20 um, crowded the horizontal layers at the
+# band's west face.
 set rows_per_band 7
 set per_row 10
-set pitch [ord::microns_to_dbu 17.76]
+set pitch [ord::microns_to_dbu 20.16]
 set row_height [ord::microns_to_dbu 3.78]
 lassign [list [[$block getCoreArea] yMin] [[$block getCoreArea] yMax] [[$block getCoreArea] xMax]] core_low core_high core_east
 
@@ -47,10 +49,10 @@ foreach entry $rows {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
 }
-puts "sum buffer: [llength $rows] registers in 48 bands from y [ord::dbu_to_microns $first_row_y] um"
+puts "sum buffer: [llength $rows] registers in 48 bands of $rows_per_band rows by $per_row from y [ord::dbu_to_microns $first_row_y] um"
 
 # GLOBAL PLACEMENT
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.70 -pad_left 1 -pad_right 1
 
 foreach entry $rows {
   [lindex $entry 2] setPlacementStatus PLACED

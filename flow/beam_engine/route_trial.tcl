@@ -15,3 +15,5 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -corner slow -path_group clk -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -path_group clk -fields {fanout}
