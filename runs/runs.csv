@@ -10,3 +10,6 @@ beam_engine_first_placement_before,2026-12-24,beam_engine,detailed placement,-1.
 beam_engine_first_placement,2026-12-24,beam_engine,detailed placement,-0.007,-0.054,-0.106,,,573604,6983bbc
 beam_partition_routed,2026-12-24,beam_partition,signoff,0.692,0.000,0.093,0,0,296605,90f26d2
 beam_partition_outline,2026-12-24,beam_partition,signoff,0.703,0.000,0.066,0,0,294613,0718aea
+beam_engine_spine_100,2026-12-24,beam_engine,global route (trial),-2.850,-252.930,-0.133,1634,,,6983bbc
+beam_engine_spine_140,2026-12-24,beam_engine,global route (trial),-0.340,-18.210,0.029,23,,575156,ff97cdb
+beam_engine_partition_1004,2026-12-24,beam_engine,global route (trial),-0.600,-55.540,0.072,0,,576732,0e84177
