@@ -13,6 +13,7 @@ export SYNTH_HDL_FRONTEND = slang
 # The partition is a black box here, and the two-port SRAMs come from the kit's
 # SRAM library, which the platform does not carry.
 export SYNTH_BLACKBOXES = beam_partition
+export SYNTH_CANONICALIZE_TCL = $(TOP_ROOT)/flow/beam_engine/synth_blackbox.tcl
 export ADDITIONAL_LEFS = $(TOP_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(TOP_TYP_MACRO_LIBS)
 export ADDITIONAL_GDS = $(TOP_SRAM_DIR)/gds/$(TOP_SRAM).gds

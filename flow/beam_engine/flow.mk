@@ -38,12 +38,15 @@ $(TOP_STAMPS)/$(1).sha: $(2) top-force
 endef
 
 # SYNTHESIS
-$(eval $(call top_stamp,synth,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOP_FLOW_DIR)/config.mk \
+$(eval $(call top_stamp,synth,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/synth_blackbox.tcl \
 	$(TOP_FLOW_DIR)/views.mk $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(TOP_TYP_MACRO_LIBS) $(TOP_MACRO_LEFS),$(TOP_RTL_FILES)))
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) $@
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_ORFS) synth
 
 # OWN STAGES
@@ -117,9 +120,14 @@ top-check-floorplan: $(TOP_RESULTS)/3_4_detail_place.odb
 top-early: $(TOP_RESULTS)/3_4_detail_place.odb
 	cd $(TOP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/beam_engine.toml --early $< --out $(TOP_BUILD)/signoff_early
 
-# In CI the top is synthesised, not placed.
-top-early-synth: $(TOP_RESULTS)/1_synth.odb
-	cd $(TOP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/beam_engine.toml --early $(TOP_RESULTS)/1_2_yosys.v \
-		--out $(TOP_BUILD)/signoff_early_synth
+# In CI the top is synthesised, not placed, with the partition as a black box
+# from its RTL, so that CI need not route the partition for its views.
+TOP_CI_BUILD = $(TOP_ROOT)/build/beam_engine_ci
+
+top-early-synth:
+	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/flow.mk TOP_BUILD=$(TOP_CI_BUILD) TOP_PARTITION_ABSTRACT= \
+		$(TOP_CI_BUILD)/results/1_2_yosys.v
+	cd $(TOP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/beam_engine.toml --early $(TOP_CI_BUILD)/results/1_2_yosys.v \
+		--out $(TOP_CI_BUILD)/signoff_early
 
 ci: top-early-synth
