@@ -86,3 +86,28 @@ output_ns = [0.0, 5.0]
 name = "status*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and stitched by location into four segments after placement, each ending in a lockup latch ahead of u_partition0's chain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top scan segment ends in a lockup latch (sg13g2_dllrq_1), which gives u_partition0's first flop half a cycle of hold margin"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and released through the two-stage synchroniser u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode hands rst_n straight to the registers, and the tester holds it high while the chains shift"
