@@ -52,7 +52,8 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v
 # OWN STAGES
 # $(1) stage script, $(2) input database, $(3) output database
 define top_stage
-$(call top_stamp,$(1),$(TOP_FLOW_DIR)/$(1).tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_RESULTS)/$(2) $(TOP_SDC_FILES),)
+$(call top_stamp,$(1),$(TOP_FLOW_DIR)/$(1).tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_RESULTS)/$(2) $(TOP_SDC_FILES) \
+	$(TOP_SLOW_LIBS) $(TOP_FAST_LIBS),)
 $(TOP_RESULTS)/$(3): $(TOP_STAMPS)/$(1).sha
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	@echo "top: $(1)"
@@ -86,7 +87,7 @@ top-place: $(TOP_RESULTS)/3_4_detail_place.odb
 
 # TRIAL GLOBAL ROUTE OF THE PLACED TOP
 $(eval $(call top_stamp,route_trial,$(TOP_FLOW_DIR)/route_trial.tcl $(TOP_FLOW_DIR)/common.tcl \
-	$(TOP_RESULTS)/3_4_detail_place.odb $(TOP_SDC_FILES),))
+	$(TOP_RESULTS)/3_4_detail_place.odb $(TOP_SDC_FILES) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS),))
 
 $(TOP_REPORTS)/3_5_route_trial.log: $(TOP_STAMPS)/route_trial.sha
 	@echo "top: route_trial"
