@@ -8,8 +8,6 @@ placed abstract (1171.20 x 593.46 um, Liberty written from the placed
 partition), so every figure below is an estimate: ideal clocks, wires
 estimated from placement, slow corner.
 
-.. image:: beam_engine_placed.png
-
 ===============================  =====================================  ===========
 object                           place (um)                             orientation
 ===============================  =====================================  ===========

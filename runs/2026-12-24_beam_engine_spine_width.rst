@@ -78,8 +78,10 @@ setup TNS, global route            -28.54 ns               -55.54 ns
 
 The last placement has 29,361 cells of 576,732 um2 (east strip 315,798, west
 strip 253,679, spine 7,256). The floorplan check passes, and early sign-off
-is ``SIGNOFF PARTIAL`` with nothing failing. The picture in this folder is of
-this database.
+is ``SIGNOFF PARTIAL`` with nothing failing. A rebuild from the same inputs
+gives the same figures.
+
+.. image:: beam_engine_placed.png
 
 Paths that the RTL makes long
 -----------------------------
