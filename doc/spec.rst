@@ -16,7 +16,8 @@ times (``u_partition0`` to ``u_partition3``). Partition p holds beams 8p to
 8p+7.
 
 Ports, bit layouts and the cycle-level behaviour at every port are given in
-the interface document. This document gives the function, the schedule and the
+the interface document, and the outline, placement and clocking in the
+floorplan document. This document gives the function, the schedule and the
 rules that the traffic must keep.
 
 Notation
