@@ -284,6 +284,9 @@ partition-signoff: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final
 ifneq ($(wildcard flow/beam_engine/flow.mk),)
 include flow/beam_engine/flow.mk
 endif
+ifneq ($(wildcard flow/flat.mk),)
+include flow/flat.mk
+endif
 include tests/verify.mk
 
 # ==============================================================================
