@@ -26,13 +26,13 @@ run (``+test=...``) or flow run that covers it.
      - Local frame n is released at the fixed cycle F(n) + 276. An upstream
        block claims frame n when its marker enters within 96 cycles from
        there. Others pass unchanged and set ``stray_block``.
-     - ``chain_windows``
+     - ``upstream``
    * - R2
      - A one-frame sum buffer was overwritten by frame n+1's pushes while
        frame n's on-time upstream sums were still arriving.
      - high
      - Two sum banks by frame parity in the chain adder.
-     - ``chain_windows``, ``workload``
+     - ``upstream``, ``workload``
    * - R3
      - The head sent its sums only in idle output cycles, so a long packet
        for another chip delayed them by up to 256 cycles.
@@ -47,7 +47,7 @@ run (``+test=...``) or flow run that covers it.
      - high
      - In-band marking: sums saturate to +-(2^23 - 1), control words carry
        0x800000 in I, payload words have zeros in bits 47 to 32.
-     - ``link_format``
+     - ``link``
    * - R5
      - Coefficient writes drained only when the lane was idle, and a busy lane
        can last 640 cycles, so a 16-entry queue overflowed under ordinary
@@ -55,13 +55,13 @@ run (``+test=...``) or flow run that covers it.
      - high
      - A free write cycle after every fourth slot, a traffic limit of 16
        queue items per 640 cycles, and a sticky ``queue_overflow``.
-     - ``config_traffic``
+     - ``queue``
    * - R6
      - The first engine consumed a packet for all chips, so an all-chip swap
        reached only chip 0.
      - medium
      - Packets for all chips are applied and passed east.
-     - ``link_format``
+     - ``config``, ``head``
    * - R7
      - Entries sent behind a bank swap went to either bank, depending on when
        the queue drained.
@@ -69,21 +69,21 @@ run (``+test=...``) or flow run that covers it.
      - The swap is an item in the write queue. Entries behind it wait until no
        slot of an earlier frame reads the table and go to the new loading
        bank.
-     - ``bank_swap``
+     - ``config``, ``swap``
    * - R8
      - Frames closed by counting 16 samples, so a missing or extra sample
        shifted every later frame.
      - medium
      - A frame closes at its 16th sample or at the next strobe. Duplicate,
        extra and missing samples and early strobes set ``frame_error``.
-     - ``frame_errors``
+     - ``frames``
    * - R9
      - Writes applied at a fixed offset in the slot needed a delay line of
        73-bit writes in every partition.
      - medium
      - The top times ``cfg_write`` to reach the table in a free cycle. The
        partition asserts that a write never meets a read.
-     - ``config_traffic``, assertion in ``beam_partition``
+     - ``queue``, assertion in ``beam_partition``
    * - R10
      - The plan's 54% utilisation (cells over the core less macros) is not
        the figure that the tools report (cells and macros over the core).
@@ -99,7 +99,7 @@ run (``+test=...``) or flow run that covers it.
      - The arrival rule bounds the k-th sample by min(8k + 100, 144 + k). P is
        derived from both bounds (sums complete by 254, P = 276, latency bound
        met at up to 283). An early release sets ``late_sums``.
-     - ``arrival_limits``
+     - ``arrival``
    * - S2
      - A waiting swap held the 16-entry queue, so a swap followed by a
        permitted 16-entry packet lost an entry, and a swap before the first
@@ -108,7 +108,7 @@ run (``+test=...``) or flow run that covers it.
      - The queue holds 16 entries and one swap, swaps count in the traffic
        limit, and with no frame to follow a swap takes effect once the lane
        is idle.
-     - ``bank_swap``
+     - ``swap``, ``queue``
    * - S3
      - A swap applied at the next frame's first slot took effect in
        different frames on different engines, because first slots depend on
@@ -116,4 +116,4 @@ run (``+test=...``) or flow run that covers it.
      - high
      - A swap applies from the first frame whose strobe enters after its
        header, and each frame's slots carry its bank.
-     - ``bank_swap``
+     - ``swap``

@@ -15,7 +15,29 @@ table and the open items below.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named in the last column; each has a record in
+`runs/` and a row in `runs/runs.csv`. A figure from a placed database uses
+estimated wires and ideal clocks, so it is an estimate.
+
+| target | limit | measured | level | run (commit) |
+| --- | --- | --- | --- | --- |
+| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | bench `+test=workload` (424b83d) |
+| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | bench `+test=workload` (424b83d) |
+| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | bench `+test=workload` (424b83d) |
+| coverage, lines and branches | 90% each | 100%, 99.6% | engine | bench coverage (424b83d) |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | bench mutants (424b83d) |
+| setup slack, slow, `func` | at least 0 | +0.703 ns | partition | sign-off, partition outline (c55ae7e) |
+| hold slack, fast, `func` | at least 0 | +0.066 ns | partition | sign-off, partition outline (c55ae7e) |
+| setup and hold, `shift` | at least 0 | +4.359 ns, +0.066 ns | partition | sign-off, partition outline (c55ae7e) |
+| static IR drop, partition share | at most 1.5% | 0.09% | partition | sign-off, partition routed (bd05c1a) |
+| DRC, LVS, antennas, routing | clean | clean | partition | sign-off, partition outline (c55ae7e) |
+| partition utilisation (plan's definition) | 54% | 54.0% | partition | floorplan check in CI (a55027b) |
+| partition cells at the chosen `TAPS` = 5 | nearest 16,500 | 16,373 | partition | tap-count trials (2a054fa) |
+| die ratio, width over height | about 2 | 2.01 | engine | top placement (91a14e9) |
+| setup slack after placement, slow, `func` | no worse than -0.42 ns | +0.028 ns (estimate) | engine | top placement after RTL freeze (424b83d) |
+| setup and hold, routed, both corners and modes | at least 0 | not yet measured | engine | top back end in progress |
+| flat timing across both levels | passes | estimate only, see below | both | flat timing on the placed top (5df32ca) |
+| static IR drop, top share | at most 1.5% | not yet measured | engine | |
 
 ## Closed and open
 
