@@ -288,6 +288,7 @@ ifneq ($(wildcard flow/flat.mk),)
 include flow/flat.mk
 endif
 include tests/verify.mk
+include flow/signoff.mk
 
 # ==============================================================================
 # SCAN

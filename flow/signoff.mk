@@ -1,0 +1,21 @@
+# ==============================================================================
+# SIGN-OFF
+# ==============================================================================
+# Both levels from their sources to GDS, the sign-off command on each, then the
+# project's own checks. Every step runs even when an earlier check fails, as
+# long as what it reads was built; the target fails at the end if any step did.
+SIGNOFF_STEPS := partition-final partition-abstract partition-pins partition-signoff \
+	top-gds top-signoff partition-check top-check-floorplan \
+	partition-scan-sim partition-scan-sim-bad top-scan-sim reset-x flat-timing
+
+.PHONY: signoff
+signoff:
+	@mkdir -p build
+	@rm -f build/signoff_steps.txt
+	@for step in $(SIGNOFF_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; fi; \
+		echo "$$step $$verdict $$(( $$(date +%s) - start )) s" | tee -a build/signoff_steps.txt; \
+	done
+	@echo "make signoff: steps, verdicts and times in build/signoff_steps.txt"
+	@! grep -q " FAIL " build/signoff_steps.txt
