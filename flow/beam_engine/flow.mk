@@ -85,6 +85,75 @@ top-scan-stitch: $(TOP_RESULTS)/3_2_scan_stitch.odb
 top-resize: $(TOP_RESULTS)/3_3_resize.odb
 top-place: $(TOP_RESULTS)/3_4_detail_place.odb
 
+# ROUTING STAGES
+# These read stage_setup.tcl too. Detailed routing has its own cores and
+# threads, so that it can run beside other work.
+TOP_ROUTE_CPUS ?= 0-7
+TOP_ROUTE_THREADS ?= 8
+
+# $(1) stage script, $(2) input database, $(3) output database, $(4) openroad command
+define top_routing_stage
+$(call top_stamp,$(1),$(TOP_FLOW_DIR)/$(1).tcl $(TOP_FLOW_DIR)/stage_setup.tcl $(TOP_FLOW_DIR)/common.tcl \
+	$(TOP_RESULTS)/$(2) $(TOP_SDC_FILES) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS),)
+$(TOP_RESULTS)/$(3): $(TOP_STAMPS)/$(1).sha
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "top: $(1)"
+	@rm -f $$@
+	@$(4) $(TOP_FLOW_DIR)/$(1).tcl > $(TOP_LOGS)/$(1).log 2>&1 || \
+		{ tail -n 30 $(TOP_LOGS)/$(1).log; echo "top: $(1) failed, see $(TOP_LOGS)/$(1).log"; exit 1; }
+	@test -f $$@ || { echo "top: $(1) wrote no $(3)"; exit 1; }
+	@grep -h "^$(1): " $(TOP_LOGS)/$(1).log || true
+endef
+
+TOP_ROUTE_OPENROAD = $(subst -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS),-c $(TOP_ROUTE_CPUS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD))
+
+$(eval $(call top_routing_stage,clock_tree,3_4_detail_place.odb,4_1_cts.odb,$(TOP_OPENROAD)))
+$(eval $(call top_routing_stage,global_route,4_1_cts.odb,5_1_global_route.odb,$(TOP_OPENROAD)))
+$(eval $(call top_routing_stage,detail_route,5_1_global_route.odb,5_2_route.odb,$(TOP_ROUTE_OPENROAD)))
+$(eval $(call top_routing_stage,fill,5_2_route.odb,5_3_fill.odb,$(TOP_OPENROAD)))
+$(eval $(call top_routing_stage,final,5_3_fill.odb,6_final.odb,$(TOP_OPENROAD)))
+
+# The final stage writes its DEF, netlist and SPEF beside the database.
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb
+	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
+
+# GDS
+# The routed DEF streamed with the kit's layer map, with the cells, the SRAMs
+# and the routed partition taken from their GDS.
+TOP_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+TOP_CELL_GDS = $(TOP_PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+TOP_SRAM_GDS = $(TOP_SRAM_DIR)/gds/$(TOP_SRAM).gds
+TOP_PARTITION_GDS ?= $(TOP_ROOT)/build/beam_partition/results/6_final.gds
+
+$(eval $(call top_stamp,gds,$(TOP_RESULTS)/6_final.def $(TOP_FLOW_DIR)/merge_gds.py $(TOP_CELL_GDS) $(TOP_SRAM_GDS) \
+	$(TOP_PARTITION_GDS) $(TOP_MACRO_LEFS),))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.sha
+	@echo "top: gds"
+	@$$PYTHON_EXE $(TOP_FLOW_DIR)/merge_gds.py $(TOP_RESULTS)/6_final.def $@.part --top beam_engine --map $(TOP_LAYER_MAP) \
+		$(foreach lef,$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_MACRO_LEFS),--lef $(abspath $(lef))) \
+		$(foreach gds,$(TOP_CELL_GDS) $(TOP_SRAM_GDS) $(TOP_PARTITION_GDS),--cells $(abspath $(gds))) \
+		> $(TOP_LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/6_final_gds.log; exit 1; }
+	@mv $@.part $@
+	@tail -n 1 $(TOP_LOGS)/6_final_gds.log
+
+# PICTURE OF THE ROUTED TOP
+$(eval $(call top_stamp,image_routed,$(TOP_RESULTS)/6_final.def $(TOP_FLOW_DIR)/layout_image.py $(TOP_MACRO_LEFS),))
+
+$(TOP_REPORTS)/6_final.png: $(TOP_STAMPS)/image_routed.sha
+	$$PYTHON_EXE $(TOP_FLOW_DIR)/layout_image.py $(TOP_RESULTS)/6_final.def $@ --width 900 \
+		$(foreach lef,$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_MACRO_LEFS),--lef $(abspath $(lef)))
+
+.PHONY: top-cts top-global-route top-detail-route top-fill top-final top-gds top-route top-image-routed
+top-cts: $(TOP_RESULTS)/4_1_cts.odb
+top-global-route: $(TOP_RESULTS)/5_1_global_route.odb
+top-detail-route: $(TOP_RESULTS)/5_2_route.odb
+top-fill: $(TOP_RESULTS)/5_3_fill.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
+top-route: top-gds
+top-image-routed: $(TOP_REPORTS)/6_final.png
+
 # TRIAL GLOBAL ROUTE OF THE PLACED TOP
 $(eval $(call top_stamp,route_trial,$(TOP_FLOW_DIR)/route_trial.tcl $(TOP_FLOW_DIR)/common.tcl \
 	$(TOP_RESULTS)/3_4_detail_place.odb $(TOP_SDC_FILES) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS),))
@@ -112,11 +181,23 @@ $(TOP_REPORTS)/3_4_detail_place.png: $(TOP_STAMPS)/image.sha
 top-image: $(TOP_REPORTS)/3_4_detail_place.png
 
 # CHECKS
-.PHONY: top-check-floorplan top-early top-early-synth
+.PHONY: top-check-floorplan top-early top-early-synth top-signoff top-partition-signoff
 top-check-floorplan: $(TOP_RESULTS)/3_4_detail_place.odb
 	cd $(TOP_ROOT) && CHECK_DB=$(TOP_RESULTS)/3_4_detail_place.odb CHECK_COMMON=$(TOP_FLOW_DIR)/common.tcl \
 		openroad -no_init -no_splash -exit $(TOP_FLOW_DIR)/check_floorplan_top.tcl > $(TOP_REPORTS)/check_floorplan_top.txt; \
 		status=$$?; grep -e "^PASS" -e "^FAIL" -e "^CHECK" $(TOP_REPORTS)/check_floorplan_top.txt; exit $$status
+
+# Every check in both modes on the routed top. The levels check reads the
+# partition's own whole run, named in the configuration.
+top-signoff: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/1_2_yosys.v
+	cd $(TOP_ROOT) && taskset -c $(TOP_ROUTE_CPUS) signoff run signoff/beam_engine.toml -j $(TOP_ROUTE_THREADS) \
+		--out $(TOP_BUILD)/signoff_full
+
+# The partition's own whole run, again whenever the RTL that its bench
+# shares with the top has changed since its last one.
+top-partition-signoff:
+	cd $(TOP_ROOT) && taskset -c $(TOP_ROUTE_CPUS) signoff run signoff/beam_partition.toml -j 4 \
+		--out $(TOP_BUILD)/partition_signoff
 
 top-early: $(TOP_RESULTS)/3_4_detail_place.odb
 	cd $(TOP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/beam_engine.toml --early $< --out $(TOP_BUILD)/signoff_early

@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] stage_setup.tcl]
+set ::clock_tree_built 1
+load_routing_stage 4_1_cts.odb
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $antenna_cell]
+
+# PARTITION DIODES
+# The partition's abstract carries no antenna values, so check_antennas sees
+# no gate behind its input pins and no diffusion behind its outputs. A diode
+# goes beside each partition input pin, just outside the partition on the
+# pin's edge, and beside each top gate that a partition output drives. The
+# legaliser then moves them into the rows.
+set row_height [ord::microns_to_dbu 3.78]
+set input_diodes 0
+set gate_diodes 0
+set diode_count 0
+proc add_diode {net x y} {
+  global block diode diode_count
+  set cell [odb::dbInst_create $block $diode partition_diode_[incr diode_count]]
+  [$cell findITerm A] connect $net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+foreach partition [instances_of beam_partition] {
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin yMin] - [$box yMin] > [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMax] + $row_height}]
+      } else {
+        set y [expr {[$box yMin] - 2 * $row_height}]
+      }
+      add_diode $net $x $y
+      incr input_diodes
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {[$load isInputSignal] && ![[$gate getMaster] isBlock] && [[$gate getMaster] getName] ne $antenna_cell} {
+          lassign [$gate getLocation] x y
+          add_diode $net $x $y
+          incr gate_diodes
+        }
+      }
+    }
+  }
+}
+if {$input_diodes == 0} {
+  error "global_route: no partition input pin found"
+}
+detailed_placement
+global_connect
+puts "global_route: $input_diodes diodes beside partition inputs, $gate_diodes beside gates that partitions drive"
+
+# GLOBAL ROUTE
+# Lower layers are derated hardest, which keeps Metal2 free for pin access.
+# The partition's adjustments (0.65, 0.5, 0.15) left 40,000 overflows in the
+# east strip, where the sum buffer's 64 gated trees and its hold buffers add
+# 2,400 cells, so Metal3 and the layers above keep more of their tracks. The
+# overflow there did not clear in 30 rounds, which took over a minute each,
+# so the route goes on with congestion after 3, and the report below gives
+# the overflow that detailed routing inherits.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5-TopMetal1 0.05
+global_route -congestion_iterations 3 -allow_congestion -verbose \
+  -congestion_report_file $::env(TOP_REPORTS)/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_slack global_route "before repair"
+
+# REPAIR ON ROUTED PARASITICS
+# Slew is held to half of each limit: at a top with long routes, the antenna
+# diodes added later broke the limit at a margin of 30.
+repair_design -match_cell_footprint -cap_margin 20 -slew_margin 50
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin 0.10 -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/5_1_congestion_repair.rpt
+
+# ANTENNAS
+# Only checked here. Repair on the global route rerouted the diodes' nets
+# through the congested east strip for over five minutes without end, so the
+# diodes go in after detailed routing instead.
+check_placement -verbose
+check_antennas -report_file $::env(TOP_REPORTS)/5_1_antennas.txt
+
+estimate_parasitics -global_routing
+report_slack global_route "after repair"
+
+# Cells added here join the supply nets by the rules stored with the grid.
+global_connect
+
+save_stage 5_1_global_route.odb
