@@ -41,7 +41,41 @@ estimated wires and ideal clocks, so it is an estimate.
 
 ## Closed and open
 
-OPEN_ITEMS
+Closed:
+
+- The specification, the interface, the floorplan and clocking, the design
+  review (findings R1 to R10 and S1 to S3, each with its covering run) and the
+  integration notes are in `doc/`.
+- The bit-exact reference model and the self-checking testbench pass all
+  twelve runs, with coverage and mutants above their bars. The RTL is frozen
+  at 424b83d (record `runs/2026-12-24_rtl_freeze.rst`).
+- `beam_partition` gives SIGNOFF PASS in a whole `signoff run` at its
+  1004.16 x 691.74 um outline, both modes, every check, recorded in
+  `runs/signoff.csv` (record `runs/2026-12-24_beam_partition_outline.rst`).
+  The scan shift simulation passes through its four chains, and fails on a cut
+  and on a swapped chain.
+- Both levels are placed at full size at 8.333 ns within 5% of the period,
+  and `signoff run --early` passes on both in CI.
+
+Open:
+
+- `beam_engine` is not signed off. Its flow runs to GDS, but the global route
+  still overflowed in the east strip, where the 3,072-bit sum buffer sits,
+  and the top's whole sign-off run has not been completed.
+- Flat timing across both levels has run only on the placed top (an estimate,
+  `runs/2026-12-24_flat_timing.rst`). It shows three boundary problems for
+  the single rebudget: `cfg_write` reaches the west pair 0.177 ns after the
+  mean register clock at the fast corner (budget at least 0.2 ns), the
+  partitions' `scan_in` are launched by lockup latches on the falling edge
+  while the budget counts from the rising one, and `scan_enable`, which the
+  top leaves free in `func`, reaches `u_partition1` 5.1 ns after the mean.
+- `make signoff` from a clean checkout has not been run end to end.
+- DRC ran without the density rules, and the SRAMs are black boxes to DRC and
+  LVS, as the sign-off command treats the kit's macros.
+- The testbench weaknesses listed in `tb/pending` stand: a clear and a flag
+  event in one cycle is not checked, and two mutants change no port.
+- The top's scan shift simulation has run on the placed top only (all four
+  chains pass, `runs/2026-12-24_scan_shift.rst`).
 
 ## Using it
 
