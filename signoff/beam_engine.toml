@@ -1,6 +1,10 @@
 include = "signoff/beam_engine.limits.toml"
 design = "design.json"
 
+# DRC and LVS of the whole die, partitions included, take several times the
+# tools' default time.
+patience = 4
+
 [files]
 synth = "build/beam_engine/results/1_2_yosys.v"
 odb = "build/beam_engine/results/6_final.odb"
@@ -28,6 +32,14 @@ name = "beam_partition"
 lef = "build/beam_partition/abstract/beam_partition.lef"
 gds = "build/beam_partition/results/6_final.gds"
 lib = { slow = "build/beam_partition/abstract/beam_partition_slow.lib", fast = "build/beam_partition/abstract/beam_partition_fast.lib", typical = "build/beam_partition/abstract/beam_partition_typ.lib" }
+# The partition's whole run on the current RTL and its routed GDS, made
+# with the top's build (flow.mk, top-partition-signoff).
+report = "build/beam_engine/partition_signoff/report.json"
+
+# ROUTING
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
 
 # PORT BUDGETS
 # Ports that the specification leaves to the design: the strap, status and
