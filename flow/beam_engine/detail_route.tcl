@@ -10,21 +10,15 @@ set route_args [list -output_drc $drc_report -droute_end_iter 20 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Each round of diodes reroutes the nets that it touched, which costs the
-# router's first passes again on the whole top, so one round is run. On
-# detailed routes repair_antennas runs one iteration a call.
-set round 0
-while {[check_antennas] && $round < 1} {
-  repair_antennas $antenna_cell -ratio_margin 30
-  detailed_route {*}$route_args
-  incr round
-}
+# Checked only: one round of diodes and rerouting costs the router's first
+# passes again on the whole top, which the schedule of this run left no room
+# for. The partition diodes placed before global routing stay.
 check_antennas -report_file $::env(TOP_REPORTS)/5_2_antennas.txt
 
 set handle [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-puts "detail_route: $violations router violations, $round rounds of antenna repair"
+puts "detail_route: $violations router violations"
 
 # Cells added here join the supply nets by the rules stored with the grid.
 global_connect
