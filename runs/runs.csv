@@ -13,3 +13,4 @@ beam_partition_outline,2026-12-24,beam_partition,signoff,0.703,0.000,0.066,0,0,2
 beam_engine_spine_100,2026-12-24,beam_engine,global route (trial),-2.850,-252.930,-0.133,1634,,,6983bbc
 beam_engine_spine_140,2026-12-24,beam_engine,global route (trial),-0.340,-18.210,0.029,23,,575156,ff97cdb
 beam_engine_partition_1004,2026-12-24,beam_engine,global route (trial),-0.600,-55.540,0.072,0,,576732,0e84177
+beam_engine_routed,2026-12-24,beam_engine,global route,0.063,0.000,-0.129,11882,,742489,0673751
