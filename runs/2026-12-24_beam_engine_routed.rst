@@ -16,7 +16,7 @@ stage             database                   work                               
                                              chain taken out, SDC again, setup, hold
                                              and setup repair
 ``global_route``  ``5_1_global_route.odb``   partition diodes, global route, repair   2.5 min
-``detail_route``  ``5_2_route.odb``          detailed route on 8 threads              see below
+``detail_route``  ``5_2_route.odb``          detailed route on 8 threads              stopped
 ``fill``          ``5_3_fill.odb``           fillers without decap                    not run
 ``final``         ``6_final.odb``            DEF, netlist, SPEF                       not run
 ``gds``           ``6_final.gds``            DEF with the kit's, SRAMs' and           not run
@@ -126,21 +126,26 @@ build folder, since the levels check needs a passing run on the same RTL:
 Detailed route
 --------------
 
-Detailed routing on 8 threads inherits the overflow. Its first pass counted
-27,972 violations at half its area and 84,755 at 90%, after 16.5 minutes::
+Detailed routing on 8 threads inherits the overflow. Its first pass took 21
+minutes and left 120,428 violations, nearly all of them shorts on Metal2 to
+Metal5::
 
-    Completing 90% with 84755 violations.
-    elapsed time = 00:16:44, memory = 2603.73 (MB).
+    [INFO DRT-0199]   Number of violations = 120428.
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 To..a1 To..l1
+    Metal Spacing        0      0   5593      0    587      0   2849      0   2690      0    589
+    Short                0     21  23647     86  23634     58  21498    137  28623    219    845
 
-It had not ended when this record was written, and it may take up to 20
-passes. The fill, final and GDS stages and the top's whole sign-off run
-(``top-signoff``) are queued behind it. No antenna round follows it, so the
-217 nets stay over their ratio.
+The second pass had only brought this down to 116,416 at 70%, after 11.5
+minutes. At that rate the 20 passes that the stage allows would take hours,
+and the routes would still carry the global route's overflow, so we stopped
+the router there. The fill, final and GDS stages and the top's whole
+sign-off run were therefore not run, and no routed picture exists yet.
 
 Not done
 --------
 
-- Fill, final database, SPEF and GDS, and the whole sign-off run of the top.
+- Detailed route, fill, final database, SPEF and GDS, the routed picture
+  and the whole sign-off run of the top.
 - Antenna repair: 217 nets over their ratio at global route.
 - The east strip needs room for the sum buffer's clock and hold cells, or
   fewer of them, before the top routes without overflow.
