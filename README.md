@@ -72,7 +72,7 @@ Open:
 - `make signoff` from a clean checkout has not been run end to end.
 - DRC ran without the density rules, and the SRAMs are black boxes to DRC and
   LVS, as the sign-off command treats the kit's macros.
-- The testbench weaknesses listed in `tb/pending` stand: a clear and a flag
+- The testbench weaknesses listed in `signoff/pending` stand: a clear and a flag
   event in one cycle is not checked, and two mutants change no port.
 - The top's scan shift simulation has run on the placed top only (all four
   chains pass, `runs/2026-12-24_scan_shift.rst`).
