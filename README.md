@@ -35,7 +35,8 @@ estimated wires and ideal clocks, so it is an estimate.
 | partition cells at the chosen `TAPS` = 5 | nearest 16,500 | 16,373 | partition | tap-count trials (2a054fa) |
 | die ratio, width over height | about 2 | 2.01 | engine | top placement (91a14e9) |
 | setup slack after placement, slow, `func` | no worse than -0.42 ns | +0.028 ns (estimate) | engine | top placement after RTL freeze (424b83d) |
-| setup and hold, routed, both corners and modes | at least 0 | not yet measured | engine | top back end in progress |
+| setup and hold after global route, `func` | at least 0 | +0.063 ns slow, hold -0.129 ns fast (estimate) | engine | top to routing (38ca91f) |
+| routing of the top | no overflow, no violation | 11,882 overflows, 120,428 router violations | engine | top to routing (38ca91f) |
 | flat timing across both levels | passes | estimate only, see below | both | flat timing on the placed top (5df32ca) |
 | static IR drop, top share | at most 1.5% | not yet measured | engine | |
 
@@ -59,9 +60,13 @@ Closed:
 
 Open:
 
-- `beam_engine` is not signed off. Its flow runs to GDS, but the global route
-  still overflowed in the east strip, where the 3,072-bit sum buffer sits,
-  and the top's whole sign-off run has not been completed.
+- `beam_engine` is not signed off and has no GDS yet. Its global route left
+  11,882 overflows in the east strip, where the sum buffer's 64 gated clock
+  trees and about 1,200 hold buffers crowd the 3,072 sum registers, and
+  detailed routing stopped at about 116,000 violations. The fix needs room in
+  the east strip or fewer cells there (record
+  `runs/2026-12-24_beam_engine_routed.rst`). The whole sign-off run of the top
+  waits for that.
 - Flat timing across both levels has run only on the placed top (an estimate,
   `runs/2026-12-24_flat_timing.rst`). It shows three boundary problems for
   the single rebudget: `cfg_write` reaches the west pair 0.177 ns after the
