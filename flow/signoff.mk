@@ -6,7 +6,7 @@
 # long as what it reads was built; the target fails at the end if any step did.
 SIGNOFF_STEPS := partition-final partition-abstract partition-pins partition-signoff \
 	top-gds top-signoff partition-check top-check-floorplan \
-	partition-scan-sim partition-scan-sim-bad top-scan-sim reset-x flat-timing
+	partition-scan-sim partition-scan-sim-bad top-scan-sim reset-x reset-x-gates reset-x-gates-bad flat-timing
 
 .PHONY: signoff
 signoff:

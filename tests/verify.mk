@@ -25,3 +25,36 @@ reset-x:
 	bash tests/reset_x/run.sh
 
 ci: bench cases-check reset-x
+
+# The same check on the gate-level netlists: the top's, written by the scan
+# trace from its newest database, and the partition's routed netlist. No
+# layout stage runs for it, so a missing database or netlist fails the target.
+RESET_X_GATES := build/verif/reset_x_gates
+RESET_X_TOP_NETLIST := build/scan/top/beam_engine.v
+RESET_X_PARTITION_NETLIST := build/beam_partition/results/6_final.v
+
+.PHONY: reset-x-gates
+reset-x-gates: $(RESET_X_TOP_NETLIST)
+	@$(PYTHON) tests/reset_x/run_gates.py --netlist $(RESET_X_TOP_NETLIST) \
+		--netlist $(RESET_X_PARTITION_NETLIST) --work $(RESET_X_GATES)/routed
+
+# Bad input: u_partition2 gets a copy whose reset register takes a constant
+# high. The target passes only when the simulation fails with that instance's
+# sum_valid as the one unknown output.
+RESET_X_BAD := $(RESET_X_GATES)/bad
+
+.PHONY: reset-x-gates-bad
+reset-x-gates-bad: $(RESET_X_TOP_NETLIST)
+	@$(PYTHON) tests/reset_x/break_reset.py --top $(RESET_X_TOP_NETLIST) \
+		--partition $(RESET_X_PARTITION_NETLIST) --instance u_partition2 --out $(RESET_X_BAD)
+	@$(PYTHON) tests/reset_x/run_gates.py --netlist $(RESET_X_BAD)/beam_engine.v \
+		--netlist $(RESET_X_PARTITION_NETLIST) --netlist $(RESET_X_BAD)/beam_partition_broken.v \
+		--work $(RESET_X_BAD) > $(RESET_X_BAD)/result.txt 2>&1; \
+	status=$$?; grep -E "^(RESET|[0-9]+ in )" $(RESET_X_BAD)/result.txt | head -6; \
+	reported=$$(grep -cE "^[0-9]+ in " $(RESET_X_BAD)/result.txt); \
+	partition=$$(grep -cE "chain_out_valid [01] status [01]{8} scan_out [01]{4} sum_valid 0x00$$" $(RESET_X_BAD)/result.txt); \
+	if [ $$status -eq 0 ] || ! grep -q "^RESET X FAIL" $(RESET_X_BAD)/result.txt \
+		|| [ $$reported -eq 0 ] || [ $$reported -ne $$partition ]; then \
+		echo "reset-x-gates-bad: the broken reset of u_partition2 was not caught"; exit 1; \
+	fi; \
+	echo "reset-x-gates-bad: the broken reset of u_partition2 fails as it must"

@@ -56,6 +56,7 @@ module reset_x_tb;
   int unknown_cycles = 0;
   int checked_cycles = 0;
   bit never_ready = 1'b0;
+  bit known_at_start = 1'b0;
 
   // The top's outputs are reset from the first edge, the partitions only
   // once their register copy of the reset has reached them.
@@ -75,6 +76,16 @@ module reset_x_tb;
 
     // the state is unknown until rst_n falls, and reset acts from the next edge
     repeat (2) @(posedge clk);
+`ifdef RESET_X_GATES
+    // A netlist whose flops start at 0 would pass without testing the reset,
+    // so the registered control outputs must still be unknown here.
+    $display("before reset: chain_out_valid %b status %b scan_out %b sum_valid %b", chain_out_valid, status,
+             scan_out, sum_valid);
+    known_at_start = !$isunknown(chain_out_valid) || !$isunknown(status[0]);
+    for (int partition = 0; partition < 4; partition++) begin
+      known_at_start |= !$isunknown(sum_valid[partition]);
+    end
+`endif
     #(PERIOD_NS / 4.0);
     rst_n = 1'b0;
     for (int edge_number = 1; edge_number <= RESET_EDGES; edge_number++) begin
@@ -96,6 +107,8 @@ module reset_x_tb;
     if (status[0] !== 1'b1) begin
       $display("status[0] not set %0d cycles after reset", READY_LIMIT);
       never_ready = 1'b1;
+    end else begin
+      $display("status[0] set %0d cycles after reset", waited);
     end
 
     // one frame of samples and a marker, so the lane and the chain adder move
@@ -111,11 +124,11 @@ module reset_x_tb;
       check("in traffic");
     end
 
-    if (unknown_cycles == 0 && !never_ready) begin
+    if (unknown_cycles == 0 && !never_ready && !known_at_start) begin
       $display("RESET X PASS: %0d cycles checked", checked_cycles);
     end else begin
-      $display("RESET X FAIL: %0d of %0d cycles with an unknown control output%s", unknown_cycles, checked_cycles,
-               never_ready ? ", never ready" : "");
+      $display("RESET X FAIL: %0d of %0d cycles with an unknown control output%s%s", unknown_cycles, checked_cycles,
+               never_ready ? ", never ready" : "", known_at_start ? ", known before reset" : "");
     end
     $finish;
   end
