@@ -32,9 +32,9 @@ name = "beam_partition"
 lef = "build/beam_partition/abstract/beam_partition.lef"
 gds = "build/beam_partition/results/6_final.gds"
 lib = { slow = "build/beam_partition/abstract/beam_partition_slow.lib", fast = "build/beam_partition/abstract/beam_partition_fast.lib", typical = "build/beam_partition/abstract/beam_partition_typ.lib" }
-# The partition's whole run on the current RTL and its routed GDS, made
-# with the top's build (flow.mk, top-partition-signoff).
-report = "build/beam_engine/partition_signoff/report.json"
+# The partition's own whole run (make partition-signoff), which must be on
+# the current RTL and the routed GDS named above.
+report = "build/beam_partition/signoff_full/report.json"
 
 # ROUTING
 [routing]

@@ -181,35 +181,15 @@ $(TOP_REPORTS)/3_4_detail_place.png: $(TOP_STAMPS)/image.sha
 top-image: $(TOP_REPORTS)/3_4_detail_place.png
 
 # CHECKS
-.PHONY: top-check-floorplan top-early top-early-synth top-signoff top-partition-signoff
+.PHONY: top-check-floorplan top-early top-early-synth top-signoff
 top-check-floorplan: $(TOP_RESULTS)/3_4_detail_place.odb
 	cd $(TOP_ROOT) && CHECK_DB=$(TOP_RESULTS)/3_4_detail_place.odb CHECK_COMMON=$(TOP_FLOW_DIR)/common.tcl \
 		openroad -no_init -no_splash -exit $(TOP_FLOW_DIR)/check_floorplan_top.tcl > $(TOP_REPORTS)/check_floorplan_top.txt; \
 		status=$$?; grep -e "^PASS" -e "^FAIL" -e "^CHECK" $(TOP_REPORTS)/check_floorplan_top.txt; exit $$status
 
 # Every check in both modes on the routed top. The levels check reads the
-# partition's own whole run, named in the configuration.
+# partition's own whole run (partition-signoff), named in the configuration.
 top-signoff: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/1_2_yosys.v
 	cd $(TOP_ROOT) && taskset -c $(TOP_ROUTE_CPUS) signoff run signoff/beam_engine.toml -j $(TOP_ROUTE_THREADS) \
 		--out $(TOP_BUILD)/signoff_full
 
-# The partition's own whole run, again whenever the RTL that its bench
-# shares with the top has changed since its last one.
-top-partition-signoff:
-	cd $(TOP_ROOT) && taskset -c $(TOP_ROUTE_CPUS) signoff run signoff/beam_partition.toml -j 4 \
-		--out $(TOP_BUILD)/partition_signoff
-
-top-early: $(TOP_RESULTS)/3_4_detail_place.odb
-	cd $(TOP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/beam_engine.toml --early $< --out $(TOP_BUILD)/signoff_early
-
-# In CI the top is synthesised, not placed, with the partition as a black box
-# from its RTL, so that CI need not route the partition for its views.
-TOP_CI_BUILD = $(TOP_ROOT)/build/beam_engine_ci
-
-top-early-synth:
-	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/flow.mk TOP_BUILD=$(TOP_CI_BUILD) TOP_PARTITION_ABSTRACT= \
-		$(TOP_CI_BUILD)/results/1_2_yosys.v
-	cd $(TOP_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/beam_engine.toml --early $(TOP_CI_BUILD)/results/1_2_yosys.v \
-		--out $(TOP_CI_BUILD)/signoff_early
-
-ci: top-early-synth

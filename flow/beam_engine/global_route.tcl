@@ -60,16 +60,16 @@ puts "global_route: $input_diodes diodes beside partition inputs, $gate_diodes b
 # GLOBAL ROUTE
 # Lower layers are derated hardest, which keeps Metal2 free for pin access.
 # The partition's adjustments (0.65, 0.5, 0.15) left 40,000 overflows in the
-# east strip, where the sum buffer's 64 gated trees and its hold buffers add
-# 2,400 cells, so Metal3 and the layers above keep more of their tracks. The
-# overflow there did not clear in 30 rounds, which took over a minute each,
-# so the route goes on with congestion after 3, and the report below gives
-# the overflow that detailed routing inherits.
+# east strip when the sum buffer was packed at its east edge, so Metal3 and
+# the layers above keep more of their tracks. The route goes on with what
+# congestion is left, and the report gives the overflow that detailed routing
+# inherits: single wires at the partitions' pin edges, where the gcell lies
+# inside the partition, and a few tracks at the west mouth of the spine.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.05
-global_route -congestion_iterations 3 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(TOP_REPORTS)/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_slack global_route "before repair"
@@ -77,17 +77,56 @@ report_slack global_route "before repair"
 # REPAIR ON ROUTED PARASITICS
 # Slew is held to half of each limit: at a top with long routes, the antenna
 # diodes added later broke the limit at a margin of 30.
-repair_design -match_cell_footprint -cap_margin 20 -slew_margin 50
-repair_timing -setup -setup_margin 0.10 -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.10 -match_cell_footprint
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(TOP_REPORTS)/5_1_congestion_repair.rpt
+proc repair_on_route {} {
+  repair_design -match_cell_footprint -cap_margin 20 -slew_margin 50
+  repair_timing -setup -setup_margin 0.10 -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin 0.10 -match_cell_footprint
+}
+
+# Cells that legalisation moved further than 50 um, by name.
+proc report_moves {stage} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$distance > 50} {
+      incr moved
+      if {$moved <= 20} {
+        puts [format "%s: %s moved %.1f um to %.1f %.1f" $stage $name $distance \
+          [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+      }
+    }
+  }
+  puts "$stage: $moved cells moved over 50 um in legalisation"
+}
+
+# The resizer puts some buffers on the straight line between their pins, over
+# the partitions, and legalisation moves them hundreds of um, which broke
+# setup by nearly 1 ns on the next route. Repair therefore runs twice, each
+# time on a fresh route of the legalised netlist. An incremental route ended
+# with congestion that its few rounds could not clear, and repair_antennas
+# then left the design without routes for the parasitics.
+foreach round {1 2} {
+  repair_on_route
+  report_moves "global_route round $round"
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $::env(TOP_REPORTS)/5_1_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_slack global_route "after repair round $round"
+}
 
 # ANTENNAS
-# Only checked here. Repair on the global route rerouted the diodes' nets
-# through the congested east strip for over five minutes without end, so the
-# diodes go in after detailed routing instead.
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(TOP_REPORTS)/5_1_antennas.txt
 

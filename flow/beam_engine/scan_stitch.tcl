@@ -8,17 +8,55 @@ set column_width [ord::microns_to_dbu 50]
 
 # SCAN FLOPS BY LOCATION
 # The flops are ordered along a serpentine of 50 um columns, west to east, and
-# cut into four segments of equal length.
+# cut into four segments of equal length. The sum buffer comes last, one word
+# after another: its 64 rows each have a gated clock of their own, skewed
+# against the others, and a chain that crossed between them at every flop
+# took about a thousand hold buffers into the east strip. A word's 48 flops
+# stand in one column of bit bands, so the chain runs up one word and down
+# the next.
 set flops {}
+set words {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $column_width}]
-    set key [expr {$column % 2 ? -$y : $y}]
-    lappend flops [list $column $key [$inst getName] $inst]
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    continue
   }
+  lassign [$inst getLocation] x y
+  if {[regexp {^u_chain_adder\.g_bank\\?\[(\d+)\\?\]\.g_partition\\?\[(\d+)\\?\]\.g_beam\\?\[(\d+)\\?\]\.row_value\\?\[(\d+)\\?\]} \
+      [$inst getName] -> bank partition beam bit]} {
+    dict lappend words "$bank.$partition.$beam" [list $bit $x $y [$inst getName] $inst]
+    continue
+  }
+  set column [expr {$x / $column_width}]
+  set key [expr {$column % 2 ? -$y : $y}]
+  lappend flops [list $column $key [$inst getName] $inst]
 }
 set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
+
+set word_order {}
+dict for {word bits} $words {
+  set bits [lsort -integer -index 0 $bits]
+  if {[llength $bits] != 48} {
+    error "sum buffer word $word has [llength $bits] flops"
+  }
+  lassign [lindex $bits 0] bit x y
+  lappend word_order [list $x $y $word $bits]
+}
+if {[llength $word_order] != 64} {
+  error "sum buffer: [llength $word_order] words found, 64 expected"
+}
+set word_order [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $word_order]]]
+set upward 1
+foreach entry $word_order {
+  set bits [lindex $entry 3]
+  if {!$upward} {
+    set bits [lreverse $bits]
+  }
+  foreach bit $bits {
+    lappend flops [list 0 0 [lindex $bit 3] [lindex $bit 4]]
+  }
+  set upward [expr {!$upward}]
+}
+puts "sum buffer: [llength $word_order] words chained after the other flops"
 set count [llength $flops]
 if {$count < $segments} {
   error "only $count scan flops"
