@@ -66,8 +66,13 @@ coarse-delay buffer 1       4.80, 1341.06                   R0
   broadcast bus, the configuration port, the sum buses, the chain
   pass-through and their repeaters.
 - The east strip is 384 um wide. The 3,072 sum-buffer registers are placed by
-  script in bit bands next to the chain output, so that the read multiplexer
-  and the adder stay together.
+  script in 48 bit bands of seven rows, bit 0 to the south, so that each
+  band holds its own read multiplexer. A band has 16 registers a row at a
+  22.08 um pitch across the whole strip, in every other row, and word w
+  takes column w mod 16 in every band, so each of the 64 gated clocks runs
+  straight north. Packed ten to a row at the strip's east edge, the bands
+  left no room for the gated trees and their hold buffers, and the strip
+  overflowed 11,882 times at global route. Spread out, it routed with none.
 - The other channels are 20.16 to 35 um wide, each under a hard placement
   blockage.
 - The north partitions are mirrored about the x axis, so every partition's
@@ -79,7 +84,7 @@ coarse-delay buffer 1       4.80, 1341.06                   R0
   SRAMs get Metal5 straps in a grid of their own.
 
 Source: the top placement runs (``2026-12-24_beam_engine_first_placement``,
-``2026-12-24_beam_engine_spine_width``).
+``2026-12-24_beam_engine_spine_width``, ``2026-12-24_beam_engine_east_strip``).
 
 Clocking
 --------

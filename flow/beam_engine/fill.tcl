@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] stage_setup.tcl]
 set ::clock_tree_built 1
-load_routing_stage 5_2_route.odb
+load_routing_stage 5_2_eco.odb
 
 # FILLER CELLS
 # Plain fillers only: the kit's decap cells break Metal1 spacing (M1.b).

@@ -110,7 +110,8 @@ TOP_ROUTE_OPENROAD = $(subst -c $(TOP_CPUS) openroad -no_init -no_splash -thread
 $(eval $(call top_routing_stage,clock_tree,3_4_detail_place.odb,4_1_cts.odb,$(TOP_OPENROAD)))
 $(eval $(call top_routing_stage,global_route,4_1_cts.odb,5_1_global_route.odb,$(TOP_OPENROAD)))
 $(eval $(call top_routing_stage,detail_route,5_1_global_route.odb,5_2_route.odb,$(TOP_ROUTE_OPENROAD)))
-$(eval $(call top_routing_stage,fill,5_2_route.odb,5_3_fill.odb,$(TOP_OPENROAD)))
+$(eval $(call top_routing_stage,eco,5_2_route.odb,5_2_eco.odb,$(TOP_ROUTE_OPENROAD)))
+$(eval $(call top_routing_stage,fill,5_2_eco.odb,5_3_fill.odb,$(TOP_OPENROAD)))
 $(eval $(call top_routing_stage,final,5_3_fill.odb,6_final.odb,$(TOP_OPENROAD)))
 
 # The final stage writes its DEF, netlist and SPEF beside the database.
@@ -130,11 +131,11 @@ $(eval $(call top_stamp,gds,$(TOP_RESULTS)/6_final.def $(TOP_FLOW_DIR)/merge_gds
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.sha
 	@echo "top: gds"
-	@$$PYTHON_EXE $(TOP_FLOW_DIR)/merge_gds.py $(TOP_RESULTS)/6_final.def $@.part --top beam_engine --map $(TOP_LAYER_MAP) \
+	@$$PYTHON_EXE $(TOP_FLOW_DIR)/merge_gds.py $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final_part.gds --top beam_engine --map $(TOP_LAYER_MAP) \
 		$(foreach lef,$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_MACRO_LEFS),--lef $(abspath $(lef))) \
 		$(foreach gds,$(TOP_CELL_GDS) $(TOP_SRAM_GDS) $(TOP_PARTITION_GDS),--cells $(abspath $(gds))) \
 		> $(TOP_LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(TOP_LOGS)/6_final_gds.log; exit 1; }
-	@mv $@.part $@
+	@mv $(TOP_RESULTS)/6_final_part.gds $@
 	@tail -n 1 $(TOP_LOGS)/6_final_gds.log
 
 # PICTURE OF THE ROUTED TOP
@@ -144,10 +145,11 @@ $(TOP_REPORTS)/6_final.png: $(TOP_STAMPS)/image_routed.sha
 	$$PYTHON_EXE $(TOP_FLOW_DIR)/layout_image.py $(TOP_RESULTS)/6_final.def $@ --width 900 \
 		$(foreach lef,$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_MACRO_LEFS),--lef $(abspath $(lef)))
 
-.PHONY: top-cts top-global-route top-detail-route top-fill top-final top-gds top-route top-image-routed
+.PHONY: top-cts top-global-route top-detail-route top-eco top-fill top-final top-gds top-route top-image-routed
 top-cts: $(TOP_RESULTS)/4_1_cts.odb
 top-global-route: $(TOP_RESULTS)/5_1_global_route.odb
 top-detail-route: $(TOP_RESULTS)/5_2_route.odb
+top-eco: $(TOP_RESULTS)/5_2_eco.odb
 top-fill: $(TOP_RESULTS)/5_3_fill.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
