@@ -101,10 +101,10 @@ output_ns = [0.0, 5.0]
 
 # SCAN
 [[inserted]]
-hold = { scan_enable = 0, test_mode = 0 }
+hold = { scan_enable = 0, test_mode = 0, "u_partition0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped for scan flops and stitched by location into four segments after placement, each ending in a lockup latch ahead of u_partition0's chain"
+reason = "the top's flops are swapped for scan flops and stitched by location into four segments after placement, each ending in a lockup latch that drives u_partition0's scan inputs in place of the scan_in ports; the partition reads those inputs only while scan_enable is high, and the shift simulation covers them"
 
 [[allow]]
 what = "latch"
