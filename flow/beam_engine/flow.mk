@@ -192,6 +192,6 @@ top-check-floorplan: $(TOP_RESULTS)/3_4_detail_place.odb
 # Every check in both modes on the routed top. The levels check reads the
 # partition's own whole run (partition-signoff), named in the configuration.
 top-signoff: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/1_2_yosys.v
-	cd $(TOP_ROOT) && taskset -c $(TOP_ROUTE_CPUS) signoff run signoff/beam_engine.toml -j $(TOP_ROUTE_THREADS) \
+	cd $(TOP_ROOT) && taskset -c $(TOP_ROUTE_CPUS) signoff run signoff/beam_engine.toml -j $(TOP_ROUTE_THREADS) --record \
 		--out $(TOP_BUILD)/signoff_full
 
