@@ -4,21 +4,21 @@ load_routing_stage 5_2_route.odb
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The extractor annotates one corner of the session, so its SPEF is read
-# back for both, as in the final stage.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(TOP_PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(TOP_RESULTS)/5_2_route.spef
+# From a session of its own: extracting here reordered the wires, which lost
+# the router's min-area patches in the saved database (25,612 Metal2 area
+# errors at sign-off) and left diagonal segments that the detailed router
+# then refused (DRT-1010). The SPEF is read back for both corners.
+exec env EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$::env(TOP_RESULTS)/5_2_route.spef \
+  openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] \
+  > $::env(TOP_RESULTS)/../logs/eco_extract.log 2>@1
 read_spef $::env(TOP_RESULTS)/5_2_route.spef
 report_slack eco "extracted, before repair"
 
 # REPAIR
 # Only where the extracted database misses setup or hold. The database goes
-# on unrepaired if the repair or its reroute fails: the detailed router has
-# stopped on diagonal wires at off-grid macro and port pins (DRT-1010) after
-# an incremental global route, and the log then says so. The resizer needs
-# the global router in incremental mode, with the stage's own layer
-# adjustments, which the routed database does not keep.
+# on unrepaired if the repair or its reroute fails, and the log then says so.
+# The resizer needs the global router in incremental mode, with the stage's
+# own layer adjustments, which the routed database does not keep.
 save_stage 5_2_eco.odb
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
@@ -88,12 +88,9 @@ if {[catch {
   detailed_route -output_drc $::env(TOP_REPORTS)/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
   check_antennas -report_file $::env(TOP_REPORTS)/5_2_eco_antennas.txt
 
-  extract_parasitics -ext_model_file $::env(TOP_PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(TOP_RESULTS)/5_2_eco.spef
-  read_spef $::env(TOP_RESULTS)/5_2_eco.spef
-  report_slack eco "extracted, after repair"
 } message]} {
   puts "eco: repair failed, the routed database goes on unrepaired: $message"
   exit
 }
 save_stage 5_2_eco.odb
+puts "eco: repaired, see the final stage for the extracted slack"

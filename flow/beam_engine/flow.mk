@@ -91,10 +91,11 @@ top-place: $(TOP_RESULTS)/3_4_detail_place.odb
 TOP_ROUTE_CPUS ?= 0-7
 TOP_ROUTE_THREADS ?= 8
 
-# $(1) stage script, $(2) input database, $(3) output database, $(4) openroad command
+# $(1) stage script, $(2) input database, $(3) output database, $(4) openroad
+# command, $(5) further scripts that the stage runs
 define top_routing_stage
 $(call top_stamp,$(1),$(TOP_FLOW_DIR)/$(1).tcl $(TOP_FLOW_DIR)/stage_setup.tcl $(TOP_FLOW_DIR)/common.tcl \
-	$(TOP_RESULTS)/$(2) $(TOP_SDC_FILES) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS),)
+	$(5) $(TOP_RESULTS)/$(2) $(TOP_SDC_FILES) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS),)
 $(TOP_RESULTS)/$(3): $(TOP_STAMPS)/$(1).sha
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	@echo "top: $(1)"
@@ -110,7 +111,7 @@ TOP_ROUTE_OPENROAD = $(subst -c $(TOP_CPUS) openroad -no_init -no_splash -thread
 $(eval $(call top_routing_stage,clock_tree,3_4_detail_place.odb,4_1_cts.odb,$(TOP_OPENROAD)))
 $(eval $(call top_routing_stage,global_route,4_1_cts.odb,5_1_global_route.odb,$(TOP_OPENROAD)))
 $(eval $(call top_routing_stage,detail_route,5_1_global_route.odb,5_2_route.odb,$(TOP_ROUTE_OPENROAD)))
-$(eval $(call top_routing_stage,eco,5_2_route.odb,5_2_eco.odb,$(TOP_ROUTE_OPENROAD)))
+$(eval $(call top_routing_stage,eco,5_2_route.odb,5_2_eco.odb,$(TOP_ROUTE_OPENROAD),$(TOP_FLOW_DIR)/extract.tcl))
 $(eval $(call top_routing_stage,fill,5_2_eco.odb,5_3_fill.odb,$(TOP_OPENROAD)))
 $(eval $(call top_routing_stage,final,5_3_fill.odb,6_final.odb,$(TOP_OPENROAD)))
 
