@@ -29,8 +29,8 @@ Changes
   After one round the next route read -0.985 ns at ``status_flags[6]``.
 - Antenna repair runs at global route and after detailed routing (two rounds
   at most).
-- An ECO stage on the routed database repairs hold on extracted parasitics,
-  legalises only new cells and reroutes their nets.
+- An ECO stage on the routed database repairs setup and hold on extracted
+  parasitics, legalises only new cells and reroutes their nets.
 
 Results
 -------
@@ -69,9 +69,5 @@ ratio::
     [INFO DRT-0199]   Number of violations = 0.
     detail_route: 0 router violations, 2 rounds of antenna repair
 
-Not done here
--------------
-
-- The first ECO run stopped in its incremental route (``GRT-0116``), since
-  the routed database keeps no layer adjustments. The stage now sets them.
-- The sign-off figures of this layout are in the whole top run's record.
+The ECO stage and the whole sign-off run of this layout are recorded in
+``2026-12-24_beam_engine_signoff``.

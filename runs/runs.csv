@@ -14,3 +14,7 @@ beam_engine_spine_100,2026-12-24,beam_engine,global route (trial),-2.850,-252.93
 beam_engine_spine_140,2026-12-24,beam_engine,global route (trial),-0.340,-18.210,0.029,23,,575156,ff97cdb
 beam_engine_partition_1004,2026-12-24,beam_engine,global route (trial),-0.600,-55.540,0.072,0,,576732,0e84177
 beam_engine_routed,2026-12-24,beam_engine,global route,0.063,0.000,-0.129,11882,,742489,0673751
+beam_engine_east_strip,2026-12-24,beam_engine,final (flow extraction),-0.063,-0.100,-0.041,0,0,734072,6fafd3d
+beam_engine_signoff_first,2026-12-24,beam_engine,signoff,-0.558,-7.130,-0.043,0,30493,734072,119089e
+beam_engine_signoff,2026-12-24,beam_engine,signoff,-0.377,-3.721,0.044,0,0,734159,663eb1b
+flat_timing_routed,2026-12-24,both,signoff (flat),-0.377,-3.721,0.041,,,,663eb1b
