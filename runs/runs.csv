@@ -18,3 +18,4 @@ beam_engine_east_strip,2026-12-24,beam_engine,final (flow extraction),-0.063,-0.
 beam_engine_signoff_first,2026-12-24,beam_engine,signoff,-0.558,-7.130,-0.043,0,30493,734072,119089e
 beam_engine_signoff,2026-12-24,beam_engine,signoff,-0.377,-3.721,0.044,0,0,734159,663eb1b
 flat_timing_routed,2026-12-24,both,signoff (flat),-0.377,-3.721,0.041,,,,663eb1b
+beam_engine_rc_trial,2026-12-24,beam_engine,final (scaled extraction),-0.462,-1.368,0.002,0,0,732490,87ed6fb+trial
