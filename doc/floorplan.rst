@@ -109,4 +109,5 @@ Power
 
 The static IR-drop limit of 3% per rail is shared as 1.5% for the partition and
 1.5% for the top, since the drops add. The partition's own drop is 0.09%
-(partition sign-off run).
+(partition sign-off run), and the top's is 0.23% on VDD and 0.18% on VSS
+(the top's sign-off run, ``2026-12-24_beam_engine_signoff``).
