@@ -31,8 +31,11 @@ port                   dir  width  meaning
 =====================  ===  =====  ====================================================
 
 Every input is taken at the rising edge of ``clk``. Every output comes from a
-register. ``chip_id`` is read as a static strap. It must not change while
-``rst_n`` is high, and a change takes effect after the next reset.
+register. ``chip_id`` is read as a static strap. It is sampled in every cycle
+until ``status[0]`` rises and held from then on, so it must be stable by then,
+and a change takes effect after the next reset. Chip numbers are 0 to 6, since
+7 means all chips in a header. An engine strapped to 7 takes all-chip packets
+as its own and does not pass them east.
 
 In functional use ``scan_enable`` and ``test_mode`` are 0. ``scan_out`` is 0 in
 the RTL, and the scan chains that are added at layout drive it.
@@ -61,10 +64,17 @@ Chain ports
 Status port
 ~~~~~~~~~~~
 
-``status`` is a register. A flag is set at most 8 cycles after the word, sample
-or release that sets it, and stays set until a reset or a clear. For a clear
-header that enters in cycle t, ``status`` reads the cleared flags from cycle
-t + 2. An event whose flag falls due in the cycle of the clear sets it again.
+``status`` is a register. A flag is set at most 8 cycles after the word, sample,
+release or end of a claim window that sets it, and stays set until a reset or
+a clear. For a clear header that enters in cycle t, ``status`` reads the
+cleared flags from cycle t + 2. An event whose flag falls due in the cycle of
+the clear sets it again, so that flag reads 1 in cycle t + 2.
+
+In the RTL a flag rises 3 cycles after the sample or chain word that sets it
+at the sample ingress, the decoder or the write queue, and 5 cycles after the
+chain word at the chain adder (stray marker, dropped word). ``late_sums`` rises
+3 cycles after the release, and ``unclaimed`` 5 cycles after the last cycle of
+the claim window.
 
 Reset timing
 ~~~~~~~~~~~~
@@ -73,14 +83,16 @@ Reset timing
 event                                                  cycle
 =====================================================  =================================
 ``rst_n`` falls                                        any time, away from a clock edge
-``chain_out_valid`` = 0, ``status`` = 0                 from the first rising edge after
+``chain_out_valid`` = 0, ``status`` = 0                 at once, without a clock edge
 ``rst_n`` rises                                        after at least 4 rising edges low
 ``status[0]`` rises                                    the first cycle in which inputs are taken
 =====================================================  =================================
 
 A bench must not rely on the exact cycle in which ``status[0]`` rises, beyond the
 rule that inputs are taken from the first cycle in which it reads 1. It rises
-at most 520 cycles after the first rising edge with ``rst_n`` high.
+at most 520 cycles after the first rising edge with ``rst_n`` high. In the RTL
+it rises at the 514th edge, two for the synchroniser and 512 for the memory
+clear, as the bench's reset run reports for every phase.
 
 Partition ports
 ---------------
@@ -106,7 +118,7 @@ port                   dir  width  meaning
 ``cfg_data``           in   64     coefficient entry
 ``sum_valid``          out  1      a beam sum is pushed
 ``sum_beam``           out  3      local beam number
-``sum_data``           out  48     [47:24] I, [23:0] Q
+``sum_data``           out  48     [47:24] I, [23:0] Q, 22-bit sums sign-extended
 ``scan_enable``        in   1      scan shift
 ``test_mode``          in   1      test mode
 ``scan_in``            in   4      scan chain inputs
@@ -118,26 +130,30 @@ Slots
 
 A slot starts in a cycle s in which ``bcast_valid`` or ``bcast_last`` is high.
 ``bcast_valid`` = 0 with ``bcast_last`` = 1 is an empty last slot. Slot starts
-are at least 8 cycles apart.
+are at least 8 cycles apart. ``bcast_subarray``, ``bcast_frame``,
+``bcast_sample`` and ``bcast_bank`` are read only in a cycle with
+``bcast_valid`` high, and the partition keeps them until the next such cycle.
 
 For a slot with a sample, the partition:
 
 - writes ``bcast_sample`` into the window buffer at {s, f} in cycle s + 1,
-- reads the TAPS + 2 older samples of subarray s from the window buffer in
-  cycles s + 1 to s + 8,
+- reads the TAPS + 2 older samples of subarray s from the window buffer, one
+  a cycle, in cycles s + 1 to s + TAPS + 2 (s + 7 at TAPS = 5),
 - reads the coefficient table for beams 0 to 7 in cycles s + 10 to s + 17
   (``TABLE_READ_DELAY`` = 10 in the package).
 
 An empty slot reads and writes nothing. After the last slot of a frame the
 partition pushes its 8 sums, beam 0 first, in 8 consecutive cycles, the first
 in cycle s + ``PUSH_DELAY`` for a last slot that starts in cycle s. ``PUSH_DELAY``
-is set in the package from the lane pipeline and is 18.
+is set in the package from the lane pipeline and is 18. ``sum_beam`` and
+``sum_data`` are defined only while ``sum_valid`` is high.
 
 Coefficient writes
 ~~~~~~~~~~~~~~~~~~
 
 ``cfg_write`` high in cycle c writes ``cfg_data`` into the table at ``cfg_addr``
-in cycle c + 1. The top raises ``cfg_write`` only where cycle c + 1 is not one
+in cycle c + 1. ``cfg_addr`` and ``cfg_data`` are read only with ``cfg_write``
+high. The top raises ``cfg_write`` only where cycle c + 1 is not one
 of a slot's read cycles. The partition carries an assertion that a write never
 meets a read. In the cycle of a write the table does no read, so a write and a
 read can never meet on one address.
@@ -152,30 +168,56 @@ before its own clear ends, which takes longer.
 Where requests meet
 -------------------
 
-================================================  =============================================================
-case                                              outcome
-================================================  =============================================================
-coefficient write and lane read, same table       never in one cycle: writes use the free cycle after every
-                                                  fourth slot, or idle cycles
-entry for bank X while a slot reads bank X        never: entries go to the loading bank, and entries behind a
-                                                  swap wait until no slot of an earlier frame reads the table
-bank swap and entries queued behind it            entries wait, then go to the new loading bank, in order
-bank swap and a strobe in the same cycle t        the swap applies from the first strobe in t + 1 or later, so
-                                                  the frame of that strobe keeps the old bank
-delay write and a strobe in the same cycle t      as for a swap: the new delay applies from the next strobe
-window write and read of one address              never: the newest sample comes from the broadcast register
-coarse-delay write and read of one address        never in one cycle: a read for delay 0 follows the write
-frame block and a forwarded packet at the head    the head's block keeps its cycles, the forwarded word that is
-                                                  due in them is dropped and ``dropped_word`` is set
-upstream block outside every window               passes east unchanged, ``stray_block`` is set
-two upstream blocks in one window                 the first claims the frame, the second passes unchanged and
-                                                  sets ``stray_block``
-sample and strobe in one cycle                    the sample is the new frame's first (unless the strobe is ignored)
-two packets and samples                           independent: the order between the sample port and the chain
-                                                  port is free except for the strobe rules above
-clear packet and a flag event in one cycle        the flag stays set (not checked by the testbench, since a
-                                                  flag may take up to 8 cycles to rise)
-================================================  =============================================================
+====================================================  ================================================================
+case                                                  outcome
+====================================================  ================================================================
+coefficient write and lane read, same table           never in one cycle: writes use the free cycle after every fourth
+                                                      slot, or idle cycles
+entry for bank X while a slot reads bank X            never while the swap rule is kept: entries go to the loading
+                                                      bank, and entries behind a swap wait until no slot of an earlier
+                                                      frame reads the table. An entry still ahead of a swap when the
+                                                      swap's frame starts is written into the bank that frame reads,
+                                                      and ``config_error`` is set
+coefficient write and the partition's clear           never: the top issues no write before ``status[0]`` rises, and
+                                                      the partition ignores ``cfg_write`` while it clears
+bank swap and entries queued behind it                entries wait, then go to the new loading bank, in order
+entry and a full queue whose oldest entry is written  the entry is dropped and ``queue_overflow`` is set, since the
+in the same cycle                                     queue counts as full until the cycle after the write
+second swap while the first is in the queue           dropped, ``queue_overflow`` is set. A swap stays in the queue
+                                                      until the entries behind it can drain
+bank swap and a strobe in the same cycle t            the swap applies from the first strobe in t + 1 or later, so the
+                                                      frame of that strobe keeps the old bank
+bank swap and status clear in one header              both take effect
+delay header and a strobe in the same cycle t         as for a swap: the new delay applies from the next strobe
+delay word and a sample of its subarray in one cycle  the sample takes the new delay if the packet's header entered
+                                                      before the frame's strobe, and the old one otherwise
+window write and read of one address                  never: the newest sample comes from the broadcast register
+coarse-delay write and read of one address            never in one cycle: a read for delay 0 follows the write
+memory clear and port traffic                         the top takes no sample or chain word before ``status[0]``
+                                                      rises, and each partition ignores ``bcast_*`` and ``cfg_write``
+                                                      for 256 cycles after its reset
+empty last slot and the next frame's first sample     a strobe with a sample that closes a short frame queues both in
+                                                      one cycle, the empty slot first
+last sum push of frame n and its release              the sums of frame n must all be pushed on ``sum_valid`` by
+                                                      F(n) + P - 1. A later push sets ``late_sums``
+block sum and frame n+2's push of the same beam       a block sum that enters in cycle t is added to the sum buffer
+                                                      entry as it stands in t + 3, which holds frame n+2's sum 2
+                                                      cycles after the partition pushed it. Frame n+2 pushes no
+                                                      earlier than F(n) + 466, so every sum that enters by F(n) + 464
+                                                      gets frame n's sum
+frame block and a forwarded packet at the head        the head's block keeps its cycles, the forwarded word that is
+                                                      due in them is dropped and ``dropped_word`` is set
+upstream block outside every window                   passes east unchanged, ``stray_block`` is set
+two upstream blocks in one window                     the first claims the frame, the second passes unchanged and sets
+                                                      ``stray_block``
+sample and strobe in one cycle                        the sample is the new frame's first (unless the strobe is
+                                                      ignored)
+two packets and samples                               independent: the order between the sample port and the chain
+                                                      port is free except for the strobe rules above
+clear and a flag event in one cycle                   the flag stays set. The bench's frames run clears
+                                                      ``frame_error`` while extra samples set it in every cycle, and
+                                                      reads it as 1 throughout
+====================================================  ================================================================
 
 Timing
 ------

@@ -7,7 +7,7 @@ a whole number of frames, and are broadcast to four identical beam partitions.
 Each partition interpolates every delayed sample to a fractional delay, applies
 a complex weight and accumulates 8 beams. An east-edge chain adder adds the 32
 local sums to the partial sums that arrive from the engine to the west and sends
-the result east. A site chains up to seven engines, numbered by the strap
+the result east. A site chains up to seven engines, numbered 0 to 6 by the strap
 ``chip_id``. Chip 0 is the head of the chain.
 
 The design is one clock (``clk``, 120 MHz) in IHP SG13G2, in two levels: the
@@ -88,8 +88,9 @@ delay of 63 would read. The range therefore ends at 62.
 Delays are written by configuration packets. A delay written by a packet whose
 header enters in cycle t applies from the first frame whose strobe enters in
 cycle t + 1 or later. A sample of that frame that enters before the payload word
-that carries its subarray's delay still uses the old delay, so the
-configuration source sends a delay packet whole before the next strobe.
+that carries its subarray's delay still uses the old delay, and one that enters
+in the same cycle as that word or later uses the new one. The configuration
+source therefore sends a delay packet whole before the next strobe.
 
 Lane schedule
 ~~~~~~~~~~~~~
@@ -252,7 +253,12 @@ The queue holds 16 entries and one swap.
 - Entries behind a swap wait in the queue until no slot of an earlier frame
   reads the table, and then go to the new loading bank.
 - When no frame follows (before the first strobe, or when the strobes stop),
-  the swap takes effect once the lane is idle, so entries behind it still drain.
+  the swap takes effect once the lane is idle and no frame is open, so entries
+  behind it still drain. A frame with fewer than 16 samples stays open until
+  the next strobe, and a swap behind it waits for that strobe.
+- A swap stays in the queue until the entries behind it can drain. An entry
+  that arrives while 16 are queued is dropped, even in the cycle in which the
+  oldest of them is written.
 
 Rules for the configuration source:
 
@@ -280,7 +286,7 @@ sum after a frame block or before any control word since reset.
    * - entry or swap that finds the queue full
      - dropped
      - ``queue_overflow``
-   * - second swap while one waits
+   * - second swap while one is in the queue
      - dropped
      - ``queue_overflow``
    * - entry ahead of a swap still queued when the swap's frame starts
@@ -400,8 +406,8 @@ The engine has one clock and one reset, so a reset always resets all of it.
 
 - ``rst_n`` must be low for at least 4 cycles of ``clk``, which covers the
   synchroniser, the partition's copy and one clear cycle.
-- From the first rising edge of ``clk`` after ``rst_n`` falls, ``chain_out_valid``
-  and ``status`` are 0, and every word in flight is lost.
+- As ``rst_n`` falls, without waiting for a clock edge, ``chain_out_valid`` and
+  ``status`` go to 0, and every word in flight is lost.
 - After ``rst_n`` rises, every memory is cleared (512 cycles for the largest).
   Then ``status[0]`` (ready) rises. The first cycle in which ``status[0]`` is 1
   is the first cycle in which a sample or a chain word is taken. Before that,
@@ -416,7 +422,8 @@ Status
 ------
 
 ``status`` is a register. Bit 0 is ready. The other bits are sticky flags,
-cleared by reset or by a control packet with bit 1 set.
+cleared by reset or by a control packet with bit 1 set. An event that meets a
+clear is kept, so its flag stays set (interface document, section Status port).
 
 ===  ==================  ===================================================
 bit  name                set by

@@ -474,7 +474,25 @@ def run_frames():
     short.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
     short.expect(short.length - 1, model.LATE_SUMS, 0)
     short.exact_words(0, short.length - 1)
-    return [case, short], 20
+
+    # a clear that meets flag events: samples after the 16th enter in every
+    # cycle around the clear header, so an event falls due in the clear's cycle
+    # whatever the flag's delay, and frame_error must read 1 throughout
+    meet = Case("clear against flag events", chip_id=0, edges=4)
+    strobes = add_frames(meet, 10, 3, rng)
+    for cycle in range(strobes[1] + even_offsets()[-1] + 1, strobes[2]):
+        meet.sample(cycle, rng.randrange(16), random_sample(rng))
+    header = strobes[1] + 140
+    meet.expect(header - 1, model.FRAME_ERROR, 1)
+    clear(meet, header, 0)
+    for cycle in range(header, header + 12):
+        meet.expect(cycle, model.FRAME_ERROR, 1)
+    clear(meet, strobes[2] + 40, 0)
+    meet.expect(strobes[2] + 50, model.FRAME_ERROR, 0)
+    meet.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
+    meet.expect(meet.length - 1, model.FRAME_ERROR, 0)
+    meet.exact_words(0, meet.length - 1)
+    return [case, short, meet], 20
 
 
 def run_upstream():

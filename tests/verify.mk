@@ -11,6 +11,41 @@ bench:
 	$(SIGNOFF) run signoff/beam_engine.toml --only lock,design,bench,coverage,mutants \
 		--out $(VERIFY_BUILD)/bench
 
+# Bad input: a copy of the top whose status register lets a clear win over a
+# flag event in the same cycle. The bench is built on it with the kit's memory
+# models, and the target passes only when the frames run fails, on frame_error
+# alone and only in the phase that lines a clear up with flag events.
+BENCH_BAD := $(VERIFY_BUILD)/clear_wins
+BENCH_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_BAD_RTL = $(filter-out rtl/beam_engine.sv,$(shell $(PYTHON) -c \
+	'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: bench-clear-bad
+bench-clear-bad:
+	@test -d $(BENCH_SRAM_MODELS) || { echo "bench-clear-bad: no memory models in $(BENCH_SRAM_MODELS)"; exit 1; }
+	@rm -rf $(BENCH_BAD)
+	@$(PYTHON) tests/bench/break_status.py rtl/beam_engine.sv $(BENCH_BAD)/beam_engine.sv
+	@verilator --binary --timing --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module beam_engine_tb --Mdir $(BENCH_BAD)/obj -o bench \
+		$(BENCH_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+		$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(BENCH_SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+		$(BENCH_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+		$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+		$(BENCH_CELL_MODELS)/sg13g2_udp.v $(BENCH_CELL_MODELS)/sg13g2_stdcell.v \
+		$(BENCH_BAD_RTL) $(BENCH_BAD)/beam_engine.sv tb/beam_engine_tb.sv \
+		> $(BENCH_BAD)/build.log 2>&1 || { tail -20 $(BENCH_BAD)/build.log; exit 1; }
+	@$(BENCH_BAD)/obj/bench +test=frames > $(BENCH_BAD)/result.txt 2>&1; \
+	grep -E "^(MISMATCH|BENCH)" $(BENCH_BAD)/result.txt | head -6; \
+	reported=$$(grep -c "^MISMATCH" $(BENCH_BAD)/result.txt); \
+	phase=$$(grep -cE "^MISMATCH test=frames phase [0-9]+ \(clear against flag events\) .* under mask 00000010$$" \
+		$(BENCH_BAD)/result.txt); \
+	if ! grep -q "^BENCH FAIL" $(BENCH_BAD)/result.txt || [ $$reported -eq 0 ] || [ $$reported -ne $$phase ]; then \
+		echo "bench-clear-bad: the clear that wins was not caught"; exit 1; \
+	fi; \
+	echo "bench-clear-bad: the clear that wins fails as it must"
+
 # Testbench cases follow the reference model; a stale case fails here.
 .PHONY: cases-check
 cases-check:
