@@ -15,19 +15,22 @@ name = "shift"
 sdc = ["constraints/beam_partition_shift.sdc"]
 
 # PORT BUDGETS
+# The single constraint set after the rebudget, the same in both modes.
 [[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.2, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
+name = "scan_in*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "sum_*"
+output_ns = [-0.1, 3.0]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
-input_ns = [0.2, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
