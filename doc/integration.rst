@@ -1,19 +1,143 @@
 Integration notes
 =================
 
-These notes are for the receiver die that places the engine between the
-subarray link receivers (west) and the chain transmitter (east).
+The engine is one hard block of the receiver die, 3137.76 x 1564.92 um. It
+sits between the subarray link receivers on its west side and the chain
+transmitter on its east side. Samples and the chain input enter at the west
+edge, and the chain output leaves at the east edge. Inside, four instances of
+the hardened partition (1004.16 x 691.74 um each) stand 2x2 about a west-east
+spine.
 
-Placement and neighbours
-------------------------
+Each figure below names the run that gave it: a run record in ``runs/``, or
+the IR check described under Supply. Figures that the final run will give are
+collected at the end.
 
-- The west edge abuts the link receiver, which drives the sample port with
-  3.3 ns of its own delay and the chain input with 4.2 ns. The east edge drives
-  the chain transmitter, which may take 3.75 ns of the period.
-- Every input is taken into a register next to its pin, and every output comes
-  from a register next to its pin.
-- The supply enters on the TopMetal2 straps at their west and east ends, where
-  the die's grid meets them.
+Outline and placement
+---------------------
+
+The engine is placed unrotated (R0), with its west edge against the link
+receivers. Every position in these notes is in the engine's own frame, with the
+origin at the lower-left corner.
+
+==========================  ====================  ===========
+instance                    lower-left (um)       orientation
+==========================  ====================  ===========
+``u_partition0`` (SW)       725.28, 20.16         R0
+``u_partition1`` (NW)       725.28, 852.18        MX
+``u_partition2`` (SE)       1749.60, 20.16        R0
+``u_partition3`` (NE)       1749.60, 852.18       MX
+coarse-delay buffer 0       4.80, 3.78            MX
+coarse-delay buffer 1       4.80, 1341.06         R0
+==========================  ====================  ===========
+
+- The west strip runs from x = 0 to 725.28 um, the spine from y = 711.90 to
+  852.18 um, and the east strip from x = 2753.76 um to the east edge.
+- The north partitions are mirrored about the x axis, so the pins of every
+  partition face the spine. Those pins (172, on Metal2 and Metal4 at a
+  1.44 um pitch) are internal to the engine and are listed in the partition
+  pin map.
+- Signals route on Metal1 to TopMetal1, and the supply straps run on
+  TopMetal2 over the whole outline, so the die must route nothing across the
+  engine.
+
+Source: the routed top of the top's sign-off run
+(``2026-12-24_beam_engine_signoff``) and the floorplan document.
+
+Pins
+----
+
+Every signal pin is a Metal3 rectangle of 0.72 x 0.20 um on the die edge, at a
+2.1 um pitch. Bus bits rise with y, bit 0 lowest.
+
+==========================  ===  =====  ==================
+port                        dir  edge   y (um)
+==========================  ===  =====  ==================
+``chip_id[2:0]``            in   west   306.18 to 310.38
+``scan_enable``             in   west   312.48
+``test_mode``               in   west   314.58
+``scan_in[3:0]``            in   west   316.68 to 322.98
+``chain_in_valid``          in   west   640.08
+``chain_in_data[47:0]``     in   west   642.18 to 740.88
+``clk``                     in   west   778.68
+``rst_n``                   in   west   780.78
+``sample_valid``            in   west   955.08
+``sample_frame``            in   west   957.18
+``sample_subarray[3:0]``    in   west   959.28 to 965.58
+``sample_data[23:0]``       in   west   967.68 to 1015.98
+``scan_out[3:0]``           out  east   549.78 to 556.08
+``chain_out_valid``         out  east   789.18
+``chain_out_data[47:0]``    out  east   791.28 to 889.98
+``status[7:0]``             out  east   1003.38 to 1018.08
+==========================  ===  =====  ==================
+
+Every input is taken at the rising edge of ``clk``, and every output comes from
+a register (interface document, section Top ports).
+
+Source: the routed top of ``2026-12-24_beam_engine_signoff``.
+
+Clock
+-----
+
+``clk`` enters at the west edge at y = 778.68 um, level with the spine. It is
+the only clock and drives every register and SRAM port, at 120 MHz in
+functional use and at up to 50 MHz in scan shift.
+
+The top's tree is balanced to the partitions' register arrivals, using the
+insertion delay that the partition's timing view gives (mean clock latency
+1.39 ns at the slow corner, ``2026-12-24_beam_partition_outline``).
+
+The port budgets count from the mean clock arrival at the engine's registers.
+The die must therefore clock the link receiver's launching registers and the
+chain transmitter's capturing registers at that same time, which means that its
+tree treats the engine's ``clk`` pin as a sink with the engine's insertion
+delay. That delay and the skew in each strip are figures of the final run.
+
+Port budgets
+------------
+
+A budget is the part of the cycle that the neighbour uses outside the engine,
+counted from the mean register clock arrival. Every port is driven by
+``sg13g2_buf_4`` and loaded with 10 fF. Both modes use 0.25 ns of setup and
+0.05 ns of hold uncertainty and a 5% derate, at the slow corner (1.08 V,
+125 C) and the fast one.
+
+Functional mode (``func``, 8.333 ns, ``scan_enable`` = 0, ``test_mode`` = 0):
+
+=============================================  ===  ===============  ================
+ports                                          dir  max / min (ns)   left inside (ns)
+=============================================  ===  ===============  ================
+``sample_*``                                   in   3.3 / 0.0        4.78
+``chain_in_valid``, ``chain_in_data``          in   4.2 / 0.0        3.88
+``chain_out_valid``, ``chain_out_data``        out  3.75 / 0.0       4.33
+``chip_id``                                    in   2.0 / 0.0        static strap
+``status``                                     out  2.0 / 0.0
+``scan_in``                                    in   2.0 / 0.0
+``scan_out``                                   out  1.0 / 0.0
+``scan_enable``                                in   2.0 / 0.0        held at 0 in sign-off
+``test_mode``                                  in   held at 0
+``rst_n``                                      in   4.0 (max delay)
+=============================================  ===  ===============  ================
+
+Scan shift (``shift``, 20 ns, ``scan_enable`` = 1, ``test_mode`` = 1):
+
+=============================================  ===  ===============================
+ports                                          dir  max / min (ns)
+=============================================  ===  ===============================
+``scan_in``                                    in   5.0 / 0.0
+``scan_out``                                   out  5.0 / 0.0
+``sample_*``, ``chain_in_*``, ``chip_id``      in   5.0 / 0.0
+``chain_out_*``, ``status``                    out  5.0 / 0.0
+``rst_n``                                      in   8.0 (max delay)
+=============================================  ===  ===============================
+
+``rst_n`` is bounded as a plain delay from the pin, with no hold check: to the
+synchroniser in functional mode, and to every register's reset in shift, where
+``test_mode`` bypasses the synchroniser. The sample, chain input and chain
+output budgets are the specification's. The others are the design's own,
+since the specification leaves those ports open.
+``left inside`` is the period less the budget and the setup uncertainty.
+
+Source: the top's two constraint files, functional and shift.
 
 Chain
 -----
@@ -24,10 +148,10 @@ engine adds its sums to the block that it receives.
 
 Each engine's frame strobe must come later than its west neighbour's by the
 hop delay, that is the cycles from the neighbour's ``chain_out`` to this
-engine's ``chain_in`` plus the neighbour's own 5-cycle pass-through.
-Then every engine sees its upstream block at its own release cycle F(n) + 276.
-A block that arrives up to 95 cycles later is still claimed, but it delays the
-chain's output by the same amount and eats into the latency bound.
+engine's ``chain_in`` plus the neighbour's own 5-cycle pass-through. Then every
+engine sees its upstream block at its own release cycle F(n) + 276. A block
+that arrives up to 95 cycles later is still claimed, but it delays the chain's
+output by the same amount and eats into the latency bound.
 
 The engine's block leaves 281 cycles after its strobe, and its last word 313
 cycles after. The downstream engine's strobe must be set from this.
@@ -49,14 +173,182 @@ A swap sent to all chips takes effect in the same frame at every engine,
 because each engine binds it to the first strobe after the packet, and packets
 and strobes have the same hop delay.
 
-Reset and test
---------------
+Supply
+------
 
-``rst_n`` may be asserted at any time and must stay low for at least 4 clock
-cycles. The engine takes inputs again from the first cycle in which
-``status[0]`` reads 1, about 516 cycles after the release. After scan test, a
-reset must follow before functional use.
+The engine's supply pins are its TopMetal2 straps, 41 for ``VDD`` and 41 for
+``VSS``. Each is 10 um wide and runs the full width, from x = 0 to 3137.76 um.
+``VSS`` straps are centred at y = 13.23 + 37.8 k um and ``VDD`` straps at
+y = 32.13 + 37.8 k um, for k = 0 to 40. TopMetal2 is the kit's top metal, so
+nothing of the die can cross above them. The receiver die's grid meets the
+straps only at their ends, where its own TopMetal2 straps continue them at the
+same y on the west and east sides. Both ends of every strap must be joined.
 
-The scan ports (``scan_enable``, ``test_mode``, ``scan_in[3:0]``,
-``scan_out[3:0]``) are on the west edge (inputs) and the east edge (outputs).
-Shift runs at up to 50 MHz.
+At the workload's power at the typical corner (116.1 mW,
+``2026-12-24_beam_engine_signoff``), each rail carries 96.8 mA. Each strap end
+carries 0.9 to 1.8 mA, and each edge about half of the total (VDD 48.7 mA west
+and 48.0 mA east), as our IR check of the routed top found (below).
+
+=========  ==========  ==========  ====================================  ==================================
+level      layer       direction   width, pitch for one net (um)         role
+=========  ==========  ==========  ====================================  ==================================
+top        TopMetal2   horizontal  10.0, 37.8 (VDD to VSS 18.9)          supply pins, over the whole die
+top        TopMetal1   vertical    2.2, 75.6                             over the whole die, partitions too
+top        Metal5      horizontal  2.2, 20.0                             over the coarse-delay buffers,
+                                                                         across their Metal4 supply pins
+top        Metal1      horizontal  0.44 rails                            the top's rows
+partition  TopMetal1   vertical    2.2, 75.6 (13 straps a net)           the partition's supply pins
+partition  Metal5      horizontal  2.2, 37.8 (18.9 over the SRAMs)       straps, across the SRAMs' pins
+partition  Metal1      horizontal  0.44 rails                            the partition's rows
+=========  ==========  ==========  ====================================  ==================================
+
+A partition's TopMetal1 pins are joined to the top's TopMetal2 straps of their
+net by a via array at every crossing, every 37.8 um along each pin (18 or 19
+arrays a strap).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 3% per rail, split as 1.5% for the partition and
+1.5% for the top, since their drops add. The die's own drop up to the strap
+ends is outside that share.
+
+We ran the sign-off command's IR check alone (``--only ir``) on the routed
+databases of both levels, with the sign-off configurations as they stand.
+The check holds the supply ideal at a 10 x 10 um area at each end of each
+TopMetal2 strap (82 feed points a rail in the top's configuration), and it uses
+the workload's power at the typical corner. The partition's own check holds its
+TopMetal1 pins ideal. The top's check contains the TopMetal2 straps, the via
+arrays and the partitions' pins, so the resistance outside a partition's pins
+is counted once, in the top's figure, and the two figures add.
+
+===============================  ===================  ===================  =====
+level                            VDD                  VSS                  limit
+===============================  ===================  ===================  =====
+top, fed at the strap ends       0.30% (3.60 mV)      0.28% (3.35 mV)      1.5%
+partition, fed at its pins       0.10% (1.18 mV)      0.09% (1.04 mV)      1.5%
+sum                              0.40%                0.37%                3%
+===============================  ===================  ===================  =====
+
+The partition row is the routed partition that the routed top contains. Both
+worst points of the top lie in the spine, VDD at its west end (722, 711) and
+VSS over the middle of the west pair (1272, 843). Fed along the whole length of
+every strap, as in the top's sign-off run (``2026-12-24_beam_engine_signoff``),
+the top read 0.23% and 0.18%, so feeding at the ends adds 0.07 and 0.10
+points. The rest lies below the TopMetal2 straps, in the vias, the TopMetal1
+straps and the Metal1 rails.
+
+The partition routed since with the rebudgeted port constraints reads 0.18%
+(VDD, 2.12 mV) and 0.12% (VSS, 1.46 mV) by the same check, which makes the sums
+0.48% and 0.40%. Fed only at the 247 (VDD) and 234 (VSS) via arrays that the
+top gives ``u_partition0``, that partition reads the same to 0.001 points, so
+holding its pins ideal loses nothing.
+
+Fed at the west ends alone, the same check of the routed top read 0.45% on
+both rails (VDD 5.38 mV in the spine at x = 2576 um, VSS 5.37 mV at the east
+strip's west edge). It took the partitions' power from the rerouted
+partition's run, 117 mW in all. The engine therefore stays inside its share if
+the joints of one edge are lost, though the figures above assume both.
+
+Reset
+-----
+
+``rst_n`` enters at the west edge at y = 780.78 um, next to ``clk``. It is
+asserted asynchronously and released through a two-stage synchroniser
+(``u_reset_sync``, two ``sg13g2_dfrbpq_1`` on the pin's row, 63 and 76 um from
+the edge in the routed top). Each partition takes a clocked copy of the
+synchronised reset (``partition_reset_n``, one flop a partition near its pins)
+as its synchronous reset. The copy asserts with the synchroniser, so a
+partition is held from the first edge of a reset. The synchroniser's flops
+are not scan flops and are in no chain.
+
+- ``rst_n`` may be asserted at any time and must stay low for at least 4
+  cycles of ``clk``.
+- The engine takes inputs again from the first cycle in which ``status[0]``
+  reads 1, at most 520 cycles after the first rising edge with ``rst_n`` high
+  (interface document, section Reset timing). The four-state reset simulation
+  of the routed netlists saw it 514 cycles after reset
+  (``2026-12-24_beam_engine_signoff``).
+- With ``test_mode`` high the synchroniser is bypassed, and ``rst_n`` reaches
+  every register's reset directly.
+
+Scan
+----
+
+The engine has four scan chains. Chain k runs from ``scan_in[k]`` at the west
+edge through the top's own segment k, the lockup latch ``scan_lockup_k``, and
+chain k of ``u_partition0``, ``u_partition1``, ``u_partition2`` and
+``u_partition3`` in that order, to ``scan_out[k]`` at the east edge.
+
+=====  ================  ===============  ============  =====================  ======  =======
+chain  ``scan_in`` y     ``scan_out`` y   top segment   partition chains       flops   latches
+=====  ================  ===============  ============  =====================  ======  =======
+0      316.68            549.78           1,515         4 x 443                3,287   5
+1      318.78            551.88           1,515         4 x 443                3,287   5
+2      320.88            553.98           1,515         4 x 443                3,287   5
+3      322.98            556.08           1,516         4 x 444                3,292   5
+=====  ================  ===============  ============  =====================  ======  =======
+
+- The top's scan flops are ordered along a serpentine of 50 um columns from
+  west to east, with the 3,072 sum-buffer flops last, one word after another.
+  That order is cut into the four segments.
+- A lockup latch (``sg13g2_dllrq_1``, open while ``clk`` is low, reset tied
+  high) ends every segment that leaves a level: one after each top segment and
+  one at the end of each partition chain. ``scan_out`` therefore changes after
+  the falling edge.
+- Each partition chain ends in an AND gate with ``test_mode``, so ``scan_out``
+  is 0 whenever ``test_mode`` is low.
+- ``scan_enable`` is the test enable of every clock gate.
+- At 50 MHz one load of the longest chain takes 3,292 cycles, 65.8 us.
+
+To enter test, the clock is slowed to the shift rate (or stopped) before
+``test_mode`` and ``scan_enable`` rise. Capture cycles run with
+``scan_enable`` low and ``test_mode`` high. To leave test, both fall with the
+clock at the shift rate, and ``rst_n`` is then held low for at least 4 cycles at
+the functional rate. The state after test is not defined until that reset.
+
+All four chains of the routed top shifted 10,068 bits each with no wrong bit
+(``2026-12-24_beam_engine_signoff``, the flush simulation of
+``2026-12-24_scan_shift``). The partition chains' lengths are from
+``2026-12-24_beam_partition_outline``.
+
+What the engine leaves to the die
+---------------------------------
+
+- The supply grid up to the strap ends on both edges, and its drop.
+- Decoupling. The engine holds plain filler cells only, since the kit's decap
+  cells break Metal1 spacing (M1.b) beside its cells.
+- Metal and active fill over the engine, and the kit's density rules on the
+  filled GDS. Those rules were not run on a filled top GDS.
+- The clock at ``clk``, balanced as described under Clock, and the frame
+  strobe of each engine set from the hop delay.
+- The ``chip_id`` strap, the configuration source's rules and the test
+  sequence above.
+- Pads, protection and the seal ring. The engine contains none.
+
+Not run
+-------
+
+- The kit's density rules on a filled GDS of the engine.
+- The IR check at the slow corner, and with the die's own grid in front of the
+  strap ends.
+- Current density on the supply grid. The sign-off command does not judge it,
+  and we did not check the strap-end currents above against the kit's limits.
+- Capture cycles, pattern generation and fault coverage for the scan chains.
+
+Figures pending the final run
+-----------------------------
+
+- Clock insertion delay at the slow corner, ``clk`` pin to registers: west
+  strip **pending**, spine **pending**, partitions **pending**, east strip
+  **pending**.
+- Clock skew at the slow corner: west strip **pending**, spine **pending**,
+  partitions **pending**, east strip **pending**.
+- Sign-off verdict: top **pending**, partition **pending**.
+- Setup and hold worst slack, ``func`` and ``shift``, slow and fast: top
+  **pending**, partition **pending**.
+- Flat timing with the partition constraint set: **pending**.
+- Static IR drop on the final databases, VDD and VSS: top **pending**,
+  partition **pending**, sum **pending**.
+- Workload power at the typical corner: **pending**.
+- DRC, LVS and antennas of the top: **pending**.
