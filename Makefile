@@ -276,7 +276,7 @@ partition-pins: doc/partition_pins.rst
 # Every check in both modes, on the routed partition. It takes a while.
 .PHONY: partition-signoff
 partition-signoff: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds $(PARTITION_RESULTS)/1_2_yosys.v
-	signoff run signoff/beam_partition.toml --out $(PARTITION_BUILD)/signoff_full
+	signoff run signoff/beam_partition.toml --record --out $(PARTITION_BUILD)/signoff_full
 
 # ==============================================================================
 # OTHER LEVELS
@@ -289,6 +289,9 @@ include flow/flat.mk
 endif
 include tests/verify.mk
 include flow/signoff.mk
+include flow/handoff.mk
+include flow/clock_report.mk
+include flow/antenna.mk
 
 # ==============================================================================
 # SCAN
