@@ -215,3 +215,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode hands rst_n straight to the registers, and the tester holds it high while the chains shift"
+
+# HAND-OFF VIEWS
+# Written by make handoff-views, committed by make handoff-commit-views.
+[[rebuilt]]
+committed = "views/beam_engine_*.sdc"
+built = "build/handoff/beam_engine_*.sdc"

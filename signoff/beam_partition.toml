@@ -55,3 +55,21 @@ reason = "the flops are swapped for scan flops and stitched into four chains aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch (sg13g2_dllrq_1), which gives the next level's first flop half a cycle of hold margin"
+
+# HAND-OFF VIEWS
+# Written by make handoff-views, committed by make handoff-commit-views.
+[[rebuilt]]
+committed = "views/beam_partition.lef"
+built = "build/handoff/beam_partition.lef"
+
+[[rebuilt]]
+committed = "views/beam_partition_*.lib"
+built = "build/handoff/beam_partition_*.lib"
+
+[[rebuilt]]
+committed = "views/beam_partition_constraints_*.sdc"
+built = "build/handoff/beam_partition_constraints_*.sdc"
+
+[[rebuilt]]
+committed = "views/beam_partition_pins.rst"
+built = "build/handoff/beam_partition_pins.rst"

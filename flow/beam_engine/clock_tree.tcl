@@ -74,15 +74,358 @@ foreach latch [$block getInsts] {
 detailed_placement
 puts "clock_tree: $latches lockup latches moved beside their partition scan inputs"
 
-# CLOCK TREE
+# CLOCK STRUCTURE
+# A trunk of strong buffers runs from the west clock pin along the spine to
+# the partitions' clock pins and to one tap in each strip. The stock builder
+# then grows the leaf trees of each strip from its own tap, so that no tree
+# buffer lands over a partition or far from its sinks. The taps are delayed
+# afterwards to the partitions' register arrival.
+set geometry [floorplan_geometry]
+dict with geometry {}
+set clock_net [$block findNet clk]
+set trunk_y [expr {([lindex $spine_y 0] + [lindex $spine_y 1]) / 2.0}]
+set west_end [lindex $column_x 0]
+set east_start [expr {[lindex $column_x 1] + $partition_width}]
+
+proc region_of {inst} {
+  global west_end east_start
+  set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+  if {$x < $west_end} {
+    return west
+  } elseif {$x >= $east_start} {
+    return east
+  }
+  return spine
+}
+
+set sinks [dict create west {} spine {} east {} partition_west {} partition_east {}]
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "beam_partition"} {
+    set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+    dict lappend sinks [expr {$x < [lindex $column_x 1] ? "partition_west" : "partition_east"}] $iterm
+  } else {
+    dict lappend sinks [region_of $inst] $iterm
+  }
+}
+foreach group {west east partition_west partition_east} {
+  if {![llength [dict get $sinks $group]]} {
+    error "clock_tree: no clock sink in $group"
+  }
+}
+
+# Centre of a group's pins, in um.
+proc pin_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]
+}
+
+proc add_clock_buffer {name master x y input_net output_name} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc move_sinks {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# trunk
+# Strong buffers at most 250 um apart, with one just west of each partition
+# column's clock pins. Each tap hangs on the trunk buffer nearest to it.
+set west_pin_x [lindex [pin_centre [dict get $sinks partition_west]] 0]
+set east_pin_x [lindex [pin_centre [dict get $sinks partition_east]] 0]
+set west_tap_x [lindex [pin_centre [dict get $sinks west]] 0]
+set stops [list [expr {$west_tap_x / 2}] [expr {$west_pin_x - 30}] [expr {$east_pin_x - 30}] [expr {$east_start - 15}]]
+set trunk_x [list [lindex $stops 0]]
+foreach from [lrange $stops 0 end-1] to [lrange $stops 1 end] {
+  set steps [expr {int(ceil(($to - $from) / 250.0))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend trunk_x [expr {$from + ($to - $from) * $step / double($steps)}]
+  }
+}
+set trunk {}
+set net $clock_net
+foreach x $trunk_x {
+  set index [llength $trunk]
+  add_clock_buffer clk_trunk_buffer_$index sg13g2_buf_16 $x $trunk_y $net clk_trunk_$index
+  set net [$block findNet clk_trunk_$index]
+  lappend trunk [list $x $net]
+}
+
+# taps
+set taps [dict create]
+foreach {group master} {west sg13g2_buf_16 partition_west sg13g2_buf_8 spine sg13g2_buf_8 partition_east sg13g2_buf_8 \
+  east sg13g2_buf_16} {
+  if {![llength [dict get $sinks $group]]} {
+    continue
+  }
+  lassign [pin_centre [dict get $sinks $group]] x y
+  if {[string match partition_* $group]} {
+    set y $trunk_y
+  }
+  set nearest [lindex [lsort -real -index 0 [lmap stop $trunk {list [expr {abs([lindex $stop 0] - $x)}] [lindex $stop 1]}]] 0 1]
+  set tap [add_clock_buffer clk_${group}_tap $master $x $y $nearest clk_$group]
+  move_sinks [dict get $sinks $group] [$block findNet clk_$group]
+  dict set taps $group $tap
+}
+detailed_placement
+puts "clock_tree: trunk of [llength $trunk] buffers along the spine at y [format %.2f $trunk_y] um, taps [dict keys $taps]"
+
+# LEAF TREES
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at
 # most 8 sinks and the trunk gets a buffer every 100 um. The tree's default
 # non-default rules stopped global routing at the sum buffer (GRT-0229, an
 # edge at 108% of its hard limit), so the clock nets keep the default rule.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets \
-  -apply_ndr none
+# Nets behind the clock gates get a tree only when they are listed.
+set leaf_nets [lmap group {west spine east} {expr {[dict exists $taps $group] ? "clk_$group" : [continue]}}]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend leaf_nets [$gated getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The builder left single wires of up to 1 mm, to the lockup latches beside
+# the partitions' scan inputs, with one repeater at the driver's end. Longer
+# clock wires get repeaters every 250 um, within the distance checked below.
+repair_clock_nets -max_wire_length 250
+detailed_placement
+puts "clock_tree: leaf trees on [llength $leaf_nets] nets"
+
+set delay_count 0
+proc delay_tap {tap master} {
+  delay_pin [$tap findITerm A] $master
+}
+
+proc delay_pin {input master} {
+  global block delay_count
+  set tap [$input getInst]
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_tap_delay_[incr delay_count]]
+  set between [odb::dbNet_create $block clk_tap_delay_net_$delay_count]
+  $between setSigType CLOCK
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $between
+  $input disconnect
+  $input connect $between
+  set driver [$tap getLocation]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getLocation]
+    }
+  }
+  $cell setLocation {*}$driver
+  $cell setPlacementStatus PLACED
+}
+
+# GATED BRANCHES
+# The builder roots each strip's clock gates on a short tree beside the
+# registers' deep one and leaves the two unbalanced: the gates were clocked
+# 1.4 ns ahead of the registers that launch their enables, and the gating
+# checks lost that much. Each gate gets delay cells ahead of its clock pin
+# until its registers arrive with the strip's ungated ones.
+set clock_roots [dict create]
+proc clock_root_of {inst} {
+  global clock_roots
+  set start [$inst getName]
+  if {[dict exists $clock_roots $start]} {
+    return [dict get $clock_roots $start]
+  }
+  set root ""
+  while {1} {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set root [$inst getName]
+      break
+    }
+    set input [$inst findITerm A]
+    if {[string match clk_* [$inst getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst $driver
+  }
+  dict set clock_roots $start $root
+  return $root
+}
+
+proc gated_arrivals {} {
+  estimate_parasitics -placement
+  set plain [dict create]
+  set gated [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || ![dict exists $corners slow]} {
+        continue
+      }
+      set term [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+      set gate ""
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        foreach iterm [[$term getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set gate [clock_root_of [$iterm getInst]]
+          }
+        }
+      }
+      if {$gate eq ""} {
+        dict lappend plain [region_of $inst] [dict get $corners slow]
+      } else {
+        dict lappend gated $gate [dict get $corners slow]
+      }
+    }
+  }
+  return [list $plain $gated]
+}
+
+proc mean_ns {values} {
+  expr {[::tcl::mathop::+ {*}$values] / [llength $values] * 1e9}
+}
+
+set gate_delays 0
+foreach pass {1 2 3} {
+  set clock_roots [dict create]
+  lassign [gated_arrivals] plain gated
+  set added 0
+  dict for {name values} $gated {
+    set gate [$block findInst $name]
+    set region [region_of $gate]
+    if {![dict exists $plain $region]} {
+      continue
+    }
+    set late [expr {[mean_ns [dict get $plain $region]] - [mean_ns $values]}]
+    if {$pass == 1} {
+      puts [format "clock_tree: gate %s registers %.3f ns ahead of the %s strip" $name $late $region]
+    }
+    set slow_cells [expr {int($late / 0.25)}]
+    set fast_cells [expr {int(($late - 0.25 * $slow_cells) / 0.12)}]
+    if {$late < 0.06} {
+      continue
+    }
+    for {set i 0} {$i < $slow_cells} {incr i} {
+      delay_pin [$gate findITerm CLK] sg13g2_dlygate4sd1_1
+    }
+    for {set i 0} {$i < $fast_cells} {incr i} {
+      delay_pin [$gate findITerm CLK] sg13g2_buf_2
+    }
+    incr added [expr {$slow_cells + $fast_cells}]
+  }
+  incr gate_delays $added
+  if {!$added} {
+    break
+  }
+  detailed_placement
+}
+puts "clock_tree: $gate_delays delay cells ahead of the clock gates"
+
+# TAP DELAYS
+# Each group's mean register arrival at slow, the partitions' being their pin
+# arrival plus the view's insertion delay. Every tap but the latest gets delay
+# cells ahead of it until it is within 40 ps of the latest, first in steps of
+# a delay cell and then of a small buffer, each step's size measured in place.
+proc group_arrivals {} {
+  global block insertion
+  estimate_parasitics -placement
+  set sums [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || ![dict exists $corners slow]} {
+        continue
+      }
+      dict lappend sums [region_of $inst] [dict get $corners slow]
+    }
+  }
+  foreach group {partition_west partition_east} {
+    foreach pin [get_pins u_partition*/clk] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[[$inst findITerm clk] getNet] getName] ne "clk_$group"} {
+        continue
+      }
+      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+      dict lappend sums $group [expr {$arrival + $insertion * 1e-9}]
+    }
+  }
+  set means [dict create]
+  dict for {group values} $sums {
+    dict set means $group [expr {[::tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]
+  }
+  return $means
+}
+
+
+dict for {group mean} [group_arrivals] {
+  puts [format "clock_tree: %-15s mean register arrival %.3f ns at slow, before the tap delays" $group $mean]
+}
+foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+  set unit [dict create]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set means [group_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    dict for {group tap} $taps {
+      set late [expr {$latest - [dict get $means $group]}]
+      set size [expr {[dict exists $unit $group] ? [dict get $unit $group] : 0.0}]
+      set count [expr {$size > 0 ? int(floor($late / $size)) : ($late > 0.04 ? 1 : 0)}]
+      if {$late <= 0.04 || $count < 1} {
+        continue
+      }
+      for {set i 0} {$i < $count} {incr i} {
+        delay_tap $tap $master
+      }
+      dict set unit $group [list $count [dict get $means $group]]
+      incr added $count
+    }
+    detailed_placement
+    set after [group_arrivals]
+    dict for {group entry} $unit {
+      if {[llength $entry] == 2} {
+        lassign $entry count before
+        dict set unit $group [expr {([dict get $after $group] - $before) / $count}]
+      }
+    }
+    if {!$added} {
+      break
+    }
+  }
+}
+dict for {group mean} [group_arrivals] {
+  puts [format "clock_tree: %-15s mean register arrival %.3f ns at slow" $group $mean]
+}
+puts "clock_tree: $delay_count delay cells ahead of the taps"
 
 # SRAM CLOCKS
 # The SRAMs share the macro tree with the partitions, and the tree builder
@@ -166,6 +509,67 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_slack clock_tree "after repair"
+
+# TREE CELL PLACEMENT
+# Tree buffers and repeaters that legalisation pushed out of a crowded spot
+# are put back at the centre of their sinks, or a repeater with one sink
+# halfway between its driver and that sink, and legalised once more.
+proc pull_clock_buffers {max_distance_um} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || !([string match clkbuf_* [$inst getName]] \
+      || ([regexp {^(wire|max_length)} [$inst getName]] && [[$output getNet] getSigType] eq "CLOCK"))} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$distance <= [ord::microns_to_dbu $max_distance_um]} {
+      continue
+    }
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set input [[$inst findITerm A] getNet]
+    if {[llength $xs] == 2 && $input ne "NULL"} {
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] driver_x driver_y
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+        }
+      }
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+  detailed_placement
+  puts "clock_tree: $moved tree buffers put back beside their sinks"
+}
+foreach pass {1 2 3} {
+  pull_clock_buffers 150
+}
+
+# The stage fails when a tree cell ends more than 400 um from the pins that it
+# drives (a 250 um repeater spacing and 150 um of legalisation beside the
+# SRAMs' clock pins), or over a macro.
+source [file join [file dirname [info script]] check_clock_tree.tcl]
+check_clock_buffers 400
 
 # Cells added here join the supply nets by the rules stored with the grid.
 global_connect

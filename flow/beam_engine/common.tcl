@@ -9,8 +9,55 @@ proc load_stage {odb} {
     read_liberty -corner fast $lib
   }
   read_db $::env(TOP_RESULTS)/$odb
+  set ::flow_scan_free 1
   read_sdc $::env(TOP_SDC)
-  source $::env(TOP_PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
+}
+
+# WIRE PARASITICS BY CORNER
+# Sign-off times the slow corner with the maximum wire capacitance and the fast
+# one with the minimum, 12% either side of the kit's nominal figures, and
+# leaves the resistance as it is. The platform's figures are scaled the same way.
+set ::corner_capacitance {slow 1.12 fast 0.88}
+
+proc set_corner_rc {} {
+  set handle [open $::env(TOP_PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set count 0
+  foreach line $lines {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+      continue
+    }
+    dict for {corner scale} $::corner_capacitance {
+      set words $line
+      if {[regexp {\s-capacitance\s+(\S+)} $line -> value]} {
+        set words [regsub {\s-capacitance\s+\S+} $line " -capacitance [expr {$value * $scale}]"]
+      }
+      eval "$words -corner $corner"
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "set_corner_rc: no wire parasitics in $::env(TOP_PLATFORM_DIR)/setRC.tcl"
+  }
+}
+
+# A nominal SPEF read for each corner, with its capacitance scaled as above.
+proc read_corner_spef {spef} {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  dict for {corner scale} $::corner_capacitance {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "read_corner_spef: no *C_UNIT 1 PF in $spef"
+    }
+    set copy [file rootname $spef]_$corner.spef
+    set handle [open $copy w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $copy
+  }
 }
 
 proc save_stage {odb} {
@@ -75,4 +122,58 @@ proc floorplan_geometry {} {
   dict set geometry die_width $die_width
   dict set geometry die_height $die_height
   return $geometry
+}
+
+# BUFFER SIZES
+# Fanout repair inserts sg13g2_buf_1 wherever the fanout limit binds, and the
+# west strip's long paths ran through chains of them, each driving 90 to 150 fF.
+# Each data buffer is sized up until it drives at most 25 fF per unit of
+# strength, the load being its pins and its net's half perimeter at slow.
+proc size_buffers_for_load {} {
+  set db [ord::get_db]
+  set sizes {1 sg13g2_buf_1 2 sg13g2_buf_2 4 sg13g2_buf_4 8 sg13g2_buf_8 16 sg13g2_buf_16}
+  set wire_cap [expr {0.173 * [dict get $::corner_capacitance slow]}]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_(\d+)$} $master -> strength] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      incr sinks
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      incr sinks
+    }
+    set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set load [expr {$length * $wire_cap + 4.0 * ($sinks - 1)}]
+    set wanted $master
+    dict for {size name} $sizes {
+      set wanted $name
+      if {$load <= 25.0 * $size} {
+        break
+      }
+    }
+    regexp {(\d+)$} $wanted -> wanted_strength
+    if {$wanted_strength > $strength} {
+      $inst swapMaster [$db findMaster $wanted]
+      incr resized
+    }
+  }
+  puts "size_buffers_for_load: $resized buffers sized up"
 }

@@ -7,7 +7,8 @@ load_stage 3_3_resize.odb
 # repaired once more before the setup repair.
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+size_buffers_for_load
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0

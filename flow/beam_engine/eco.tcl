@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 exec env EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$::env(TOP_RESULTS)/5_2_route.spef \
   openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] \
   > $::env(TOP_RESULTS)/../logs/eco_extract.log 2>@1
-read_spef $::env(TOP_RESULTS)/5_2_route.spef
+read_corner_spef $::env(TOP_RESULTS)/5_2_route.spef
 report_slack eco "extracted, before repair"
 
 # REPAIR
@@ -36,7 +36,12 @@ if {[catch {
   set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5-TopMetal1 0.05
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.05 -match_cell_footprint
+
+  # Setup by sizing and pin swaps only: rebuffering reads the incremental
+  # global route, whose guides no longer reach every pin of a routed net, and
+  # stopped with RSZ-0074.
+  repair_timing -setup -setup_margin 0.05 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 
   # LEGALISATION

@@ -16,8 +16,9 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(TOP_PLATFORM_DIR)/rcx_patterns.rules
 write_spef $base.spef
 
-# The extractor annotates one corner of the session: the SPEF read back serves both.
-read_spef $base.spef
+# The extractor annotates one corner of the session. The SPEF is read back for
+# each corner with its capacitance scaled as sign-off's.
+read_corner_spef $base.spef
 report_slack final "extracted, functional constraints with the scan enable free"
 
 # FIGURES

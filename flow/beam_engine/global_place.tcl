@@ -60,7 +60,10 @@ puts [format "sum buffer: %d registers in 48 bands of %d rows, %d a row from x %
   [ord::dbu_to_microns $first_row_y] [ord::dbu_to_microns [expr {$first_row_y + $bands_height}]]]
 
 # GLOBAL PLACEMENT
-global_placement -density 0.70 -pad_left 1 -pad_right 1
+# Timing-driven, because the wire-length placer drew gates shared by the west
+# and east strips to the east, so that west-strip paths went to the east strip
+# and back (2 x 2.3 mm through eight repeaters).
+global_placement -density 0.70 -pad_left 1 -pad_right 1 -timing_driven
 
 foreach entry $rows {
   [lindex $entry 2] setPlacementStatus PLACED

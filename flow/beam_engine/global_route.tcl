@@ -57,6 +57,10 @@ detailed_placement
 global_connect
 puts "global_route: $input_diodes diodes beside partition inputs, $gate_diodes beside gates that partitions drive"
 
+# Two nets kept their antenna after two diode rounds in detailed routing, so
+# gates far from their drivers get a diode before the route.
+source [file join [file dirname [info script]] antenna_diodes.tcl]
+
 # GLOBAL ROUTE
 # Lower layers are derated hardest, which keeps Metal2 free for pin access.
 # The partition's adjustments (0.65, 0.5, 0.15) left 40,000 overflows in the
