@@ -108,6 +108,8 @@ Power
 -----
 
 The static IR-drop limit of 3% per rail is shared as 1.5% for the partition and
-1.5% for the top, since the drops add. The partition's own drop is 0.09%
-(partition sign-off run), and the top's is 0.23% on VDD and 0.18% on VSS
-(the top's sign-off run, ``2026-12-24_beam_engine_signoff``).
+1.5% for the top, since the drops add. With the top fed at the west and east
+ends of its TopMetal2 straps, where the receiver die's grid meets them, the
+top's drop is 0.30% on VDD and 0.28% on VSS, and the partition's own 0.18% and
+0.12% (partition sign-off run on the rebudgeted set). Fed along the whole
+straps, the top read 0.23% and 0.18% (``2026-12-24_beam_engine_signoff``).

@@ -336,19 +336,27 @@ Not run
   and we did not check the strap-end currents above against the kit's limits.
 - Capture cycles, pattern generation and fault coverage for the scan chains.
 
-Figures pending the final run
------------------------------
+Figures of the last runs
+------------------------
 
-- Clock insertion delay at the slow corner, ``clk`` pin to registers: west
-  strip **pending**, spine **pending**, partitions **pending**, east strip
-  **pending**.
-- Clock skew at the slow corner: west strip **pending**, spine **pending**,
-  partitions **pending**, east strip **pending**.
-- Sign-off verdict: top **pending**, partition **pending**.
-- Setup and hold worst slack, ``func`` and ``shift``, slow and fast: top
-  **pending**, partition **pending**.
-- Flat timing with the partition constraint set: **pending**.
-- Static IR drop on the final databases, VDD and VSS: top **pending**,
-  partition **pending**, sum **pending**.
-- Workload power at the typical corner: **pending**.
-- DRC, LVS and antennas of the top: **pending**.
+The top has not yet been signed off on the rebudgeted partition views, so
+its figures below come from the first layout (commit ``663eb1b``) and will
+change.
+
+- Clock insertion delay and skew at slow, from ``make top-clock-report`` on
+  the first layout's routed top (stock tree): west strip 3.714 ns mean,
+  0.565 ns skew; spine 3.707 ns, 0.322 ns; east strip 3.769 ns, 0.657 ns;
+  partition registers (pin plus view) 3.552 to 3.871 ns. At fast the top's
+  registers have 1.671 ns mean and 0.325 ns skew.
+- Sign-off verdict: partition SIGNOFF PASS (``b1795b5``, setup +0.133 ns at
+  slow, hold +0.017 ns at fast, shift setup +2.369 ns); top SIGNOFF OPEN
+  (``663eb1b``, setup -0.377 ns at slow in ``func``, hold +0.044 ns).
+- Flat timing with the partition constraint set: every port of every instance
+  inside its budget in both modes and at both corners; the top's own setup
+  misses by 0.377 ns (``2026-12-24_flat_timing_rebudget``).
+- Static IR drop, fed at the straps' ends: top 0.30% (VDD) and 0.28% (VSS),
+  partition 0.18% and 0.12%, sum 0.48% and 0.40%, against 3%.
+- Workload power at the typical corner: 116.1 mW for the engine, 18.8 mW for
+  each partition.
+- DRC and LVS of the top: clean (``663eb1b``). Antennas: 2 nets over the
+  ratio in the sign-off command's check, 3 nets over 220 in the strict deck.

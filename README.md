@@ -10,11 +10,13 @@ partial sums of the engine to the west. The specification is
 
 ![routed top](runs/beam_engine_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size. The
-partition gives SIGNOFF PASS; the top's whole sign-off run passes DRC, LVS,
+**Status: not signed off.** Both levels have been routed to GDS at full size.
+The partition gives SIGNOFF PASS on the rebudgeted single constraint set
+(commit b1795b5). The top's last whole sign-off run (663eb1b) passes DRC, LVS,
 routing, IR drop, equivalence and the bench, and fails on setup at the slow
-corner, a few slew and capacitance limits, clock-pin slew and two antenna nets.
-See the table and the open items below.
+corner, a few slew and capacitance limits, clock-pin slew and two antenna
+nets. The top's closure flow (b1795b5) has not been routed: it was stopped at
+global route at -1.77 ns. See the table and the open items below.
 
 ## Targets and results
 
@@ -30,10 +32,10 @@ ideal clocks, so it is an estimate.
 | chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off (663eb1b) |
 | coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off (663eb1b) |
 | mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off (663eb1b) |
-| setup slack, slow, `func` | at least 0 | +0.703 ns | partition | partition sign-off (c55ae7e), repeated on the frozen RTL with the same figures |
-| hold slack, fast, `func` | at least 0 | +0.066 ns | partition | partition sign-off (c55ae7e) |
-| DRC, LVS, antennas, routing | clean | clean | partition | partition sign-off (c55ae7e) |
-| static IR drop, partition share | at most 1.5% | 0.09% | partition | partition sign-off (bd05c1a) |
+| setup slack, slow, `func` | at least 0 | +0.133 ns | partition | partition sign-off on the rebudgeted set (b1795b5) |
+| hold slack, fast, `func` | at least 0 | +0.017 ns | partition | partition sign-off (b1795b5) |
+| DRC, LVS, antennas, routing | clean | clean | partition | partition sign-off (b1795b5) |
+| static IR drop, partition share | at most 1.5% | 0.18% (ideal pins) | partition | partition sign-off (b1795b5) |
 | partition utilisation (plan's definition) | 54% | 54.0% | partition | floorplan check in CI (a55027b) |
 | partition cells at the chosen `TAPS` = 5 | nearest 16,500 | 16,373 | partition | tap-count trials (2a054fa) |
 | die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off (663eb1b) |
@@ -44,59 +46,74 @@ ideal clocks, so it is an estimate.
 | DRC, LVS, routing | clean | clean | engine | top sign-off (663eb1b) |
 | antenna | no net over its ratio | **2 nets** | engine | top sign-off (663eb1b) |
 | slew, capacitance, clock-pin slew | Liberty and sign-off limits | **4, 3 and 10 pins over** | engine | top sign-off (663eb1b) |
-| static IR drop, top share | at most 1.5% | 0.23% (VDD), 0.18% (VSS) | engine | top sign-off (663eb1b) |
+| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.30% (VDD), 0.28% (VSS) | engine | IR check alone on the routed top (663eb1b layout, 05a15c9 sources) |
+| static IR drop, both levels | at most 3% | 0.48% (VDD), 0.40% (VSS) | both | the two IR runs above, summed |
 | power, workload at typical | none set | 116.1 mW | engine | top sign-off (663eb1b) |
-| flat timing across both levels | passes | **fails**: top setup -0.377 ns, boundary misses | both | flat timing, routed (663eb1b) |
+| flat timing across both levels | passes | **fails** on the top's own setup, -0.377 ns; every instance's ports inside the partition budgets | both | flat timing after the rebudget (top 663eb1b, partition b1795b5) |
+| strict antenna deck on the top GDS (own check) | no net over 220 | **3 nets** (worst 1051.39) | engine | `make top-antenna-strict` on the 663eb1b layout |
 | `make signoff` from a clean checkout | well inside 180 min | 93 min (5,580 s), every step run; only flat timing fails, on the open misses | both | clean checkout (3429b3a) |
 
 ## Closed and open
 
 Closed:
 
-- The specification, the interface, the floorplan and clocking, the design
-  review (findings R1 to R10 and S1 to S3, each with its covering run) and the
+- The specification, the interface (with every collision on one resource and
+  its outcome), the floorplan and clocking, the design review and the
   integration notes are in `doc/`.
 - The bit-exact reference model and the self-checking testbench pass all
-  twelve runs, with coverage and mutants above their bars. The RTL is frozen
-  at 424b83d (record `runs/2026-12-24_rtl_freeze.rst`).
-- `beam_partition` gives SIGNOFF PASS in a whole `signoff run` at its
-  1004.16 x 691.74 um outline, both modes, every check (record
-  `runs/2026-12-24_beam_partition_outline.rst`), and again on the frozen RTL.
-- The top is routed with no overflow and no router violation, to a GDS with
-  the partitions' and SRAMs' GDS merged, once the sum buffer was spread over
-  the whole east strip (record `runs/2026-12-24_beam_engine_east_strip.rst`).
-  Its whole sign-off run passes DRC, LVS, routing, IR drop, equivalence, the
-  levels check and the bench (record `runs/2026-12-24_beam_engine_signoff.rst`).
+  twelve runs, with coverage and mutants above their bars. A status clear is
+  now lined up against flag events in every cycle of its window, and a copy of
+  the RTL in which the clear wins fails that phase (`make bench-clear-bad`).
+  The RTL is frozen at 424b83d (record `runs/2026-12-24_rtl_freeze.rst`).
+- The single rebudget: one partition constraint set in both modes, budgets
+  from the routed flat run with the partition paying for early arrivals and
+  `scan_in` timed from the falling edge of its lockup latches
+  (`runs/2026-12-24_beam_partition_rebudget.rst`). Flat timing after it puts
+  every port of every instance inside those budgets in both modes and corners
+  (`runs/2026-12-24_flat_timing_rebudget.rst`, before and after table).
+- `beam_partition` gives SIGNOFF PASS on that set at its 1004.16 x 691.74 um
+  outline, with the hand-off views compared against the committed ones in
+  `views/`.
+- The top's functional sign-off holds `scan_enable` at 0, as the partition's
+  does; the flow frees it only for hold repair.
+- Supply model: the receiver die's grid meets the top's TopMetal2 straps at
+  their west and east ends, and the IR check is fed there
+  (`doc/integration.rst`).
+- The first top layout is routed with no overflow and no router violation,
+  merged to GDS with the partitions' and SRAMs' GDS, and its whole sign-off
+  run passes DRC, LVS, routing, IR drop, equivalence, the levels check and the
+  bench (`runs/2026-12-24_beam_engine_signoff.rst`).
 - The scan shift simulation passes through every chain of the routed partition
-  (four of 443 and 444 flops) and of the routed top (four of 3,287 to 3,292
-  flops with the partitions' chains), and fails on a cut and a swapped chain.
-- The four-state reset simulation passes on the RTL and on the routed
-  netlists, and fails on a copy with one partition's reset cut.
-- `make signoff` rebuilds both levels from a clean checkout to GDS and runs
-  every check (record `runs/2026-12-24_make_signoff.rst`).
+  and of the routed top, and fails on a cut and a swapped chain. The
+  four-state reset simulation passes on the RTL and on the routed netlists,
+  and fails on a copy with one partition's reset cut.
+- `make signoff` rebuilt both levels from a clean checkout (3429b3a) to GDS
+  and ran every check (`runs/2026-12-24_make_signoff.rst`).
 
-Open (each sign-off miss has its row in `signoff/pending`):
+Open (each miss has its row in `signoff/pending`):
 
-- Setup at the slow corner misses by 0.377 ns on 21 long west-strip paths.
-  The flow estimated the same layout at +0.061 ns with nominal wires, while
-  sign-off times the slow corner with maximum RC. A trial with the estimates
-  scaled to the sign-off corners did no better (-0.462 ns in its own view),
-  because repair at global route loses its gains in the next route and the
-  ECO stage's rebuffering stops on the routed guides (record
-  `runs/2026-12-24_beam_engine_rc_trial.rst`).
-- Four pins over their slew limit and three over their capacitance limit, and
-  clock-pin slew up to 449 ps at ten pins where one tree buffer was moved into
-  the spine, 1.25 mm from its sinks.
-- Two nets stay over their antenna ratio after two rounds of diodes.
-- Flat timing (record `runs/2026-12-24_flat_timing_routed.rst`) shows the
-  boundary misses for the single rebudget: the partitions' `scan_in` launched
-  by falling-edge lockup latches, `scan_enable` free in `func`, and the west
-  pair's earliest `cfg_write`, broadcast and `rst_n` arrivals inside the
-  0.2 ns minimum at the fast corner. The rebudget has not been made.
+- The top's closure flow (b1795b5) brings the flow's wire RC to sign-off's
+  corners, replaces the stock clock tree by a trunk along the spine with leaf
+  trees per strip (no tree cell over a partition or more than 300 um from its
+  sinks), places the west strip timing-driven and puts diodes ahead of
+  routing. It reached global route at -1.77 ns (TNS -34.3 ns) with 90
+  overflows, the worst paths being the write queue's clock gating checks, and
+  was stopped there (`runs/2026-12-24_beam_engine_closure_flow.rst`). The
+  top's sign-off figures are therefore still those of 663eb1b: setup
+  -0.377 ns at slow, 4 slew and 3 capacitance pins, clock-pin slew 449 ps,
+  and 2 antenna nets.
+- The sign-off command's antenna check cannot see nets that cross the
+  partition's edge (its abstract carries no antenna values). This is a
+  'tool:' row; the project's strict copy of the kit's deck stands in
+  (`make top-antenna-strict`) and fails on the 663eb1b layout with 3 nets
+  over 220.
+- Flat timing of a top laid out on the new partition views has not been run,
+  and `make signoff` has not been repeated on the closure flow.
+- The hand-off folder (`make handoff`) and release 1.0 wait for a signed-off
+  top.
 - DRC ran without the density rules, and the SRAMs and the partition are black
   boxes to the top's DRC and LVS, as the sign-off command treats macros.
-- The testbench weaknesses listed in `signoff/pending` stand: a clear and a flag
-  event in one cycle is not checked, and two mutants change no port.
+- Two mutants change no port; the argument for each is in `signoff/pending`.
 
 ## Using it
 
@@ -109,6 +126,9 @@ Verilator, Icarus Verilog 13, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: lock, design, bench, coverage and mutants checks, the four-state reset simulation, the partition through placement with its floorplan check and early sign-off, the top's synthesis and early sign-off |
 | `make partition-final`, `make top-place` | one level through its stages; each stage reruns when the content of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks (scan shift, four-state reset on RTL and netlists, flat timing, floorplan checks); steps, verdicts and times in `build/signoff_steps.txt` |
+| `make top-clock-report`, `make top-check-clock-buffers` | the top's clock insertion and skew per strip and at each partition's registers; the tree cell distance check |
+| `make top-antenna-strict` | the kit's antenna deck made strict for nets across the partition edge, on the top's GDS |
+| `make handoff` | the hand-off views in `build/handoff` with a manifest of checksums; `make handoff-commit-views` refreshes `views/` |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases from the reference model |
 
 Make `build/` a link to a folder under `/var/cache` before a long run.
@@ -124,4 +144,5 @@ Make `build/` a link to a folder under `/var/cache` before a long run.
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages for each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, pin map |
+| `views/` | committed hand-off views (partition LEF and Liberty, constraint sets, pin map), written by `make handoff-commit-views` |
 | `runs/` | table of runs, records of the runs that decided something, layout pictures |
