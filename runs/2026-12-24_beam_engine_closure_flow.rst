@@ -85,8 +85,22 @@ distribution's ``arrival_first`` and ``arrival_second`` registers (down to
 legalisation moved up to 60 cells by more than 50 um (repeaters placed over
 the partitions, moved up to 710 um into the spine).
 
+Placement
+---------
+
+.. image:: beam_engine_closure_placed.png
+
+The placed picture (``make top-image``) shows the west strip's logic packed
+into one dense block of about 500 x 700 um in the middle of the strip, with
+wide empty rows between it and the two coarse-delay SRAMs. The clock gates'
+trees, the tap delay cells, the diodes and the repair buffers all land in that
+block, which is where the overflow grew and where legalisation moved cells.
+
 Next steps
 ----------
+
+- Spread the west strip over its whole height (a lower target density there),
+  so that the clock cells, diodes and repair buffers find room near their pins.
 
 - Place each write queue entry's 73 registers around its clock gate, or split
   the gate, so that the gated tree is shallow.
