@@ -99,8 +99,10 @@ block, which is where the overflow grew and where legalisation moved cells.
 Next steps
 ----------
 
-- Spread the west strip over its whole height (a lower target density there),
-  so that the clock cells, diodes and repair buffers find room near their pins.
+- Room near the pins for the clock cells, diodes and repair buffers. A lower
+  global target density alone is not it: a trial placement at 0.55 in place of
+  0.70 (same inputs, a scratch build folder) read -1.096 ns (TNS -2.04 ns) at
+  placement against +0.327 ns, since the west strip's paths grew longer.
 
 - Place each write queue entry's 73 registers around its clock gate, or split
   the gate, so that the gated tree is shallow.
