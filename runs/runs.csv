@@ -22,3 +22,4 @@ beam_engine_rc_trial,2026-12-24,beam_engine,final (scaled extraction),-0.462,-1.
 beam_partition_rebudget,2026-12-24,beam_partition,signoff,0.133,0.000,0.017,0,0,295791,b1795b5
 beam_engine_closure_flow,2026-12-24,beam_engine,global route (stopped),-1.772,-34.316,0.096,90,,,b1795b5
 flat_timing_rebudget,2026-12-24,both,signoff (flat),-0.377,-3.721,0.005,,,,b1795b5
+beam_engine_correlation,2026-12-24,beam_engine,final (flow view by corner),-0.377,-3.721,0.044,,,,b1795b5
