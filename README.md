@@ -51,6 +51,7 @@ ideal clocks, so it is an estimate.
 | power, workload at typical | none set | 116.1 mW | engine | top sign-off (663eb1b) |
 | flat timing across both levels | passes | **fails** on the top's own setup, -0.377 ns; every instance's ports inside the partition budgets | both | flat timing after the rebudget (top 663eb1b, partition b1795b5) |
 | strict antenna deck on the top GDS (own check) | no net over 220 | **3 nets** (worst 1051.39) | engine | `make top-antenna-strict` on the 663eb1b layout |
+| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps (-0.377 ns both) | engine | correlation check (663eb1b layout, b1795b5 flow) |
 | `make signoff` from a clean checkout | well inside 180 min | 93 min (5,580 s), every step run; only flat timing fails, on the open misses | both | clean checkout (3429b3a) |
 
 ## Closed and open
@@ -74,6 +75,9 @@ Closed:
 - `beam_partition` gives SIGNOFF PASS on that set at its 1004.16 x 691.74 um
   outline, with the hand-off views compared against the committed ones in
   `views/`.
+- The flow times each corner with sign-off's wire RC: on the first routed top
+  its view now reads -0.377 ns setup and +0.044 ns hold, exactly as sign-off
+  does, where it read +0.061 ns (`runs/2026-12-24_beam_engine_correlation.rst`).
 - The top's functional sign-off holds `scan_enable` at 0, as the partition's
   does; the flow frees it only for hold repair.
 - Supply model: the receiver die's grid meets the top's TopMetal2 straps at
