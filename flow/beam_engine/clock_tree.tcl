@@ -26,7 +26,15 @@ puts [format "clock_tree: partition clock insertion delay %.3f ns at slow, from 
 # missed setup by up to 1.2 ns over the 2 mm to the partition's pin. The latch
 # and its buffers are moved beside the pin, and the long wire goes to the
 # latch's input, which has the whole cycle.
+# Left on that gate's clock, the moved latch put one sink of a gated net 2 mm
+# from its gate, and the tree builder cloned the gate and the east tap beside
+# it, so that the gate's enable crossed the die (-4.0 ns at global route). A
+# lockup latch only needs the clock low while its segment's last flop holds
+# its bit, and in shift every gate passes the clock, so the latch takes the
+# free clock there and joins the tree of the strip it stands in. Its reset
+# tie goes with it.
 set row_height [ord::microns_to_dbu 3.78]
+set free_clock [$block findNet clk]
 set latches 0
 foreach latch [$block getInsts] {
   set output [$latch findITerm Q]
@@ -65,14 +73,23 @@ foreach latch [$block getInsts] {
   } else {
     set y [expr {[$box yMin] - 3 * $row_height}]
   }
+  set tie [[[$latch findITerm RESET_B] getNet] getITerms]
+  foreach iterm $tie {
+    if {[$iterm isOutputSignal]} {
+      lappend moved [$iterm getInst]
+    }
+  }
   foreach cell $moved {
     $cell setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $y
     $cell setPlacementStatus PLACED
   }
+  set latch_clock [$latch findITerm GATE_N]
+  $latch_clock disconnect
+  $latch_clock connect $free_clock
   incr latches
 }
 detailed_placement
-puts "clock_tree: $latches lockup latches moved beside their partition scan inputs"
+puts "clock_tree: $latches lockup latches moved beside their partition scan inputs, on the free clock"
 
 # CLOCK STRUCTURE
 # A trunk of strong buffers runs from the west clock pin along the spine to
@@ -217,6 +234,8 @@ set_propagated_clock [all_clocks]
 repair_clock_nets -max_wire_length 250
 detailed_placement
 puts "clock_tree: leaf trees on [llength $leaf_nets] nets"
+set clones [lmap inst [$block getInsts] {expr {[string match clone* [$inst getName]] ? [$inst getName] : [continue]}}]
+puts "clock_tree: [llength $clones] cells cloned by the tree builder [lrange $clones 0 9]"
 
 set delay_count 0
 proc delay_tap {tap master} {

@@ -90,8 +90,19 @@ if {[catch {
   puts "eco: [dict size $changed] nets rerouted"
   global_connect
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::env(TOP_REPORTS)/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  set route_args [list -output_drc $::env(TOP_REPORTS)/5_2_eco_drc.rpt -droute_end_iter 20 -verbose 1]
+  detailed_route {*}$route_args
+
+  # Rerouted long nets can break the antenna rule again, so the stage repairs
+  # them as detailed routing does, two rounds at most.
+  set round 0
+  while {[check_antennas] && $round < 2} {
+    repair_antennas $antenna_cell -ratio_margin 30
+    detailed_route {*}$route_args
+    incr round
+  }
   check_antennas -report_file $::env(TOP_REPORTS)/5_2_eco_antennas.txt
+  puts "eco: $round rounds of antenna repair"
 
 } message]} {
   puts "eco: repair failed, the routed database goes on unrepaired: $message"

@@ -130,7 +130,9 @@ foreach round {1 2} {
 }
 
 # ANTENNAS
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+# Each iteration reroutes the whole design, which took over 50 minutes with
+# overflow left, so the repair gets two, and detailed routing repairs the rest.
+repair_antennas $antenna_cell -iterations 2 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(TOP_REPORTS)/5_1_antennas.txt
 
