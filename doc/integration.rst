@@ -91,6 +91,9 @@ The die must therefore clock the link receiver's launching registers and the
 chain transmitter's capturing registers at that same time, which means that its
 tree treats the engine's ``clk`` pin as a sink with the engine's insertion
 delay. That delay and the skew in each strip are figures of the final run.
+In the hand-off constraint files that arrival is the clock pin of the
+register nearest the mean at both corners of the routed layout, given as the
+``-reference_pin`` of every port delay, so that the files need no other script.
 
 Port budgets
 ------------

@@ -36,11 +36,43 @@ $(eval $(call handoff_view,TEXT,beam_partition_pins.rst,doc/partition_pins.rst,p
 
 # CONSTRAINTS
 # The partition's one constraint set, which every instance uses, with its
-# budgets in the comments of the source files.
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,TEXT,beam_partition_constraints_$(mode).sdc,\
-	constraints/beam_partition_$(mode).sdc,repository,sdc)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,TEXT,beam_engine_$(mode).sdc,\
-	constraints/beam_engine_$(mode).sdc,repository,sdc)))
+# budgets in the comments of the source files. The source files take the port
+# budgets' reference register from the sign-off command's helper, which an
+# integrator does not have. Each view names the register that the helper
+# picks on its level's routed layout, found in a session of each mode.
+HANDOFF_REFERENCE = $(HANDOFF)_reference
+HANDOFF_REFERENCE_SCRIPT := flow/scripts/clock_reference.tcl
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+# $(1) level, $(2) mode, $(3) view, $(4) results folder, $(5) slow Liberty,
+# $(6) fast Liberty
+define handoff_sdc
+$$(HANDOFF_REFERENCE)/stamps/$(1)_$(2).hash: $(4)/6_final.odb $(4)/6_final.spef FORCE
+	@$$(HASH) $$@ $(4)/6_final.odb $(4)/6_final.spef constraints/$(1)_$(2).sdc $(5) $(6) \
+		$$(HANDOFF_REFERENCE_SCRIPT) $$(HANDOFF_SDC_HELPER)
+
+$$(HANDOFF_REFERENCE)/$(1)_$(2).txt: $$(HANDOFF_REFERENCE)/stamps/$(1)_$(2).hash
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@REFERENCE_DB=$(4)/6_final.odb REFERENCE_SPEF=$(4)/6_final.spef REFERENCE_SDC=constraints/$(1)_$(2).sdc \
+		REFERENCE_SLOW_LIBS="$(5)" REFERENCE_FAST_LIBS="$(6)" REFERENCE_HELPER=$$(HANDOFF_SDC_HELPER) \
+		REFERENCE_CLOCK=clk REFERENCE_OUTPUT=$$@ \
+		$$(OPENROAD) $$(HANDOFF_REFERENCE_SCRIPT) > $$(@D)/$(1)_$(2).log 2>&1 \
+		|| { tail -n 20 $$(@D)/$(1)_$(2).log; exit 1; }
+	@test -s $$@ || { echo "$$@ was not written, see $$(@D)/$(1)_$(2).log"; exit 1; }
+	@grep -h "^clock_reference: " $$(@D)/$(1)_$(2).log
+
+$$(HANDOFF)/$(3): constraints/$(1)_$(2).sdc $$(HANDOFF_REFERENCE)/$(1)_$(2).txt $$(HANDOFF_SCRIPT)
+	@$$(PYTHON) $$(HANDOFF_SCRIPT) sdc constraints/$(1)_$(2).sdc $$(HANDOFF_REFERENCE)/$(1)_$(2).txt $$@
+
+HANDOFF_TEXT_VIEWS += $(3)
+HANDOFF_TEXT_ENTRIES += --view $$(HANDOFF)/$(3) constraints/$(1)_$(2).sdc repository
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,beam_partition,$(mode),beam_partition_constraints_$(mode).sdc,$(PARTITION_RESULTS),\
+	$(PARTITION_SLOW_LIBS),$(PARTITION_FAST_LIBS))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,beam_engine,$(mode),beam_engine_$(mode).sdc,$(TOP_RESULTS),\
+	$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))))
 
 # GDS
 $(eval $(call handoff_view,OTHER,beam_partition.gds,$(PARTITION_RESULTS)/6_final.gds,partition-gds))
@@ -158,3 +190,32 @@ handoff-bad: handoff-views $(HANDOFF)/beam_engine_flat_timing.txt
 	fi
 	@grep "^handoff-flat-check" $(HANDOFF_BAD)/flat_check.txt
 	@echo "handoff-bad: the comparison fails on the changed flat summary as it must"
+
+# The partition's functional constraints without the helper's source line,
+# its reference without the register, as an ideal clock would leave it, and
+# the shift mode's reference given to the functional constraints. The target
+# passes only when each of the three fails with its own message and writes no
+# view.
+HANDOFF_SDC_BAD = $(HANDOFF_REFERENCE)/bad
+HANDOFF_SDC_BAD_SOURCE := constraints/beam_partition_func.sdc
+HANDOFF_SDC_BAD_REFERENCE = $(HANDOFF_REFERENCE)/beam_partition_func.txt
+
+.PHONY: handoff-sdc-bad
+handoff-sdc-bad: $(HANDOFF_SDC_BAD_REFERENCE) $(HANDOFF_REFERENCE)/beam_partition_shift.txt
+	@rm -rf $(HANDOFF_SDC_BAD)
+	@mkdir -p $(HANDOFF_SDC_BAD)
+	@grep -v -x "source /opt/signoff/sdc.tcl" $(HANDOFF_SDC_BAD_SOURCE) > $(HANDOFF_SDC_BAD)/no_helper.sdc
+	@grep -v "^reference_pin" $(HANDOFF_SDC_BAD_REFERENCE) > $(HANDOFF_SDC_BAD)/no_pin.txt
+	@for case in "no_helper $(HANDOFF_SDC_BAD)/no_helper.sdc $(HANDOFF_SDC_BAD_REFERENCE) must hold the line" \
+		"no_pin $(HANDOFF_SDC_BAD_SOURCE) $(HANDOFF_SDC_BAD)/no_pin.txt names no reference pin" \
+		"other_mode $(HANDOFF_SDC_BAD_SOURCE) $(HANDOFF_REFERENCE)/beam_partition_shift.txt was found with"; do \
+		set -- $$case; name=$$1; input=$$2; reference=$$3; shift 3; \
+		$(PYTHON) $(HANDOFF_SCRIPT) sdc $$input $$reference $(HANDOFF_SDC_BAD)/view_$$name.sdc \
+			> $(HANDOFF_SDC_BAD)/$$name.log 2>&1; \
+		status=$$?; cat $(HANDOFF_SDC_BAD)/$$name.log; \
+		if [ $$status -eq 0 ] || [ -e $(HANDOFF_SDC_BAD)/view_$$name.sdc ] \
+			|| ! grep -q -F "$$*" $(HANDOFF_SDC_BAD)/$$name.log; then \
+			echo "handoff-sdc-bad: the $$name case was not caught"; exit 1; \
+		fi; \
+		echo "handoff-sdc-bad: the $$name case fails as it must"; \
+	done

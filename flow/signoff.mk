@@ -4,11 +4,11 @@
 # Both levels from their sources to GDS, the sign-off command on each, then the
 # project's own checks. Every step runs even when an earlier check fails, as
 # long as what it reads was built; the target fails at the end if any step did.
-SIGNOFF_STEPS := partition-final partition-abstract partition-pins handoff-views partition-signoff \
-	top-gds top-signoff top-antenna-strict top-antenna-strict-bad partition-antenna-strict partition-check top-check-floorplan top-clock-report top-clock-report-bad \
+SIGNOFF_STEPS := partition-final partition-abstract partition-pins top-gds handoff-views partition-signoff \
+	top-signoff top-antenna-strict top-antenna-strict-bad partition-antenna-strict partition-check top-check-floorplan top-clock-report top-clock-report-bad \
 	top-check-clock-buffers top-check-clock-buffers-bad \
 	partition-scan-sim partition-scan-sim-bad top-scan-sim reset-x reset-x-gates reset-x-gates-bad flat-timing \
-	handoff handoff-flat-check handoff-bad
+	handoff handoff-flat-check handoff-bad handoff-sdc-bad
 
 .PHONY: signoff
 signoff:

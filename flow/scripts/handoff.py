@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -60,6 +61,77 @@ def copy(args):
             note = f"Copy of {shown(source)}, written by make handoff."
         data = f"{opening}{note}{closing}\n".encode() + data
     write_view(args.view, data)
+
+
+# CONSTRAINTS
+# The source files take the port budgets' reference register from the
+# sign-off helper. The view names the register that the helper chose on the
+# routed layout instead, so that it reads without the helper.
+HELPER_SOURCE = "source /opt/signoff/sdc.tcl"
+HELPER_CALL = re.compile(r"set outside \[at_mean_arrival (\S+)\]")
+HELPER_WORDS = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "clock_arrival::")
+REFERENCE_FIELDS = ("database", "parasitics", "constraints", "clock", "reference_pin")
+REFERENCE_CORNERS = ("slow", "fast")
+
+
+def read_reference(path):
+    reference = {}
+    means = {}
+    for number, line in enumerate(require(path).read_text().splitlines(), 1):
+        words = line.split("\t")
+        if len(words) == 2 and words[0] in REFERENCE_FIELDS and words[0] not in reference:
+            reference[words[0]] = words[1]
+        elif len(words) == 3 and words[0] == "mean_arrival_ns" and words[1] in REFERENCE_CORNERS:
+            try:
+                means[words[1]] = float(words[2])
+            except ValueError:
+                raise HandoffError(f"{shown(path)} line {number}: {words[2]} is not a time")
+        else:
+            raise HandoffError(f"{shown(path)} line {number} is not read: {line}")
+    for field in REFERENCE_FIELDS:
+        if not reference.get(field):
+            raise HandoffError(f"{shown(path)} names no {field.replace('_', ' ')}")
+    for corner in REFERENCE_CORNERS:
+        if corner not in means:
+            raise HandoffError(f"{shown(path)} has no mean arrival at {corner}")
+    if re.search(r"[\s{}\\]", reference["reference_pin"]):
+        raise HandoffError(f"{shown(path)}: the pin {reference['reference_pin']} cannot be written in braces")
+    reference["means"] = means
+    return reference
+
+
+def sdc(args):
+    source = require(args.source)
+    lines = source.read_bytes().decode().splitlines(keepends=True)
+    bare = [line.rstrip("\r\n") for line in lines]
+    sources = [index for index, line in enumerate(bare) if line == HELPER_SOURCE]
+    calls = [index for index, line in enumerate(bare) if HELPER_CALL.fullmatch(line)]
+    if len(sources) != 1 or len(calls) != 1 or calls[0] != sources[0] + 1:
+        raise HandoffError(f"{shown(source)} must hold the line '{HELPER_SOURCE}' once, followed by "
+                           f"'set outside [at_mean_arrival CLOCK]'")
+    start = sources[0]
+    for index, line in enumerate(bare):
+        if index not in (start, start + 1) and any(word in line for word in HELPER_WORDS):
+            raise HandoffError(f"{shown(source)} line {index + 1} needs the sign-off helper too: {line.strip()}")
+    clock = HELPER_CALL.fullmatch(bare[start + 1]).group(1)
+
+    reference = read_reference(args.reference)
+    if os.path.abspath(reference["constraints"]) != os.path.abspath(source):
+        raise HandoffError(f"{shown(args.reference)} was found with {reference['constraints']}, not {shown(source)}")
+    if clock != reference["clock"]:
+        raise HandoffError(f"{shown(source)} takes clock {clock}, but {shown(args.reference)} "
+                           f"was found for {reference['clock']}")
+
+    end = lines[start][len(bare[start]):]
+    means = reference["means"]
+    resolved = [
+        "# Port budgets count from the mean clock arrival at the registers. On the",
+        f"# routed layout that is the clock pin below (slow {means['slow']:.3f} ns, fast {means['fast']:.3f} ns).",
+        f"set outside [list -clock [get_clocks {clock}] -reference_pin [get_pins {{{reference['reference_pin']}}}]]",
+    ]
+    header = f"# Written by make handoff from {shown(source)} and {shown(reference['database'])}.\n"
+    text = header + "".join(lines[:start]) + "".join(line + end for line in resolved) + "".join(lines[start + 2:])
+    write_view(args.view, text.encode())
 
 
 # FLAT TIMING SUMMARY
@@ -222,6 +294,11 @@ def main():
     command.add_argument("--comment", choices=sorted(COMMENTS), help="the view's comment syntax")
     command.add_argument("--target", help="the make target that wrote the source")
 
+    command = commands.add_parser("sdc", help="a constraint file with its reference register resolved")
+    command.add_argument("source")
+    command.add_argument("reference", help="the register that clock_reference.tcl found")
+    command.add_argument("view")
+
     command = commands.add_parser("flat", help="the committed form of the flat timing summary")
     command.add_argument("summary")
     command.add_argument("view")
@@ -235,7 +312,7 @@ def main():
 
     args = parser.parse_args()
     try:
-        {"copy": copy, "flat": flat, "manifest": manifest}[args.command](args)
+        {"copy": copy, "sdc": sdc, "flat": flat, "manifest": manifest}[args.command](args)
     except HandoffError as error:
         print(f"handoff: {error}", file=sys.stderr)
         return 1
