@@ -130,14 +130,12 @@ foreach round {1 2} {
 }
 
 # ANTENNAS
-# Each iteration reroutes the whole design, which took over 50 minutes with
-# overflow left, so the repair gets two, and detailed routing repairs the rest.
-repair_antennas $antenna_cell -iterations 2 -ratio_margin 30
+# Repair is left to detailed routing, on real wires. At this stage it took
+# over 50 minutes an iteration with overflow left, and with two overflows it
+# stopped on GRT-0232, since its reroute admits no congestion. The estimate
+# is reported for the log.
 check_placement -verbose
 check_antennas -report_file $::env(TOP_REPORTS)/5_1_antennas.txt
-
-estimate_parasitics -global_routing
-report_slack global_route "after repair"
 
 # Cells added here join the supply nets by the rules stored with the grid.
 global_connect
