@@ -1,4 +1,4 @@
-# Copy of constraints/beam_engine_func.sdc, written by make handoff.
+# Written by make handoff from constraints/beam_engine_func.sdc and build/beam_engine/results/6_final.odb.
 # CLOCK
 create_clock -name clk -period 8.333 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -25,8 +25,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Port budgets count from the mean clock arrival at the registers. On the
+# routed layout that is the clock pin below (slow 3.956 ns, fast 1.716 ns).
+set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_distribution.queue_store[11][13]$_DFFE_PP_/CLK}]]
 
 # sample port, west
 set_input_delay {*}$outside -max 3.3 [get_ports {sample_valid sample_frame sample_subarray[*] sample_data[*]}]

@@ -1,4 +1,4 @@
-# Copy of constraints/beam_partition_func.sdc, written by make handoff.
+# Written by make handoff from constraints/beam_partition_func.sdc and build/beam_partition/results/6_final.odb.
 # CLOCK
 create_clock -name clk -period 8.333 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -34,8 +34,9 @@ set_load 0.010 [all_outputs]
 # so that the top needs no delay cells on its nets. A minimum of -0.1 ns on the
 # inputs took 196 hold buffers into the pin corner, which then overflowed at
 # global route.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Port budgets count from the mean clock arrival at the registers. On the
+# routed layout that is the clock pin below (slow 1.398 ns, fast 0.623 ns).
+set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_lane.tap_q[0][25]$_DFF_P_/CLK}]]
 
 # functional inputs: latest 2.48 ns at slow, earliest 0.04 ns at fast
 set functional_inputs [get_ports {rst_n bcast_* cfg_*}]

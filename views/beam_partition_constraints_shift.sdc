@@ -1,4 +1,4 @@
-# Copy of constraints/beam_partition_shift.sdc, written by make handoff.
+# Written by make handoff from constraints/beam_partition_shift.sdc and build/beam_partition/results/6_final.odb.
 # CLOCK
 create_clock -name clk -period 20.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -21,8 +21,9 @@ set_load 0.010 [all_outputs]
 # PORT BUDGETS
 # The same budgets as in functional mode, so that the four instances share one
 # constraint set in both modes.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Port budgets count from the mean clock arrival at the registers. On the
+# routed layout that is the clock pin below (slow 1.398 ns, fast 0.623 ns).
+set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_lane.tap_q[0][25]$_DFF_P_/CLK}]]
 
 # scan
 # scan_out leaves the last lockup latch on the falling edge. The top adds its
