@@ -19,13 +19,148 @@ report_slack eco "extracted, before repair"
 # on unrepaired if the repair or its reroute fails, and the log then says so.
 # The resizer needs the global router in incremental mode, with the stage's
 # own layer adjustments, which the routed database does not keep.
+# A net that detailed routing left over its antenna ratio also takes the
+# stage, for the reroute and its antenna rounds below. So does a slack under
+# 20 ps, since the flow's extraction and sign-off's differ by a few ps.
 save_stage 5_2_eco.odb
+set slack_margin 0.02e-9
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set antenna_nets [check_antennas]
+if {$setup_slack >= $slack_margin && $hold_slack >= $slack_margin && $antenna_nets == 0} {
   puts "eco: nothing to repair"
   exit
 }
+puts "eco: $antenna_nets nets over their antenna ratio"
+# Gate pins over their antenna ratio, from check_antennas' report, as
+# {instance pin} pairs.
+proc antenna_gate_pins {report} {
+  check_antennas -report_file $report
+  set handle [open $report]
+  set pins {}
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst name]} {
+      set pin [list $inst $name]
+    } elseif {[regexp {^\s*Net:} $line]} {
+      set pin ""
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return $pins
+}
+
+# A diode beside each such gate, in its row: the cells to the gate's east
+# are pushed east into the gaps after them, and if those gaps hold less than
+# the diode's width, the gate and the cells to its west are pushed west for
+# the rest. The east strip had no free site for 40 sites and three rows
+# around hold20816, so legalisation alone put the diode 14 um away. Returns
+# the diodes.
+proc diodes_at_gates {report} {
+  global block antenna_cell
+  set master [[ord::get_db] findMaster $antenna_cell]
+  set width [$master getWidth]
+  set diodes {}
+  foreach pair [antenna_gate_pins $report] {
+    lassign $pair inst_name pin_name
+    set gate [$block findInst $inst_name]
+    if {$gate eq "NULL"} {
+      error "eco: no instance $inst_name in the antenna report"
+    }
+    set box [$gate getBBox]
+    set row ""
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} {
+      error "eco: no row at the origin of $inst_name"
+    }
+    set row_x0 [[$row getBBox] xMin]
+    set row_x1 [[$row getBBox] xMax]
+    set east {}
+    set west {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other eq $gate || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
+        continue
+      }
+      if {[$other_box xMin] >= [$box xMax]} {
+        lappend east [list [$other_box xMin] $other]
+      } elseif {[$other_box xMax] <= [$box xMin]} {
+        lappend west [list [$other_box xMax] $other]
+      }
+    }
+    set east [lsort -integer -index 0 $east]
+    set west [lsort -integer -decreasing -index 0 $west]
+
+    # Room to the east within 12 cells or the row's end, and to the west.
+    proc room {cells edge limit direction} {
+      set free 0
+      set position $edge
+      foreach entry [lrange $cells 0 11] {
+        set cell_box [[lindex $entry 1] getBBox]
+        if {$direction > 0} {
+          incr free [expr {[$cell_box xMin] - $position}]
+          set position [$cell_box xMax]
+        } else {
+          incr free [expr {$position - [$cell_box xMax]}]
+          set position [$cell_box xMin]
+        }
+      }
+      if {[llength $cells] <= 12} {
+        incr free [expr {$direction > 0 ? $limit - $position : $position - $limit}]
+      }
+      return $free
+    }
+    set east_room [room $east [$box xMax] $row_x1 1]
+    set west_room [room $west [$box xMin] $row_x0 -1]
+    if {$east_room + $west_room < $width} {
+      puts "eco: no room beside $inst_name/$pin_name"
+      continue
+    }
+    set west_shift [expr {max(0, $width - $east_room)}]
+    set moves [list [list $gate [expr {[$box xMin] - $west_shift}]]]
+    set position [expr {[$box xMin] - $west_shift}]
+    foreach entry $west {
+      set cell_box [[lindex $entry 1] getBBox]
+      if {[$cell_box xMax] <= $position} {
+        break
+      }
+      set position [expr {$position - [$cell_box getDX]}]
+      lappend moves [list [lindex $entry 1] $position]
+    }
+    set diode_x [expr {[$box xMax] - $west_shift}]
+    set position [expr {$diode_x + $width}]
+    foreach entry $east {
+      set cell_box [[lindex $entry 1] getBBox]
+      if {[$cell_box xMin] >= $position} {
+        break
+      }
+      lappend moves [list [lindex $entry 1] $position]
+      set position [expr {$position + [$cell_box getDX]}]
+    }
+    foreach move $moves {
+      lassign $move cell x
+      lassign [$cell getLocation] old_x y
+      $cell setLocation $x $y
+    }
+    set diode [odb::dbInst_create $block $master eco_diode_[llength $diodes]]
+    $diode setOrient [$row getOrient]
+    $diode setLocation $diode_x [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [[$gate findITerm $pin_name] getNet]
+    lappend diodes $diode
+    puts [format "eco: diode beside %s/%s at %.2f %.2f um, %d cells shifted" $inst_name $pin_name \
+      [ord::dbu_to_microns $diode_x] [ord::dbu_to_microns [$box yMin]] [expr {[llength $moves] - 1}]]
+  }
+  return $diodes
+}
+
 if {[catch {
   set routed {}
   foreach inst [$block getInsts] {
@@ -40,9 +175,22 @@ if {[catch {
   # Setup by sizing and pin swaps only: rebuffering reads the incremental
   # global route, whose guides no longer reach every pin of a routed net, and
   # stopped with RSZ-0074.
-  repair_timing -setup -setup_margin 0.05 -match_cell_footprint -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal
-  repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+  if {$setup_slack < $slack_margin || $hold_slack < $slack_margin} {
+    repair_timing -setup -setup_margin 0.05 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+  }
+
+  # DIODES ON THE GATES
+  # repair_antennas put its diodes for hold20816/A 20 to 30 um away, where
+  # the router joined them above the gate's Metal3 run, and the net stayed at
+  # 228 against 200 through four rounds. A gate over its ratio on the routed
+  # database gets a diode on its pin instead, so that the diode joins the pin
+  # below the long run.
+  set diodes {}
+  if {$antenna_nets} {
+    set diodes [diodes_at_gates $::env(TOP_REPORTS)/5_2_eco_antennas_routed.txt]
+  }
 
   # LEGALISATION
   # Cells that the repair left alone are locked, so that legalisation moves
@@ -102,7 +250,7 @@ if {[catch {
     incr round
   }
   check_antennas -report_file $::env(TOP_REPORTS)/5_2_eco_antennas.txt
-  puts "eco: $round rounds of antenna repair"
+  puts "eco: [llength $diodes] diodes on gates, $round rounds of antenna repair"
 
 } message]} {
   puts "eco: repair failed, the routed database goes on unrepaired: $message"
