@@ -23,3 +23,6 @@ beam_partition_rebudget,2026-12-24,beam_partition,signoff,0.133,0.000,0.017,0,0,
 beam_engine_closure_flow,2026-12-24,beam_engine,global route (stopped),-1.772,-34.316,0.096,90,,,b1795b5
 flat_timing_rebudget,2026-12-24,both,signoff (flat),-0.377,-3.721,0.005,,,,b1795b5
 beam_engine_correlation,2026-12-24,beam_engine,final (flow view by corner),-0.377,-3.721,0.044,,,,b1795b5
+beam_engine_closure_route,2026-12-24,beam_engine,final (flow extraction),0.067,0.000,0.067,2,0,772093,0effb02
+beam_engine_signoff_closure,2026-12-24,beam_engine,signoff,0.107,0.000,0.084,0,0,772093,0effb02
+flat_timing_closure,2026-12-24,both,signoff (flat),0.107,0.000,0.018,,,,0effb02

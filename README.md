@@ -10,13 +10,12 @@ partial sums of the engine to the west. The specification is
 
 ![routed top](runs/beam_engine_routed.png)
 
-**Status: not signed off.** Both levels have been routed to GDS at full size.
-The partition gives SIGNOFF PASS on the rebudgeted single constraint set
-(commit b1795b5). The top's last whole sign-off run (663eb1b) passes DRC, LVS,
-routing, IR drop, equivalence and the bench, and fails on setup at the slow
-corner, a few slew and capacitance limits, clock-pin slew and two antenna
-nets. The top's closure flow (b1795b5) has not been routed: it was stopped at
-global route at -1.77 ns. See the table and the open items below.
+**Status: both levels give SIGNOFF PASS** (top at commit 0effb02, partition
+on its rebudgeted set since b1795b5, repeated on the same tree). Flat timing
+of the two routed levels passes setup and hold in both modes and corners, but
+five ports of the partitions lie outside the single constraint set's budgets
+at the slow corner (worst `u_partition0/sum_valid`, 0.392 ns over), so flat
+timing is still open. See the table and the open items below.
 
 ## Targets and results
 
@@ -27,31 +26,31 @@ ideal clocks, so it is an estimate.
 
 | target | limit | measured | level | run (commit) |
 | --- | --- | --- | --- | --- |
-| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off (663eb1b) |
-| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off (663eb1b) |
-| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off (663eb1b) |
-| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off (663eb1b) |
-| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off (663eb1b) |
+| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off (0effb02) |
+| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off (0effb02) |
+| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off (0effb02) |
+| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off (0effb02) |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off (0effb02) |
 | setup slack, slow, `func` | at least 0 | +0.133 ns | partition | partition sign-off on the rebudgeted set (b1795b5) |
 | hold slack, fast, `func` | at least 0 | +0.017 ns | partition | partition sign-off (b1795b5) |
 | DRC, LVS, antennas, routing | clean | clean | partition | partition sign-off (b1795b5) |
 | static IR drop, partition share | at most 1.5% | 0.18% (ideal pins) | partition | partition sign-off (b1795b5) |
 | partition utilisation (plan's definition) | 54% | 54.0% | partition | floorplan check in CI (a55027b) |
 | partition cells at the chosen `TAPS` = 5 | nearest 16,500 | 16,373 | partition | tap-count trials (2a054fa) |
-| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off (663eb1b) |
-| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off (663eb1b) |
-| setup slack, slow, `func` | at least 0 | **-0.377 ns** (21 endpoints) | engine | top sign-off (663eb1b) |
-| hold slack, fast | at least 0 | +0.044 ns | engine | top sign-off (663eb1b) |
-| setup and hold, `shift` | at least 0 | +2.742 ns, +0.044 ns | engine | top sign-off (663eb1b) |
-| DRC, LVS, routing | clean | clean | engine | top sign-off (663eb1b) |
-| antenna | no net over its ratio | **2 nets** | engine | top sign-off (663eb1b) |
-| slew, capacitance, clock-pin slew | Liberty and sign-off limits | **4, 3 and 10 pins over** | engine | top sign-off (663eb1b) |
-| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.30% (VDD), 0.28% (VSS) | engine | IR check alone on the routed top (663eb1b layout, 05a15c9 sources) |
-| static IR drop, both levels | at most 3% | 0.48% (VDD), 0.40% (VSS) | both | the two IR runs above, summed |
-| power, workload at typical | none set | 116.1 mW | engine | top sign-off (663eb1b) |
-| flat timing across both levels | passes | **fails** on the top's own setup, -0.377 ns; every instance's ports inside the partition budgets | both | flat timing after the rebudget (top 663eb1b, partition b1795b5) |
-| strict antenna deck on the top GDS (own check) | no net over 220 | **3 nets** (worst 1051.39) | engine | `make top-antenna-strict` on the 663eb1b layout |
-| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps (-0.377 ns both) | engine | correlation check (663eb1b layout, b1795b5 flow) |
+| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off (0effb02) |
+| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off (0effb02) |
+| setup slack, slow, `func` | at least 0 | +0.107 ns | engine | top sign-off (0effb02) |
+| hold slack, fast | at least 0 | +0.084 ns | engine | top sign-off (0effb02) |
+| setup and hold, `shift` | at least 0 | +2.626 ns, +0.084 ns | engine | top sign-off (0effb02) |
+| DRC, LVS, routing | clean | clean | engine | top sign-off (0effb02) |
+| antenna | no net over its ratio | 0 nets | engine | top sign-off (0effb02) |
+| slew, capacitance, fanout, clock-pin slew | Liberty and sign-off limits | 0 pins over; clock-pin slew 94 ps at typical | engine | top sign-off (0effb02) |
+| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.23% (VDD), 0.22% (VSS) | engine | top sign-off (0effb02) |
+| static IR drop, both levels | at most 3% | 0.41% (VDD), 0.34% (VSS) | both | top sign-off (0effb02) and partition sign-off (b1795b5), summed |
+| power, workload at typical | none set | 113.9 mW | engine | top sign-off (0effb02) |
+| flat timing across both levels | passes | setup +0.107 ns, hold +0.018 ns; **5 ports outside the partition budgets** at slow (worst 0.392 ns) | both | flat timing of the routed levels (0effb02) |
+| strict antenna deck on the top GDS (own check) | no net over 220 | 0 nets (worst 218.95) | engine | `make top-antenna-strict` on the 0effb02 layout |
+| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on 663eb1b (-0.377 ns both); 40 ps on 0effb02 (flow +0.067 ns, sign-off +0.107 ns) | engine | correlation check (663eb1b); final stage and top sign-off (0effb02) |
 | `make signoff` from a clean checkout | well inside 180 min | 93 min (5,580 s), every step run; only flat timing fails, on the open misses | both | clean checkout (3429b3a) |
 
 ## Closed and open
@@ -83,10 +82,12 @@ Closed:
 - Supply model: the receiver die's grid meets the top's TopMetal2 straps at
   their west and east ends, and the IR check is fed there
   (`doc/integration.rst`).
-- The first top layout is routed with no overflow and no router violation,
-  merged to GDS with the partitions' and SRAMs' GDS, and its whole sign-off
-  run passes DRC, LVS, routing, IR drop, equivalence, the levels check and the
-  bench (`runs/2026-12-24_beam_engine_signoff.rst`).
+- The top's closure flow (trunk along the spine with leaf trees per strip,
+  sign-off's corner RC in every stage, timing-driven placement, diodes ahead
+  of routing, lockup latches on the free clock, an ECO with diodes beside the
+  gates left over their ratio) gives SIGNOFF PASS at 0effb02: setup +0.107 ns,
+  hold +0.084 ns, no antenna, slew, capacitance or clock-pin slew miss, DRC
+  and LVS clean (`runs/2026-12-24_beam_engine_closure_route.rst`).
 - The scan shift simulation passes through every chain of the routed partition
   and of the routed top, and fails on a cut and a swapped chain. The
   four-state reset simulation passes on the RTL and on the routed netlists,
@@ -96,25 +97,16 @@ Closed:
 
 Open (each miss has its row in `signoff/pending`):
 
-- The top's closure flow (b1795b5) brings the flow's wire RC to sign-off's
-  corners, replaces the stock clock tree by a trunk along the spine with leaf
-  trees per strip (no tree cell over a partition or more than 300 um from its
-  sinks), places the west strip timing-driven and puts diodes ahead of
-  routing. It reached global route at -1.77 ns (TNS -34.3 ns) with 90
-  overflows, the worst paths being the write queue's clock gating checks, and
-  was stopped there (`runs/2026-12-24_beam_engine_closure_flow.rst`). The
-  top's sign-off figures are therefore still those of 663eb1b: setup
-  -0.377 ns at slow, 4 slew and 3 capacitance pins, clock-pin slew 449 ps,
-  and 2 antenna nets.
-- The sign-off command's antenna check cannot see nets that cross the
-  partition's edge (its abstract carries no antenna values). This is a
-  'tool:' row; the project's strict copy of the kit's deck stands in
-  (`make top-antenna-strict`) and fails on the 663eb1b layout with 3 nets
-  over 220.
-- Flat timing of a top laid out on the new partition views has not been run,
-  and `make signoff` has not been repeated on the closure flow.
-- The hand-off folder (`make handoff`) and release 1.0 wait for a signed-off
-  top.
+- Flat timing: five ports lie outside the single constraint set's budgets at
+  slow (`u_partition0/sum_valid` output 0.392 ns over, four `sum_data` bits of
+  `u_partition0` and one of `u_partition1` short of the output minimum by 5 to
+  29 ps, `cfg_data[10]` into `u_partition2` and `u_partition3` 33 and 23 ps
+  late). The top's flow times the partitions by their timing views and so used
+  the partitions' own slack (`runs/2026-12-24_beam_engine_closure_route.rst`).
+- The sign-off command's antenna check cannot see nets into the partition's
+  inputs (its abstract carries no antenna values). This is a 'tool:' row; the
+  project's strict copy of the kit's deck stands in (`make top-antenna-strict`)
+  and passes on the 0effb02 layout.
 - DRC ran without the density rules, and the SRAMs and the partition are black
   boxes to the top's DRC and LVS, as the sign-off command treats macros.
 - Two mutants change no port; the argument for each is in `signoff/pending`.
