@@ -342,24 +342,30 @@ Not run
 Figures of the last runs
 ------------------------
 
-The top has not yet been signed off on the rebudgeted partition views, so
-its figures below come from the first layout (commit ``663eb1b``) and will
-change.
+Figures of the layout of commit ``0effb02`` (release 1.0 is ``a06005b``,
+which adds only its records), from the runs named.
 
 - Clock insertion delay and skew at slow, from ``make top-clock-report`` on
-  the first layout's routed top (stock tree): west strip 3.714 ns mean,
-  0.565 ns skew; spine 3.707 ns, 0.322 ns; east strip 3.769 ns, 0.657 ns;
-  partition registers (pin plus view) 3.552 to 3.871 ns. At fast the top's
-  registers have 1.671 ns mean and 0.325 ns skew.
-- Sign-off verdict: partition SIGNOFF PASS (``b1795b5``, setup +0.133 ns at
-  slow, hold +0.017 ns at fast, shift setup +2.369 ns); top SIGNOFF OPEN
-  (``663eb1b``, setup -0.377 ns at slow in ``func``, hold +0.044 ns).
-- Flat timing with the partition constraint set: every port of every instance
-  inside its budget in both modes and at both corners; the top's own setup
-  misses by 0.377 ns (``2026-12-24_flat_timing_rebudget``).
-- Static IR drop, fed at the straps' ends: top 0.30% (VDD) and 0.28% (VSS),
-  partition 0.18% and 0.12%, sum 0.48% and 0.40%, against 3%.
-- Workload power at the typical corner: 116.1 mW for the engine, 18.8 mW for
+  the routed top (trunk along the spine, leaf trees per strip): west strip
+  4.083 ns mean, 0.983 ns skew; spine 3.747 ns, 0.002 ns; east strip
+  4.003 ns, 0.680 ns; all top registers 4.039 ns, 1.307 ns; partition
+  registers (pin plus view) 3.983 to 4.057 ns; SRAM clock pins 3.17 ns. At
+  fast the top's registers have 1.716 ns mean and 0.480 ns skew
+  (``2026-12-24_beam_engine_closure_route``). The west strip's spread comes
+  from the write queue's and the coarse delay's gated trees.
+- Sign-off verdict: partition SIGNOFF PASS (setup +0.133 ns at slow, hold
+  +0.017 ns at fast); top SIGNOFF PASS (setup +0.107 ns at slow in ``func``,
+  hold +0.084 ns at fast, shift setup +2.626 ns, clock-pin slew 94 ps at
+  typical, port skew 0.421 ns at slow).
+- Flat timing with the partition constraint set: setup and hold pass in both
+  modes and at both corners (+0.107 ns, +0.018 ns); five ports lie outside
+  their budgets at slow, worst ``u_partition0/sum_valid`` (the top takes
+  3.392 ns of its 3.0 ns output budget). The partitions' own slack covers
+  them, as the flat figures show, but a partition re-closed to its budgets
+  alone could meet them only with that slack kept.
+- Static IR drop, fed at the straps' ends: top 0.23% (VDD) and 0.22% (VSS),
+  partition 0.18% and 0.12%, sum 0.41% and 0.34%, against 3%.
+- Workload power at the typical corner: 113.9 mW for the engine, 18.8 mW for
   each partition.
-- DRC and LVS of the top: clean (``663eb1b``). Antennas: 2 nets over the
-  ratio in the sign-off command's check, 3 nets over 220 in the strict deck.
+- DRC and LVS of the top: clean. Antennas: none over the ratio in the sign-off
+  command's check, none over 220 in the strict deck.
