@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] stage_setup.tcl]
 set ::clock_tree_built 1
 load_routing_stage 5_2_route.odb
+source [file join [file dirname [info script]] partition_budgets.tcl]
+constrain_partition_budgets
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS

@@ -109,9 +109,11 @@ endef
 TOP_ROUTE_OPENROAD = $(subst -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS),-c $(TOP_ROUTE_CPUS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD))
 
 $(eval $(call top_routing_stage,clock_tree,3_4_detail_place.odb,4_1_cts.odb,$(TOP_OPENROAD),$(TOP_FLOW_DIR)/check_clock_tree.tcl))
-$(eval $(call top_routing_stage,global_route,4_1_cts.odb,5_1_global_route.odb,$(TOP_OPENROAD),$(TOP_FLOW_DIR)/antenna_diodes.tcl))
+$(eval $(call top_routing_stage,global_route,4_1_cts.odb,5_1_global_route.odb,$(TOP_OPENROAD),$(TOP_FLOW_DIR)/antenna_diodes.tcl \
+	$(TOP_FLOW_DIR)/partition_budgets.tcl))
 $(eval $(call top_routing_stage,detail_route,5_1_global_route.odb,5_2_route.odb,$(TOP_ROUTE_OPENROAD)))
-$(eval $(call top_routing_stage,eco,5_2_route.odb,5_2_eco.odb,$(TOP_ROUTE_OPENROAD),$(TOP_FLOW_DIR)/extract.tcl))
+$(eval $(call top_routing_stage,eco,5_2_route.odb,5_2_eco.odb,$(TOP_ROUTE_OPENROAD),$(TOP_FLOW_DIR)/extract.tcl \
+	$(TOP_FLOW_DIR)/partition_budgets.tcl))
 $(eval $(call top_routing_stage,fill,5_2_eco.odb,5_3_fill.odb,$(TOP_OPENROAD)))
 $(eval $(call top_routing_stage,final,5_3_fill.odb,6_final.odb,$(TOP_OPENROAD)))
 

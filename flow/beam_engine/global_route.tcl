@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] stage_setup.tcl]
 set ::clock_tree_built 1
 load_routing_stage 4_1_cts.odb
+source [file join [file dirname [info script]] partition_budgets.tcl]
+constrain_partition_budgets
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna_cell]
 
