@@ -362,7 +362,10 @@ which adds only its records), from the runs named.
   their budgets at slow, worst ``u_partition0/sum_valid`` (the top takes
   3.392 ns of its 3.0 ns output budget). The partitions' own slack covers
   them, as the flat figures show, but a partition re-closed to its budgets
-  alone could meet them only with that slack kept.
+  alone could meet them only with that slack kept. The layout of ``3de8995``,
+  whose flow holds the top to the budgets, has every port inside them (least
+  margin +0.023 ns) with setup +0.086 ns and hold +0.073 ns at sign-off
+  (``2026-12-24_beam_engine_budgets``).
 - Static IR drop, fed at the straps' ends: top 0.23% (VDD) and 0.22% (VSS),
   partition 0.18% and 0.12%, sum 0.41% and 0.34%, against 3%.
 - Workload power at the typical corner: 113.9 mW for the engine, 18.8 mW for

@@ -85,3 +85,14 @@ Each has its row in ``signoff/pending``.
 - Not run: the kit's density rules on a filled GDS, current density on the
   supply grid, IR drop at the slow corner, scan capture and pattern
   generation (integration notes, section Not run).
+
+After 1.0
+---------
+
+The commits after ``a06005b`` hold the top's flow to the partitions' budgets
+from global route on (``17c9b09``). On the layout of ``3de8995`` both levels
+give SIGNOFF PASS (top setup +0.086 ns, hold +0.073 ns) and flat timing
+passes with every partition port inside its budgets (least margin
++0.023 ns). That layout has not been rebuilt from a clean checkout, nor run
+with ``--release``; it is the candidate for the next release.
+

@@ -69,3 +69,31 @@ shift  fast    u_partition3  -6.722 / +2.104  +0.052 / +0.236  -1.208 / +0.799  
 What was not run: flat timing on a top laid out on the new partition views
 (the top's closure run stopped at global route, see
 ``2026-12-24_beam_engine_closure_flow``).
+
+After, on the re-laid top
+-------------------------
+
+The top laid out again on the rebudgeted partition views with the flow held
+to the budgets (commit ``17c9b09``, record ``2026-12-24_beam_engine_budgets``),
+timed flat from the sign-off extraction of both levels. Every port of every
+instance lies inside the single constraint set's budgets; setup +0.086 ns at
+slow and hold +0.018 ns at fast in ``func``. Boundary slack per instance (ns,
+worst port, negative outside the budget)::
+
+    | mode  | corner          | instance     | mean clock | in max              | in min                  | out max             | out min             |
+    | func  | slow_1p08V_125C | u_partition0 | 4.036      | +0.847 cfg_data[59] | +0.155 scan_in[0]       | +0.251 sum_beam[1]  | +0.357 sum_data[40] |
+    | func  | slow_1p08V_125C | u_partition1 | 4.035      | +0.849 cfg_data[59] | +0.372 bcast_sample[21] | +0.320 sum_beam[2]  | +0.374 sum_data[26] |
+    | func  | slow_1p08V_125C | u_partition2 | 3.943      | +0.125 cfg_data[47] | +0.821 bcast_sample[21] | +0.652 sum_data[2]  | +0.734 sum_data[1]  |
+    | func  | slow_1p08V_125C | u_partition3 | 3.954      | +0.037 cfg_write    | +0.812 bcast_sample[21] | +0.494 sum_data[30] | +0.826 sum_data[0]  |
+    | func  | fast_1p32V_m40C | u_partition0 | 1.704      | +2.044 cfg_data[59] | +0.023 scan_in[0]       | +1.855 sum_beam[1]  | +0.204 sum_data[8]  |
+    | func  | fast_1p32V_m40C | u_partition1 | 1.703      | +2.045 cfg_data[59] | +0.132 cfg_data[23]     | +1.936 sum_beam[0]  | +0.205 sum_data[26] |
+    | func  | fast_1p32V_m40C | u_partition2 | 1.695      | +1.753 cfg_data[47] | +0.299 cfg_data[23]     | +1.836 sum_data[2]  | +0.417 sum_data[1]  |
+    | func  | fast_1p32V_m40C | u_partition3 | 1.705      | +1.613 cfg_write    | +0.286 cfg_data[23]     | +1.719 sum_data[30] | +0.453 sum_beam[1]  |
+    | shift | slow_1p08V_125C | u_partition0 | 4.036      | +0.847 cfg_data[59] | +0.155 scan_in[0]       | +0.251 sum_beam[1]  | +0.357 sum_data[40] |
+    | shift | slow_1p08V_125C | u_partition1 | 4.035      | +0.849 cfg_data[59] | +0.372 bcast_sample[21] | +0.320 sum_beam[2]  | +0.374 sum_data[26] |
+    | shift | slow_1p08V_125C | u_partition2 | 3.943      | +0.125 cfg_data[47] | +0.821 bcast_sample[21] | +0.652 sum_data[2]  | +0.571 scan_out[2]  |
+    | shift | slow_1p08V_125C | u_partition3 | 3.954      | +0.037 cfg_write    | +0.609 scan_in[3]       | +0.267 scan_out[2]  | +0.826 sum_data[0]  |
+    | shift | fast_1p32V_m40C | u_partition0 | 1.704      | +2.044 cfg_data[59] | +0.023 scan_in[0]       | +1.855 sum_beam[1]  | +0.204 sum_data[8]  |
+    | shift | fast_1p32V_m40C | u_partition1 | 1.703      | +2.045 cfg_data[59] | +0.132 cfg_data[23]     | +1.936 sum_beam[0]  | +0.205 sum_data[26] |
+    | shift | fast_1p32V_m40C | u_partition2 | 1.695      | +1.753 cfg_data[47] | +0.299 cfg_data[23]     | +1.836 sum_data[2]  | +0.215 scan_out[2]  |
+    | shift | fast_1p32V_m40C | u_partition3 | 1.705      | +1.613 cfg_write    | +0.243 scan_in[3]       | +0.674 scan_out[2]  | +0.409 scan_out[1]  |

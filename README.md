@@ -10,12 +10,18 @@ partial sums of the engine to the west. The specification is
 
 ![routed top](runs/beam_engine_routed.png)
 
-**Status: both levels give SIGNOFF PASS** (top at commit 0effb02, partition
-on its rebudgeted set since b1795b5, repeated on the same tree). Flat timing
-of the two routed levels passes setup and hold in both modes and corners, but
-five ports of the partitions lie outside the single constraint set's budgets
-at the slow corner (worst `u_partition0/sum_valid`, 0.392 ns over), so flat
-timing is still open. See the table and the open items below.
+**Status: signed off.** Both levels give SIGNOFF PASS on the layout of
+commit 3de8995 (partition on its rebudgeted single constraint set, top held
+to that set's budgets), and flat timing of the two routed levels passes setup
+and hold in both modes and corners with every partition port inside its
+budgets.
+
+**Release 1.0 is commit a06005b** (layout of 0effb02): both levels SIGNOFF
+PASS, rebuilt from a clean checkout by `make signoff`, with
+`signoff run --release` at both levels; its flat timing left five partition
+ports outside their budgets, which the commits after it close (release notes:
+[doc/release_notes.rst](doc/release_notes.rst)). What is closed and open is
+listed below.
 
 ## Targets and results
 
@@ -26,31 +32,31 @@ ideal clocks, so it is an estimate.
 
 | target | limit | measured | level | run (commit) |
 | --- | --- | --- | --- | --- |
-| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off (0effb02) |
-| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off (0effb02) |
-| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off (0effb02) |
-| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off (0effb02) |
-| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off (0effb02) |
-| setup slack, slow, `func` | at least 0 | +0.133 ns | partition | partition sign-off on the rebudgeted set (b1795b5) |
+| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off (3de8995) |
+| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off (3de8995) |
+| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off (3de8995) |
+| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off (3de8995) |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off (3de8995) |
+| setup slack, slow, `func` | at least 0 | +0.133 ns | partition | partition sign-off on the rebudgeted set (b1795b5, repeated on 17c9b09) |
 | hold slack, fast, `func` | at least 0 | +0.017 ns | partition | partition sign-off (b1795b5) |
 | DRC, LVS, antennas, routing | clean | clean | partition | partition sign-off (b1795b5) |
 | static IR drop, partition share | at most 1.5% | 0.18% (ideal pins) | partition | partition sign-off (b1795b5) |
 | partition utilisation (plan's definition) | 54% | 54.0% | partition | floorplan check in CI (a55027b) |
 | partition cells at the chosen `TAPS` = 5 | nearest 16,500 | 16,373 | partition | tap-count trials (2a054fa) |
-| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off (0effb02) |
-| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off (0effb02) |
-| setup slack, slow, `func` | at least 0 | +0.107 ns | engine | top sign-off (0effb02) |
-| hold slack, fast | at least 0 | +0.084 ns | engine | top sign-off (0effb02) |
-| setup and hold, `shift` | at least 0 | +2.626 ns, +0.084 ns | engine | top sign-off (0effb02) |
-| DRC, LVS, routing | clean | clean | engine | top sign-off (0effb02) |
-| antenna | no net over its ratio | 0 nets | engine | top sign-off (0effb02) |
-| slew, capacitance, fanout, clock-pin slew | Liberty and sign-off limits | 0 pins over; clock-pin slew 94 ps at typical | engine | top sign-off (0effb02) |
-| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.23% (VDD), 0.22% (VSS) | engine | top sign-off (0effb02) |
-| static IR drop, both levels | at most 3% | 0.41% (VDD), 0.34% (VSS) | both | top sign-off (0effb02) and partition sign-off (b1795b5), summed |
-| power, workload at typical | none set | 113.9 mW | engine | top sign-off (0effb02) |
-| flat timing across both levels | passes | setup +0.107 ns, hold +0.018 ns; **5 ports outside the partition budgets** at slow (worst 0.392 ns) | both | flat timing of the routed levels (0effb02) |
-| strict antenna deck on the top GDS (own check) | no net over 220 | 0 nets (worst 218.95) | engine | `make top-antenna-strict` on the 0effb02 layout |
-| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on 663eb1b (-0.377 ns both); 40 ps on 0effb02 (flow +0.067 ns, sign-off +0.107 ns) | engine | correlation check (663eb1b); final stage and top sign-off (0effb02) |
+| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off (3de8995) |
+| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off (3de8995) |
+| setup slack, slow, `func` | at least 0 | +0.086 ns | engine | top sign-off (3de8995) |
+| hold slack, fast | at least 0 | +0.073 ns | engine | top sign-off (3de8995) |
+| setup and hold, `shift` | at least 0 | +2.575 ns, +0.073 ns | engine | top sign-off (3de8995) |
+| DRC, LVS, routing | clean | clean | engine | top sign-off (3de8995) |
+| antenna | no net over its ratio | 0 nets | engine | top sign-off (3de8995) |
+| slew, capacitance, fanout, clock-pin slew | Liberty and sign-off limits | 0 pins over; clock-pin slew 92 ps at typical | engine | top sign-off (3de8995) |
+| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.22% (VDD), 0.22% (VSS) | engine | top sign-off (3de8995) |
+| static IR drop, both levels | at most 3% | 0.40% (VDD), 0.34% (VSS) | both | top sign-off (3de8995) and partition sign-off (17c9b09), summed |
+| power, workload at typical | none set | 114.1 mW | engine | top sign-off (3de8995) |
+| flat timing across both levels | passes | setup +0.086 ns, hold +0.018 ns; every port inside the partition budgets (least +0.023 ns) | both | flat timing of the routed levels (3de8995) |
+| strict antenna deck on the top GDS (own check) | no net over 220 | 0 nets (worst 218.95) | engine | `make top-antenna-strict` on the 3de8995 layout |
+| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on 663eb1b (-0.377 ns both); 40 ps on 0effb02 (flow +0.067, sign-off +0.107 ns); 0 ps on 3de8995 (+0.086 ns both) | engine | correlation check (663eb1b); final stage and top sign-off (0effb02, 3de8995) |
 | `make signoff` from a clean checkout | well inside 180 min | 93 min (5,580 s), every step run; only flat timing fails, on the open misses | both | clean checkout (3429b3a) |
 
 ## Closed and open
@@ -88,6 +94,11 @@ Closed:
   gates left over their ratio) gives SIGNOFF PASS at 0effb02: setup +0.107 ns,
   hold +0.084 ns, no antenna, slew, capacitance or clock-pin slew miss, DRC
   and LVS clean (`runs/2026-12-24_beam_engine_closure_route.rst`).
+- Flat timing with the single partition constraint set passes: from global
+  route on, the top's flow is also held to the partitions' budgets, and on
+  the layout of 3de8995 every port of every instance lies inside them, with
+  both levels giving SIGNOFF PASS (`runs/2026-12-24_beam_engine_budgets.rst`,
+  before and after table in `runs/2026-12-24_flat_timing_rebudget.rst`).
 - The scan shift simulation passes through every chain of the routed partition
   and of the routed top, and fails on a cut and a swapped chain. The
   four-state reset simulation passes on the RTL and on the routed netlists,
@@ -95,18 +106,16 @@ Closed:
 - `make signoff` rebuilt both levels from a clean checkout (3429b3a) to GDS
   and ran every check (`runs/2026-12-24_make_signoff.rst`).
 
-Open (each miss has its row in `signoff/pending`):
+Open (each has its row in `signoff/pending`):
 
-- Flat timing: five ports lie outside the single constraint set's budgets at
-  slow (`u_partition0/sum_valid` output 0.392 ns over, four `sum_data` bits of
-  `u_partition0` and one of `u_partition1` short of the output minimum by 5 to
-  29 ps, `cfg_data[10]` into `u_partition2` and `u_partition3` 33 and 23 ps
-  late). The top's flow times the partitions by their timing views and so used
-  the partitions' own slack (`runs/2026-12-24_beam_engine_closure_route.rst`).
 - The sign-off command's antenna check cannot see nets into the partition's
   inputs (its abstract carries no antenna values). This is a 'tool:' row; the
   project's strict copy of the kit's deck stands in (`make top-antenna-strict`)
-  and passes on the 0effb02 layout.
+  and passes on the 0effb02 and 3de8995 layouts.
+- Release 1.0 (a06005b) predates the budget fix: its flat timing leaves five
+  partition ports outside their budgets (worst `u_partition0/sum_valid`,
+  0.392 ns). The signed-off layout of 3de8995 has not yet been rebuilt by
+  `make signoff` from a clean checkout.
 - DRC ran without the density rules, and the SRAMs and the partition are black
   boxes to the top's DRC and LVS, as the sign-off command treats macros.
 - Two mutants change no port; the argument for each is in `signoff/pending`.
