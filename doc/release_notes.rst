@@ -6,7 +6,9 @@ Release 1.0
 
 Release 1.0 of the beam synthesis engine is commit ``a06005b``. Its layout is
 that of commit ``0effb02``; ``a06005b`` adds the records of the runs that
-signed it off. Both levels give SIGNOFF PASS. Flat timing of the two routed
+signed it off. Both levels give SIGNOFF PASS, and ``signoff run --release``
+passed at both levels in a clean checkout after ``make signoff`` had rebuilt
+everything there in 117 minutes (run ``2026-12-24_release_1.0``). Flat timing of the two routed
 levels passes setup and hold, and leaves five partition ports outside the
 single constraint set's budgets (see Open items).
 

@@ -57,7 +57,7 @@ ideal clocks, so it is an estimate.
 | flat timing across both levels | passes | setup +0.086 ns, hold +0.018 ns; every port inside the partition budgets (least +0.023 ns) | both | flat timing of the routed levels (3de8995) |
 | strict antenna deck on the top GDS (own check) | no net over 220 | 0 nets (worst 218.95) | engine | `make top-antenna-strict` on the 3de8995 layout |
 | flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on 663eb1b (-0.377 ns both); 40 ps on 0effb02 (flow +0.067, sign-off +0.107 ns); 0 ps on 3de8995 (+0.086 ns both) | engine | correlation check (663eb1b); final stage and top sign-off (0effb02, 3de8995) |
-| `make signoff` from a clean checkout | well inside 180 min | 93 min (5,580 s), every step run; only flat timing fails, on the open misses | both | clean checkout (3429b3a) |
+| `make signoff` from a clean checkout | well inside 180 min | 117 min (7,042 s), every step run; both levels SIGNOFF PASS, then `--release` PASS at both levels; flat timing fails on the five budget ports of that commit | both | release 1.0, clean checkout (a06005b) |
 
 ## Closed and open
 
@@ -103,8 +103,10 @@ Closed:
   and of the routed top, and fails on a cut and a swapped chain. The
   four-state reset simulation passes on the RTL and on the routed netlists,
   and fails on a copy with one partition's reset cut.
-- `make signoff` rebuilt both levels from a clean checkout (3429b3a) to GDS
-  and ran every check (`runs/2026-12-24_make_signoff.rst`).
+- Release 1.0 (a06005b): `make signoff` rebuilt both levels from a clean
+  checkout with the same figures as the working build, both whole runs passed,
+  and `signoff run --release` passed at both levels
+  (`runs/2026-12-24_release_1.0.rst`).
 
 Open (each has its row in `signoff/pending`):
 
