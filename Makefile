@@ -219,11 +219,11 @@ partition-early: $(PARTITION_RESULTS)/3_4_placed.odb
 PARTITION_ABSTRACT := $(PARTITION_BUILD)/abstract
 
 $(PARTITION_STAMPS)/abstract_lef.hash: $(PARTITION_RESULTS)/6_final.odb FORCE
-	@$(HASH) $@ $< $(PARTITION_FLOW)/abstract_lef.tcl
+	@$(HASH) $@ $< $(PARTITION_FLOW)/abstract_lef.tcl $(PARTITION_CELL_LEF) $(PARTITION_SRAM_LEFS)
 
 $(PARTITION_ABSTRACT)/beam_partition.lef: $(PARTITION_STAMPS)/abstract_lef.hash
 	@mkdir -p $(PARTITION_ABSTRACT)
-	INPUT=$(PARTITION_RESULTS)/6_final.odb OUTPUT=$@ \
+	INPUT=$(PARTITION_RESULTS)/6_final.odb OUTPUT=$@ ANTENNA_LEFS="$(PARTITION_CELL_LEF) $(PARTITION_SRAM_LEFS)" \
 		$(OPENROAD) $(PARTITION_FLOW)/abstract_lef.tcl > $(PARTITION_LOGS)/abstract_lef.log 2>&1 \
 		|| (tail -20 $(PARTITION_LOGS)/abstract_lef.log; exit 1)
 

@@ -13,6 +13,9 @@ MACRO beam_partition
   PIN bcast_bank
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  20.06 690.94 20.26 691.74 ;
@@ -21,6 +24,9 @@ MACRO beam_partition
   PIN bcast_frame[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  27.26 690.94 27.46 691.74 ;
@@ -29,6 +35,9 @@ MACRO beam_partition
   PIN bcast_frame[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  28.7 690.94 28.9 691.74 ;
@@ -37,6 +46,9 @@ MACRO beam_partition
   PIN bcast_frame[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  30.14 690.94 30.34 691.74 ;
@@ -45,6 +57,9 @@ MACRO beam_partition
   PIN bcast_frame[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  31.58 690.94 31.78 691.74 ;
@@ -53,6 +68,9 @@ MACRO beam_partition
   PIN bcast_last
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  18.62 690.94 18.82 691.74 ;
@@ -61,6 +79,9 @@ MACRO beam_partition
   PIN bcast_sample[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  33.02 690.94 33.22 691.74 ;
@@ -69,6 +90,9 @@ MACRO beam_partition
   PIN bcast_sample[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  47.42 690.94 47.62 691.74 ;
@@ -77,6 +101,9 @@ MACRO beam_partition
   PIN bcast_sample[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  48.86 690.94 49.06 691.74 ;
@@ -85,6 +112,9 @@ MACRO beam_partition
   PIN bcast_sample[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  50.3 690.94 50.5 691.74 ;
@@ -93,6 +123,9 @@ MACRO beam_partition
   PIN bcast_sample[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  51.74 690.94 51.94 691.74 ;
@@ -101,6 +134,9 @@ MACRO beam_partition
   PIN bcast_sample[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  53.18 690.94 53.38 691.74 ;
@@ -109,6 +145,9 @@ MACRO beam_partition
   PIN bcast_sample[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  54.62 690.94 54.82 691.74 ;
@@ -117,6 +156,9 @@ MACRO beam_partition
   PIN bcast_sample[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  56.06 690.94 56.26 691.74 ;
@@ -125,6 +167,9 @@ MACRO beam_partition
   PIN bcast_sample[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  57.5 690.94 57.7 691.74 ;
@@ -133,6 +178,9 @@ MACRO beam_partition
   PIN bcast_sample[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  58.94 690.94 59.14 691.74 ;
@@ -141,6 +189,9 @@ MACRO beam_partition
   PIN bcast_sample[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  60.38 690.94 60.58 691.74 ;
@@ -149,6 +200,9 @@ MACRO beam_partition
   PIN bcast_sample[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  34.46 690.94 34.66 691.74 ;
@@ -157,6 +211,9 @@ MACRO beam_partition
   PIN bcast_sample[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  61.82 690.94 62.02 691.74 ;
@@ -165,6 +222,9 @@ MACRO beam_partition
   PIN bcast_sample[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  63.26 690.94 63.46 691.74 ;
@@ -173,6 +233,9 @@ MACRO beam_partition
   PIN bcast_sample[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  64.7 690.94 64.9 691.74 ;
@@ -181,6 +244,9 @@ MACRO beam_partition
   PIN bcast_sample[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  66.14 690.94 66.34 691.74 ;
@@ -189,6 +255,9 @@ MACRO beam_partition
   PIN bcast_sample[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  35.9 690.94 36.1 691.74 ;
@@ -197,6 +266,9 @@ MACRO beam_partition
   PIN bcast_sample[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  37.34 690.94 37.54 691.74 ;
@@ -205,6 +277,9 @@ MACRO beam_partition
   PIN bcast_sample[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  38.78 690.94 38.98 691.74 ;
@@ -213,6 +288,9 @@ MACRO beam_partition
   PIN bcast_sample[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  40.22 690.94 40.42 691.74 ;
@@ -221,6 +299,9 @@ MACRO beam_partition
   PIN bcast_sample[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  41.66 690.94 41.86 691.74 ;
@@ -229,6 +310,9 @@ MACRO beam_partition
   PIN bcast_sample[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  43.1 690.94 43.3 691.74 ;
@@ -237,6 +321,9 @@ MACRO beam_partition
   PIN bcast_sample[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  44.54 690.94 44.74 691.74 ;
@@ -245,6 +332,9 @@ MACRO beam_partition
   PIN bcast_sample[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  45.98 690.94 46.18 691.74 ;
@@ -253,6 +343,9 @@ MACRO beam_partition
   PIN bcast_subarray[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  21.5 690.94 21.7 691.74 ;
@@ -261,6 +354,9 @@ MACRO beam_partition
   PIN bcast_subarray[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  22.94 690.94 23.14 691.74 ;
@@ -269,6 +365,9 @@ MACRO beam_partition
   PIN bcast_subarray[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  24.38 690.94 24.58 691.74 ;
@@ -277,6 +376,9 @@ MACRO beam_partition
   PIN bcast_subarray[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  25.82 690.94 26.02 691.74 ;
@@ -285,6 +387,9 @@ MACRO beam_partition
   PIN bcast_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  17.18 690.94 17.38 691.74 ;
@@ -293,6 +398,9 @@ MACRO beam_partition
   PIN cfg_addr[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  70.46 690.94 70.66 691.74 ;
@@ -301,6 +409,9 @@ MACRO beam_partition
   PIN cfg_addr[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  71.9 690.94 72.1 691.74 ;
@@ -309,6 +420,9 @@ MACRO beam_partition
   PIN cfg_addr[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  73.34 690.94 73.54 691.74 ;
@@ -317,6 +431,9 @@ MACRO beam_partition
   PIN cfg_addr[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  74.78 690.94 74.98 691.74 ;
@@ -325,6 +442,9 @@ MACRO beam_partition
   PIN cfg_addr[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  76.22 690.94 76.42 691.74 ;
@@ -333,6 +453,9 @@ MACRO beam_partition
   PIN cfg_addr[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  77.66 690.94 77.86 691.74 ;
@@ -341,6 +464,9 @@ MACRO beam_partition
   PIN cfg_addr[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  79.1 690.94 79.3 691.74 ;
@@ -349,6 +475,9 @@ MACRO beam_partition
   PIN cfg_addr[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  80.54 690.94 80.74 691.74 ;
@@ -357,6 +486,9 @@ MACRO beam_partition
   PIN cfg_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  81.98 690.94 82.18 691.74 ;
@@ -365,6 +497,9 @@ MACRO beam_partition
   PIN cfg_data[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  96.38 690.94 96.58 691.74 ;
@@ -373,6 +508,9 @@ MACRO beam_partition
   PIN cfg_data[11]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  97.82 690.94 98.02 691.74 ;
@@ -381,6 +519,9 @@ MACRO beam_partition
   PIN cfg_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  99.26 690.94 99.46 691.74 ;
@@ -389,6 +530,9 @@ MACRO beam_partition
   PIN cfg_data[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  100.7 690.94 100.9 691.74 ;
@@ -397,6 +541,9 @@ MACRO beam_partition
   PIN cfg_data[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  102.14 690.94 102.34 691.74 ;
@@ -405,6 +552,9 @@ MACRO beam_partition
   PIN cfg_data[15]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  103.58 690.94 103.78 691.74 ;
@@ -413,6 +563,9 @@ MACRO beam_partition
   PIN cfg_data[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  105.02 690.94 105.22 691.74 ;
@@ -421,6 +574,9 @@ MACRO beam_partition
   PIN cfg_data[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  106.46 690.94 106.66 691.74 ;
@@ -429,6 +585,9 @@ MACRO beam_partition
   PIN cfg_data[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  107.9 690.94 108.1 691.74 ;
@@ -437,6 +596,9 @@ MACRO beam_partition
   PIN cfg_data[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  109.34 690.94 109.54 691.74 ;
@@ -445,6 +607,9 @@ MACRO beam_partition
   PIN cfg_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  83.42 690.94 83.62 691.74 ;
@@ -453,6 +618,9 @@ MACRO beam_partition
   PIN cfg_data[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  110.78 690.94 110.98 691.74 ;
@@ -461,6 +629,9 @@ MACRO beam_partition
   PIN cfg_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  112.22 690.94 112.42 691.74 ;
@@ -469,6 +640,9 @@ MACRO beam_partition
   PIN cfg_data[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  113.66 690.94 113.86 691.74 ;
@@ -477,6 +651,9 @@ MACRO beam_partition
   PIN cfg_data[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  115.1 690.94 115.3 691.74 ;
@@ -485,6 +662,9 @@ MACRO beam_partition
   PIN cfg_data[24]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  116.54 690.94 116.74 691.74 ;
@@ -493,6 +673,9 @@ MACRO beam_partition
   PIN cfg_data[25]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  117.98 690.94 118.18 691.74 ;
@@ -501,6 +684,9 @@ MACRO beam_partition
   PIN cfg_data[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  119.42 690.94 119.62 691.74 ;
@@ -509,6 +695,9 @@ MACRO beam_partition
   PIN cfg_data[27]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  120.86 690.94 121.06 691.74 ;
@@ -517,6 +706,9 @@ MACRO beam_partition
   PIN cfg_data[28]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  122.3 690.94 122.5 691.74 ;
@@ -525,6 +717,9 @@ MACRO beam_partition
   PIN cfg_data[29]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  123.74 690.94 123.94 691.74 ;
@@ -533,6 +728,9 @@ MACRO beam_partition
   PIN cfg_data[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  84.86 690.94 85.06 691.74 ;
@@ -541,6 +739,9 @@ MACRO beam_partition
   PIN cfg_data[30]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  125.18 690.94 125.38 691.74 ;
@@ -549,6 +750,9 @@ MACRO beam_partition
   PIN cfg_data[31]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  126.62 690.94 126.82 691.74 ;
@@ -557,6 +761,9 @@ MACRO beam_partition
   PIN cfg_data[32]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  128.06 690.94 128.26 691.74 ;
@@ -565,6 +772,9 @@ MACRO beam_partition
   PIN cfg_data[33]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  129.5 690.94 129.7 691.74 ;
@@ -573,6 +783,9 @@ MACRO beam_partition
   PIN cfg_data[34]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  130.94 690.94 131.14 691.74 ;
@@ -581,6 +794,9 @@ MACRO beam_partition
   PIN cfg_data[35]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  132.38 690.94 132.58 691.74 ;
@@ -589,6 +805,9 @@ MACRO beam_partition
   PIN cfg_data[36]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  133.82 690.94 134.02 691.74 ;
@@ -597,6 +816,9 @@ MACRO beam_partition
   PIN cfg_data[37]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  135.26 690.94 135.46 691.74 ;
@@ -605,6 +827,9 @@ MACRO beam_partition
   PIN cfg_data[38]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  136.7 690.94 136.9 691.74 ;
@@ -613,6 +838,9 @@ MACRO beam_partition
   PIN cfg_data[39]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  138.14 690.94 138.34 691.74 ;
@@ -621,6 +849,9 @@ MACRO beam_partition
   PIN cfg_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  86.3 690.94 86.5 691.74 ;
@@ -629,6 +860,9 @@ MACRO beam_partition
   PIN cfg_data[40]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  139.58 690.94 139.78 691.74 ;
@@ -637,6 +871,9 @@ MACRO beam_partition
   PIN cfg_data[41]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  141.02 690.94 141.22 691.74 ;
@@ -645,6 +882,9 @@ MACRO beam_partition
   PIN cfg_data[42]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  142.46 690.94 142.66 691.74 ;
@@ -653,6 +893,9 @@ MACRO beam_partition
   PIN cfg_data[43]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  143.9 690.94 144.1 691.74 ;
@@ -661,6 +904,9 @@ MACRO beam_partition
   PIN cfg_data[44]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  145.34 690.94 145.54 691.74 ;
@@ -669,6 +915,9 @@ MACRO beam_partition
   PIN cfg_data[45]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  146.78 690.94 146.98 691.74 ;
@@ -677,6 +926,9 @@ MACRO beam_partition
   PIN cfg_data[46]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  148.22 690.94 148.42 691.74 ;
@@ -685,6 +937,9 @@ MACRO beam_partition
   PIN cfg_data[47]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  149.66 690.94 149.86 691.74 ;
@@ -693,6 +948,9 @@ MACRO beam_partition
   PIN cfg_data[48]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  151.1 690.94 151.3 691.74 ;
@@ -701,6 +959,9 @@ MACRO beam_partition
   PIN cfg_data[49]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  152.54 690.94 152.74 691.74 ;
@@ -709,6 +970,9 @@ MACRO beam_partition
   PIN cfg_data[4]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  87.74 690.94 87.94 691.74 ;
@@ -717,6 +981,9 @@ MACRO beam_partition
   PIN cfg_data[50]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  153.98 690.94 154.18 691.74 ;
@@ -725,6 +992,9 @@ MACRO beam_partition
   PIN cfg_data[51]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  155.42 690.94 155.62 691.74 ;
@@ -733,6 +1003,9 @@ MACRO beam_partition
   PIN cfg_data[52]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  156.86 690.94 157.06 691.74 ;
@@ -741,6 +1014,9 @@ MACRO beam_partition
   PIN cfg_data[53]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  158.3 690.94 158.5 691.74 ;
@@ -749,6 +1025,9 @@ MACRO beam_partition
   PIN cfg_data[54]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  159.74 690.94 159.94 691.74 ;
@@ -757,6 +1036,9 @@ MACRO beam_partition
   PIN cfg_data[55]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  161.18 690.94 161.38 691.74 ;
@@ -765,6 +1047,9 @@ MACRO beam_partition
   PIN cfg_data[56]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  162.62 690.94 162.82 691.74 ;
@@ -773,6 +1058,9 @@ MACRO beam_partition
   PIN cfg_data[57]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  164.06 690.94 164.26 691.74 ;
@@ -781,6 +1069,9 @@ MACRO beam_partition
   PIN cfg_data[58]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  165.5 690.94 165.7 691.74 ;
@@ -789,6 +1080,9 @@ MACRO beam_partition
   PIN cfg_data[59]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  166.94 690.94 167.14 691.74 ;
@@ -797,6 +1091,9 @@ MACRO beam_partition
   PIN cfg_data[5]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  89.18 690.94 89.38 691.74 ;
@@ -805,6 +1102,9 @@ MACRO beam_partition
   PIN cfg_data[60]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  168.38 690.94 168.58 691.74 ;
@@ -813,6 +1113,9 @@ MACRO beam_partition
   PIN cfg_data[61]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  169.82 690.94 170.02 691.74 ;
@@ -821,6 +1124,9 @@ MACRO beam_partition
   PIN cfg_data[62]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  171.26 690.94 171.46 691.74 ;
@@ -829,6 +1135,9 @@ MACRO beam_partition
   PIN cfg_data[63]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  172.7 690.94 172.9 691.74 ;
@@ -837,6 +1146,9 @@ MACRO beam_partition
   PIN cfg_data[6]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  90.62 690.94 90.82 691.74 ;
@@ -845,6 +1157,9 @@ MACRO beam_partition
   PIN cfg_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  92.06 690.94 92.26 691.74 ;
@@ -853,6 +1168,9 @@ MACRO beam_partition
   PIN cfg_data[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  93.5 690.94 93.7 691.74 ;
@@ -861,6 +1179,9 @@ MACRO beam_partition
   PIN cfg_data[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  94.94 690.94 95.14 691.74 ;
@@ -869,6 +1190,9 @@ MACRO beam_partition
   PIN cfg_write
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  69.02 690.94 69.22 691.74 ;
@@ -877,6 +1201,9 @@ MACRO beam_partition
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 2.9016 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  67.58 690.94 67.78 691.74 ;
@@ -885,6 +1212,9 @@ MACRO beam_partition
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.1092 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  15.74 690.94 15.94 691.74 ;
@@ -893,6 +1223,9 @@ MACRO beam_partition
   PIN scan_enable
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  12.86 690.94 13.06 691.74 ;
@@ -901,6 +1234,9 @@ MACRO beam_partition
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 1.4508 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  7.1 690.94 7.3 691.74 ;
@@ -909,6 +1245,9 @@ MACRO beam_partition
   PIN scan_in[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.7254 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  8.54 690.94 8.74 691.74 ;
@@ -917,6 +1256,9 @@ MACRO beam_partition
   PIN scan_in[2]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT  9.98 690.94 10.18 691.74 ;
@@ -925,6 +1267,9 @@ MACRO beam_partition
   PIN scan_in[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 1.4508 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  11.42 690.94 11.62 691.74 ;
@@ -933,6 +1278,7 @@ MACRO beam_partition
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal2 ;
         RECT  249.02 690.94 249.22 691.74 ;
@@ -941,6 +1287,7 @@ MACRO beam_partition
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal4 ;
         RECT  250.46 690.94 250.66 691.74 ;
@@ -949,6 +1296,7 @@ MACRO beam_partition
   PIN scan_out[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal2 ;
         RECT  251.9 690.94 252.1 691.74 ;
@@ -957,6 +1305,7 @@ MACRO beam_partition
   PIN scan_out[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal4 ;
         RECT  253.34 690.94 253.54 691.74 ;
@@ -965,6 +1314,7 @@ MACRO beam_partition
   PIN sum_beam[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  175.58 690.94 175.78 691.74 ;
@@ -973,6 +1323,7 @@ MACRO beam_partition
   PIN sum_beam[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  177.02 690.94 177.22 691.74 ;
@@ -981,6 +1332,7 @@ MACRO beam_partition
   PIN sum_beam[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  178.46 690.94 178.66 691.74 ;
@@ -989,6 +1341,7 @@ MACRO beam_partition
   PIN sum_data[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  179.9 690.94 180.1 691.74 ;
@@ -997,6 +1350,7 @@ MACRO beam_partition
   PIN sum_data[10]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  194.3 690.94 194.5 691.74 ;
@@ -1005,6 +1359,7 @@ MACRO beam_partition
   PIN sum_data[11]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  195.74 690.94 195.94 691.74 ;
@@ -1013,6 +1368,7 @@ MACRO beam_partition
   PIN sum_data[12]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  197.18 690.94 197.38 691.74 ;
@@ -1021,6 +1377,7 @@ MACRO beam_partition
   PIN sum_data[13]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  198.62 690.94 198.82 691.74 ;
@@ -1029,6 +1386,7 @@ MACRO beam_partition
   PIN sum_data[14]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  200.06 690.94 200.26 691.74 ;
@@ -1037,6 +1395,7 @@ MACRO beam_partition
   PIN sum_data[15]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  201.5 690.94 201.7 691.74 ;
@@ -1045,6 +1404,7 @@ MACRO beam_partition
   PIN sum_data[16]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  202.94 690.94 203.14 691.74 ;
@@ -1053,6 +1413,7 @@ MACRO beam_partition
   PIN sum_data[17]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  204.38 690.94 204.58 691.74 ;
@@ -1061,6 +1422,7 @@ MACRO beam_partition
   PIN sum_data[18]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  205.82 690.94 206.02 691.74 ;
@@ -1069,6 +1431,7 @@ MACRO beam_partition
   PIN sum_data[19]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  207.26 690.94 207.46 691.74 ;
@@ -1077,6 +1440,7 @@ MACRO beam_partition
   PIN sum_data[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  181.34 690.94 181.54 691.74 ;
@@ -1085,6 +1449,7 @@ MACRO beam_partition
   PIN sum_data[20]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  208.7 690.94 208.9 691.74 ;
@@ -1093,6 +1458,7 @@ MACRO beam_partition
   PIN sum_data[21]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  210.14 690.94 210.34 691.74 ;
@@ -1101,6 +1467,7 @@ MACRO beam_partition
   PIN sum_data[22]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  211.58 690.94 211.78 691.74 ;
@@ -1109,6 +1476,7 @@ MACRO beam_partition
   PIN sum_data[23]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  213.02 690.94 213.22 691.74 ;
@@ -1117,6 +1485,7 @@ MACRO beam_partition
   PIN sum_data[24]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  214.46 690.94 214.66 691.74 ;
@@ -1125,6 +1494,7 @@ MACRO beam_partition
   PIN sum_data[25]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  215.9 690.94 216.1 691.74 ;
@@ -1133,6 +1503,7 @@ MACRO beam_partition
   PIN sum_data[26]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  217.34 690.94 217.54 691.74 ;
@@ -1141,6 +1512,7 @@ MACRO beam_partition
   PIN sum_data[27]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  218.78 690.94 218.98 691.74 ;
@@ -1149,6 +1521,7 @@ MACRO beam_partition
   PIN sum_data[28]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  220.22 690.94 220.42 691.74 ;
@@ -1157,6 +1530,7 @@ MACRO beam_partition
   PIN sum_data[29]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  221.66 690.94 221.86 691.74 ;
@@ -1165,6 +1539,7 @@ MACRO beam_partition
   PIN sum_data[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  182.78 690.94 182.98 691.74 ;
@@ -1173,6 +1548,7 @@ MACRO beam_partition
   PIN sum_data[30]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  223.1 690.94 223.3 691.74 ;
@@ -1181,6 +1557,7 @@ MACRO beam_partition
   PIN sum_data[31]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  224.54 690.94 224.74 691.74 ;
@@ -1189,6 +1566,7 @@ MACRO beam_partition
   PIN sum_data[32]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  225.98 690.94 226.18 691.74 ;
@@ -1197,6 +1575,7 @@ MACRO beam_partition
   PIN sum_data[33]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  227.42 690.94 227.62 691.74 ;
@@ -1205,6 +1584,7 @@ MACRO beam_partition
   PIN sum_data[34]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  228.86 690.94 229.06 691.74 ;
@@ -1213,6 +1593,7 @@ MACRO beam_partition
   PIN sum_data[35]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  230.3 690.94 230.5 691.74 ;
@@ -1221,6 +1602,7 @@ MACRO beam_partition
   PIN sum_data[36]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  231.74 690.94 231.94 691.74 ;
@@ -1229,6 +1611,7 @@ MACRO beam_partition
   PIN sum_data[37]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  233.18 690.94 233.38 691.74 ;
@@ -1237,6 +1620,7 @@ MACRO beam_partition
   PIN sum_data[38]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  234.62 690.94 234.82 691.74 ;
@@ -1245,6 +1629,7 @@ MACRO beam_partition
   PIN sum_data[39]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  236.06 690.94 236.26 691.74 ;
@@ -1253,6 +1638,7 @@ MACRO beam_partition
   PIN sum_data[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  184.22 690.94 184.42 691.74 ;
@@ -1261,6 +1647,7 @@ MACRO beam_partition
   PIN sum_data[40]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  237.5 690.94 237.7 691.74 ;
@@ -1269,6 +1656,7 @@ MACRO beam_partition
   PIN sum_data[41]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  238.94 690.94 239.14 691.74 ;
@@ -1277,6 +1665,7 @@ MACRO beam_partition
   PIN sum_data[42]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  240.38 690.94 240.58 691.74 ;
@@ -1285,6 +1674,7 @@ MACRO beam_partition
   PIN sum_data[43]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  241.82 690.94 242.02 691.74 ;
@@ -1293,6 +1683,7 @@ MACRO beam_partition
   PIN sum_data[44]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  243.26 690.94 243.46 691.74 ;
@@ -1301,6 +1692,7 @@ MACRO beam_partition
   PIN sum_data[45]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  244.7 690.94 244.9 691.74 ;
@@ -1309,6 +1701,7 @@ MACRO beam_partition
   PIN sum_data[46]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  246.14 690.94 246.34 691.74 ;
@@ -1317,6 +1710,7 @@ MACRO beam_partition
   PIN sum_data[47]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  247.58 690.94 247.78 691.74 ;
@@ -1325,6 +1719,7 @@ MACRO beam_partition
   PIN sum_data[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  185.66 690.94 185.86 691.74 ;
@@ -1333,6 +1728,7 @@ MACRO beam_partition
   PIN sum_data[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  187.1 690.94 187.3 691.74 ;
@@ -1341,6 +1737,7 @@ MACRO beam_partition
   PIN sum_data[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  188.54 690.94 188.74 691.74 ;
@@ -1349,6 +1746,7 @@ MACRO beam_partition
   PIN sum_data[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  189.98 690.94 190.18 691.74 ;
@@ -1357,6 +1755,7 @@ MACRO beam_partition
   PIN sum_data[8]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  191.42 690.94 191.62 691.74 ;
@@ -1365,6 +1764,7 @@ MACRO beam_partition
   PIN sum_data[9]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal4 ;
         RECT  192.86 690.94 193.06 691.74 ;
@@ -1373,6 +1773,7 @@ MACRO beam_partition
   PIN sum_valid
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT  174.14 690.94 174.34 691.74 ;
@@ -1381,6 +1782,9 @@ MACRO beam_partition
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.2132 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
         RECT  14.3 690.94 14.5 691.74 ;

@@ -22,8 +22,9 @@ set diode_pin [[$diode_master findMTerm A] getBBox]
 set diode_pin_x [expr {([$diode_pin xMin] + [$diode_pin xMax]) / 2}]
 
 # GATE AREAS
-# From the cell LEF and each SRAM's LEF. The partition's abstract has none,
-# and its pins get their diodes above.
+# From the cell LEF and each SRAM's LEF. The partition's inputs are left out:
+# each has a diode inside beside its pin, which its abstract states as
+# diffusion area.
 set lef_files [list $::env(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef]
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
