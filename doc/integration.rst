@@ -339,36 +339,50 @@ Not run
   and we did not check the strap-end currents above against the kit's limits.
 - Capture cycles, pattern generation and fault coverage for the scan chains.
 
+Antennas at the partition edge
+------------------------------
+
+Each input of the partition has a diode (``sg13g2_antennanp``, 2.0154 um2 of
+diffusion) beside its pin inside the partition, so a long wire of the top
+cannot charge the input buffer's gate unprotected. The partition's abstract
+states, for each signal pin, the gate area that the pin reaches inside
+(``ANTENNAGATEAREA``) and the diffusion on its net (``ANTENNADIFFAREA``), so an
+antenna check at the engine or the die reads those nets; the inside wiring is
+not stated, and the partition's own check covers it. The project also runs a
+stricter copy of the kit's antenna deck on the engine's GDS
+(``make top-antenna-strict``), in which a diode protects a gate only on the
+layers that join them.
+
 Figures of the last runs
 ------------------------
 
-Figures of the layout of commit ``0effb02`` (release 1.0 is ``a06005b``,
-which adds only its records), from the runs named.
+Figures of the layout of commit ``cdd5987`` (release 1.0), from the runs
+named.
 
 - Clock insertion delay and skew at slow, from ``make top-clock-report`` on
   the routed top (trunk along the spine, leaf trees per strip): west strip
-  4.083 ns mean, 0.983 ns skew; spine 3.747 ns, 0.002 ns; east strip
-  4.003 ns, 0.680 ns; all top registers 4.039 ns, 1.307 ns; partition
-  registers (pin plus view) 3.983 to 4.057 ns; SRAM clock pins 3.17 ns. At
-  fast the top's registers have 1.716 ns mean and 0.480 ns skew
-  (``2026-12-24_beam_engine_closure_route``). The west strip's spread comes
+  4.066 ns mean, 0.977 ns skew; spine 3.716 ns, 0.001 ns; east strip
+  3.947 ns, 0.684 ns; all top registers 4.000 ns, 1.335 ns; partition
+  registers (pin plus view) 3.929 to 4.020 ns; SRAM clock pins 3.146 to
+  3.164 ns. At fast the top's registers have 1.697 ns mean and 0.495 ns skew
+  (``2026-12-25_partition_antenna_abstract``; the clock tree is that of
+  ``2026-12-24_beam_engine_closure_route``). The west strip's spread comes
   from the write queue's and the coarse delay's gated trees.
 - Sign-off verdict: partition SIGNOFF PASS (setup +0.133 ns at slow, hold
-  +0.017 ns at fast); top SIGNOFF PASS (setup +0.107 ns at slow in ``func``,
-  hold +0.084 ns at fast, shift setup +2.626 ns, clock-pin slew 94 ps at
-  typical, port skew 0.421 ns at slow).
+  +0.017 ns at fast); top SIGNOFF PASS (setup +0.076 ns at slow in ``func``,
+  hold +0.073 ns at fast, shift setup +2.575 ns, clock-pin slew 92 ps at
+  typical, port skew 0.431 ns at slow)
+  (``2026-12-25_partition_antenna_abstract``).
 - Flat timing with the partition constraint set: setup and hold pass in both
-  modes and at both corners (+0.107 ns, +0.018 ns); five ports lie outside
-  their budgets at slow, worst ``u_partition0/sum_valid`` (the top takes
-  3.392 ns of its 3.0 ns output budget). The partitions' own slack covers
-  them, as the flat figures show, but a partition re-closed to its budgets
-  alone could meet them only with that slack kept. The layout of ``3de8995``,
-  whose flow holds the top to the budgets, has every port inside them (least
-  margin +0.023 ns) with setup +0.086 ns and hold +0.073 ns at sign-off
-  (``2026-12-24_beam_engine_budgets``).
-- Static IR drop, fed at the straps' ends: top 0.23% (VDD) and 0.22% (VSS),
-  partition 0.18% and 0.12%, sum 0.41% and 0.34%, against 3%.
-- Workload power at the typical corner: 113.9 mW for the engine, 18.8 mW for
+  modes and at both corners (+0.076 ns, +0.018 ns), and every port of every
+  instance lies inside its budget (least margin +0.023 ns,
+  ``u_partition0/scan_in[0]`` early at fast). The top's flow holds the top to
+  the budgets from global route on (``2026-12-24_beam_engine_budgets``).
+- Static IR drop, fed at the straps' ends: top 0.22% (VDD) and 0.22% (VSS),
+  partition 0.18% and 0.12%, sum 0.40% and 0.34%, against 3%.
+- Workload power at the typical corner: 114.1 mW for the engine, 18.8 mW for
   each partition.
 - DRC and LVS of the top: clean. Antennas: none over the ratio in the sign-off
-  command's check, none over 220 in the strict deck.
+  command's check, which reads the nets into the partitions' inputs through
+  the abstract's values; none over 220 in the strict deck (two between 200 and 220, at 218.95 and
+  202.84).
