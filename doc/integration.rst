@@ -322,7 +322,15 @@ What the engine leaves to the die
 - Decoupling. The engine holds plain filler cells only, since the kit's decap
   cells break Metal1 spacing (M1.b) beside its cells.
 - Metal and active fill over the engine, and the kit's density rules on the
-  filled GDS. Those rules were not run on a filled top GDS.
+  filled GDS. Those rules were not run on a filled top GDS. Before fill
+  (``make top-density-report``, the kit's density deck on the engine's GDS
+  as it stands, run ``2026-12-25_density_before_fill``) the global densities
+  are Activ 34.7% (minimum 35%), GatPoly 21.3% (15%), Metal1 28.2%, Metal2
+  16.0%, Metal3 20.2%, Metal4 15.0%, Metal5 13.8% (35% each), TopMetal1
+  9.1% (25%) and TopMetal2 52.4% (25% to 70%); 20 to 21 of the 800 x 800 um
+  windows on each of Metal2 to Metal5 are under the local 25%. The die's fill
+  must therefore bring Activ, Metal1 to Metal5 and TopMetal1 up; no layer is
+  over its maximum.
 - The clock at ``clk``, balanced as described under Clock, and the frame
   strobe of each engine set from the hop delay.
 - The ``chip_id`` strap, the configuration source's rules and the test
@@ -332,7 +340,8 @@ What the engine leaves to the die
 Not run
 -------
 
-- The kit's density rules on a filled GDS of the engine.
+- The kit's density rules on a filled GDS of the engine (only the unfilled
+  GDS was measured, above).
 - The IR check at the slow corner, and with the die's own grid in front of the
   strap ends.
 - Current density on the supply grid. The sign-off command does not judge it,

@@ -37,3 +37,24 @@ top-antenna-strict-bad:
 		echo "top-antenna-strict-bad: the check failed, but not on the Metal2 run alone"; exit 1; \
 	fi
 	@echo "top-antenna-strict-bad: the bad layout fails as it must"
+
+# ==============================================================================
+# DENSITY BEFORE FILL
+# ==============================================================================
+# The kit's density deck on the top's GDS as it stands, as a report for the
+# die's fill (the engine has none): global density per layer against the
+# deck's limits, and the windows that break a local rule. It judges nothing,
+# and fails only when the deck's table cannot be read in full; the bad target
+# shows that on a GDS with one empty cell. About 8 minutes on 4 threads.
+DENSITY_BUILD := build/density
+DENSITY_REPORT = taskset -c $(ANTENNA_CPUS) $(PYTHON) flow/scripts/density_report.py
+
+.PHONY: top-density-report top-density-report-bad
+top-density-report:
+	$(DENSITY_REPORT) run --gds $(ANTENNA_TOP_GDS) --topcell beam_engine --out $(DENSITY_BUILD)/top --threads 4
+
+top-density-report-bad:
+	$$PYTHON_EXE flow/scripts/density_report.py empty-layout --gds $(DENSITY_BUILD)/bad/empty.gds
+	@if $(DENSITY_REPORT) run --gds $(DENSITY_BUILD)/bad/empty.gds --topcell density_empty --out $(DENSITY_BUILD)/bad \
+		--threads 2; then echo "top-density-report-bad: a layout with no table was reported"; exit 1; fi
+	@echo "top-density-report-bad: the empty layout fails as it must"

@@ -1,8 +1,12 @@
-Release 1.0
-===========
+Release 1.0, first candidate (a06005b)
+======================================
 
-Release 1.0 is commit ``a06005b`` (the layout of ``0effb02`` and the records
-that signed it off).
+*Later note:* ``a06005b`` was the first candidate for release 1.0. Its flat
+timing failed, as below, so it was not kept as 1.0; release 1.0 is
+``cdd5987`` (run ``2026-12-25_release_1.0``).
+
+The candidate was commit ``a06005b`` (the layout of ``0effb02`` and the
+records that signed it off).
 
 Clean checkout
 --------------
