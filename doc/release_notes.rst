@@ -4,18 +4,25 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of the beam synthesis engine is commit ``a06005b``. Its layout is
-that of commit ``0effb02``; ``a06005b`` adds the records of the runs that
-signed it off. Both levels give SIGNOFF PASS, and ``signoff run --release``
-passed at both levels in a clean checkout after ``make signoff`` had rebuilt
-everything there in 117 minutes (run ``2026-12-24_release_1.0``). Flat timing of the two routed
-levels passes setup and hold, and leaves five partition ports outside the
-single constraint set's budgets (see Open items).
+Release 1.0 of the beam synthesis engine is commit ``cdd5987``. Both levels
+give SIGNOFF PASS, flat timing of the two routed levels passes setup and hold
+in both modes and corners with every partition port inside the single
+constraint set's budgets, and the partition's abstract carries antenna values,
+so that the top's antenna check covers the nets into its inputs. ``make signoff``
+rebuilt everything from a clean checkout in 104 minutes with every step
+passing, and ``signoff run --release`` then passed at both levels (run
+``2026-12-25_release_1.0``).
+
+An earlier candidate, commit ``a06005b`` (layout of ``0effb02``), was rebuilt
+from a clean checkout and passed both whole runs and ``--release``, but its
+flat timing left five partition ports outside their budgets (run
+``2026-12-24_release_1.0``), so it did not meet the bar of this release and
+was not kept as 1.0.
 
 Views
 -----
 
-``make handoff`` writes them into ``build/handoff`` with ``MANIFEST.txt``,
+``make handoff`` writes them into ``build/handoff`` with ``MANIFEST.tsv``,
 which gives each view's SHA-256, the commit and the run or target it came
 from. The small text views are also committed under ``views/`` and compared
 with each rebuild by the sign-off configurations.
@@ -25,7 +32,8 @@ view                                             content                        
 ===============================================  ==========================================  =========
 ``beam_engine.gds``, ``beam_partition.gds``      layout of each level, merged with the       no
                                                  SRAMs' and the partitions' GDS
-``beam_partition.lef``                           the partition's abstract                    yes
+``beam_partition.lef``                           the partition's abstract, with each         yes
+                                                 pin's antenna gate and diffusion area
 ``beam_partition_{slow,typ,fast}.lib``           its timing views, one corner a session      yes
 ``beam_engine.v``, ``beam_engine.pg.v``,         final netlists of both levels, without      no
 ``beam_partition.v``, ``beam_partition.pg.v``    and with supply pins
@@ -45,56 +53,52 @@ sign-off command.
 Figures
 -------
 
-From the top's whole sign-off run on ``0effb02`` (run
-``2026-12-24_beam_engine_closure_route``) and the partition's on its
-rebudgeted set (run ``2026-12-24_beam_partition_rebudget``, repeated with the
-same figures on the tree of ``2ee11ab``).
+From the top's whole sign-off run on ``cdd5987`` and the partition's on
+``99fcc4a`` (run ``2026-12-25_partition_antenna_abstract``; the partition's
+figures are those of its rebudgeted set, run
+``2026-12-24_beam_partition_rebudget``, repeated unchanged). The clean
+checkout of the release repeated them (run ``2026-12-25_release_1.0``).
 
 ==========================================  ====================  ===================
 figure                                      engine (top)          partition
 ==========================================  ====================  ===================
-setup WNS, slow, func                       +0.107 ns             +0.133 ns
-hold WNS, fast, func                        +0.084 ns             +0.017 ns
-setup, hold, shift                          +2.626 ns, +0.084 ns  +2.369 ns, +0.017 ns
+setup WNS, slow, func                       +0.076 ns             +0.133 ns
+hold WNS, fast, func                        +0.073 ns             +0.017 ns
+setup, hold, shift                          +2.575 ns, +0.073 ns  +2.369 ns, +0.017 ns
 DRC, LVS, antennas, routing                 clean                 clean
-clock-pin slew at typical                   94 ps                 50 ps
-static IR drop (VDD, VSS)                   0.23%, 0.22%          0.18%, 0.12%
-workload power at typical                   113.9 mW              18.8 mW
-placed cells, cell area                     36,956, 772,093 um2   19,864, 295,791 um2
+clock-pin slew at typical                   92 ps                 50 ps
+port skew at slow                           0.431 ns              -
+static IR drop (VDD, VSS)                   0.22%, 0.22%          0.18%, 0.12%
+workload power at typical                   114.1 mW              18.8 mW
+placed cells, cell area                     36,972, 772,494 um2   19,864, 295,791 um2
 die                                         3137.76 x 1564.92 um  1004.16 x 691.74 um
 bench frame, latency, chain (cycles)        160, 193, 5           -
+flat timing, setup slow, hold fast          +0.076 ns, +0.018 ns  (both levels)
 ==========================================  ====================  ===================
+
+In flat timing every partition port lies inside its budget, the least margin
+being +0.023 ns (``u_partition0/scan_in[0]``, early side, fast corner).
 
 Open items
 ----------
 
 Each has its row in ``signoff/pending``.
 
-- Flat timing, partition budgets: at slow, ``u_partition0/sum_valid`` takes
-  3.392 ns of the top against its 3.0 ns output budget; four ``sum_data``
-  bits of ``u_partition0`` and one of ``u_partition1`` leave the top's hold
-  share 5 to 29 ps short of the -0.1 ns output minimum; ``cfg_data[10]``
-  reaches ``u_partition2`` and ``u_partition3`` 33 and 23 ps after its 3.0 ns
-  input budget. Setup and hold pass flat, on the partitions' own slack. The
-  reason: the top's flow timed the partitions by their timing views, not by
-  the budgets.
-- tool: the sign-off command's antenna check does not see the nets into the
-  partition's inputs, since the abstract carries no antenna values. The
-  project's strict copy of the kit's deck (``make top-antenna-strict``)
-  stands in and passes (no net over 220).
 - Two mutants of the RTL change no port; the argument for each is in
   ``signoff/pending``.
-- Not run: the kit's density rules on a filled GDS, current density on the
-  supply grid, IR drop at the slow corner, scan capture and pattern
-  generation (integration notes, section Not run).
 
-After 1.0
----------
+Not run (integration notes, section Not run): the kit's density rules on a
+filled GDS, current density on the supply grid, IR drop at the slow corner,
+scan capture and pattern generation.
 
-The commits after ``a06005b`` hold the top's flow to the partitions' budgets
-from global route on (``17c9b09``). On the layout of ``3de8995`` both levels
-give SIGNOFF PASS (top setup +0.086 ns, hold +0.073 ns) and flat timing
-passes with every partition port inside its budgets (least margin
-+0.023 ns). That layout has not been rebuilt from a clean checkout, nor run
-with ``--release``; it is the candidate for the next release.
+Closed since the first candidate
+--------------------------------
 
+- Flat timing, partition budgets: from global route on the top's flow is held
+  to the budgets (``17c9b09``); every port lies inside them (least margin
+  +0.023 ns, ``u_partition0/scan_in[0]`` early at fast).
+- Antennas across the partition edge: the abstract states each pin's gate and
+  diffusion area (``99fcc4a``), and the sign-off command's antenna check now
+  reads the nets into the partitions' inputs. The pending row that the
+  project's strict deck stood in for is removed; the deck stays as an extra
+  own check (on ``cdd5987``: PASS, no net over 220, two between 200 and 220 at 218.95 and 202.84).

@@ -31,3 +31,4 @@ flat_timing_budgets,2026-12-24,both,signoff (flat),0.086,0.000,0.018,,,,3de8995
 release_1.0_make_signoff,2026-12-24,both,signoff (clean checkout),0.107,0.000,0.084,0,0,772093,a06005b
 beam_engine_antenna_abstract,2026-12-25,beam_engine,signoff,0.076,0.000,0.073,0,0,772494,cdd5987
 flat_timing_antenna_abstract,2026-12-25,both,signoff (flat),0.076,0.000,0.018,,,,cdd5987
+release_1.0_make_signoff_cdd5987,2026-12-25,both,signoff (clean checkout),0.076,0.000,0.073,0,0,772494,cdd5987

@@ -10,54 +10,58 @@ partial sums of the engine to the west. The specification is
 
 ![routed top](runs/beam_engine_routed.png)
 
-**Status: signed off.** Both levels give SIGNOFF PASS on the layout of
-commit 3de8995 (partition on its rebudgeted single constraint set, top held
-to that set's budgets), and flat timing of the two routed levels passes setup
-and hold in both modes and corners with every partition port inside its
-budgets.
+**Status: signed off and released.** Both levels give SIGNOFF PASS on the
+layout of commit cdd5987 (partition on its single constraint set, with antenna
+values in its abstract; top held to that set's budgets), and flat timing of
+the two routed levels passes setup and hold in both modes and corners with
+every partition port inside its budgets.
 
-**Release 1.0 is commit a06005b** (layout of 0effb02): both levels SIGNOFF
-PASS, rebuilt from a clean checkout by `make signoff`, with
-`signoff run --release` at both levels; its flat timing left five partition
-ports outside their budgets, which the commits after it close (release notes:
-[doc/release_notes.rst](doc/release_notes.rst)). What is closed and open is
-listed below.
+**Release 1.0 is commit cdd5987**: both levels SIGNOFF PASS and flat timing PASS,
+rebuilt from a clean checkout by `make signoff` (104 min, every step passed),
+then `signoff run --release` PASS at both levels (release notes:
+[doc/release_notes.rst](doc/release_notes.rst)). An earlier candidate,
+a06005b, passed both whole runs and `--release` but failed flat timing on five
+partition ports, so it was not kept as 1.0. What is closed and open is listed
+below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; each has a record in
-`runs/` and a row in `runs/runs.csv`. Sign-off figures are also in
+`runs/` and a row in `runs/runs.csv`. The clean checkout of release 1.0
+(`runs/2026-12-25_release_1.0.rst`) repeated every sign-off and flat timing
+figure of cdd5987 below: its `--record` left `runs/signoff.csv` unchanged and
+its flat summary equals the committed one. Sign-off figures are also in
 `runs/signoff.csv`. A figure from a placed database uses estimated wires and
 ideal clocks, so it is an estimate.
 
 | target | limit | measured | level | run (commit) |
 | --- | --- | --- | --- | --- |
-| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off (3de8995) |
-| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off (3de8995) |
-| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off (3de8995) |
-| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off (3de8995) |
-| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off (3de8995) |
-| setup slack, slow, `func` | at least 0 | +0.133 ns | partition | partition sign-off on the rebudgeted set (b1795b5, repeated on 17c9b09) |
-| hold slack, fast, `func` | at least 0 | +0.017 ns | partition | partition sign-off (b1795b5) |
-| DRC, LVS, antennas, routing | clean | clean | partition | partition sign-off (b1795b5) |
-| static IR drop, partition share | at most 1.5% | 0.18% (ideal pins) | partition | partition sign-off (b1795b5) |
+| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| setup slack, slow, `func` | at least 0 | +0.133 ns | partition | partition sign-off on the rebudgeted set (b1795b5, repeated on 17c9b09, 99fcc4a and the clean checkout of cdd5987) |
+| hold slack, fast, `func` | at least 0 | +0.017 ns | partition | partition sign-off (b1795b5, repeated on 99fcc4a and the clean checkout of cdd5987) |
+| DRC, LVS, antennas, routing | clean | clean | partition | partition sign-off (b1795b5, repeated on 99fcc4a and the clean checkout of cdd5987) |
+| static IR drop, partition share | at most 1.5% | 0.18% (ideal pins) | partition | partition sign-off (b1795b5, repeated on 99fcc4a and the clean checkout of cdd5987) |
 | partition utilisation (plan's definition) | 54% | 54.0% | partition | floorplan check in CI (a55027b) |
 | partition cells at the chosen `TAPS` = 5 | nearest 16,500 | 16,373 | partition | tap-count trials (2a054fa) |
-| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off (3de8995) |
-| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off (3de8995) |
-| setup slack, slow, `func` | at least 0 | +0.086 ns | engine | top sign-off (3de8995) |
-| hold slack, fast | at least 0 | +0.073 ns | engine | top sign-off (3de8995) |
-| setup and hold, `shift` | at least 0 | +2.575 ns, +0.073 ns | engine | top sign-off (3de8995) |
-| DRC, LVS, routing | clean | clean | engine | top sign-off (3de8995) |
-| antenna | no net over its ratio | 0 nets | engine | top sign-off (3de8995) |
-| slew, capacitance, fanout, clock-pin slew | Liberty and sign-off limits | 0 pins over; clock-pin slew 92 ps at typical | engine | top sign-off (3de8995) |
-| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.22% (VDD), 0.22% (VSS) | engine | top sign-off (3de8995) |
-| static IR drop, both levels | at most 3% | 0.40% (VDD), 0.34% (VSS) | both | top sign-off (3de8995) and partition sign-off (17c9b09), summed |
-| power, workload at typical | none set | 114.1 mW | engine | top sign-off (3de8995) |
-| flat timing across both levels | passes | setup +0.086 ns, hold +0.018 ns; every port inside the partition budgets (least +0.023 ns) | both | flat timing of the routed levels (3de8995) |
-| strict antenna deck on the top GDS (own check) | no net over 220 | 0 nets (worst 218.95) | engine | `make top-antenna-strict` on the 3de8995 layout |
-| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on 663eb1b (-0.377 ns both); 40 ps on 0effb02 (flow +0.067, sign-off +0.107 ns); 0 ps on 3de8995 (+0.086 ns both) | engine | correlation check (663eb1b); final stage and top sign-off (0effb02, 3de8995) |
-| `make signoff` from a clean checkout | well inside 180 min | 117 min (7,042 s), every step run; both levels SIGNOFF PASS, then `--release` PASS at both levels; flat timing fails on the five budget ports of that commit | both | release 1.0, clean checkout (a06005b) |
+| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off, working and clean-checkout builds (cdd5987) |
+| setup slack, slow, `func` | at least 0 | +0.076 ns | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| hold slack, fast | at least 0 | +0.073 ns | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| setup and hold, `shift` | at least 0 | +2.575 ns, +0.073 ns | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| DRC, LVS, routing | clean | clean | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| antenna | no net over its ratio | 0 nets, nets into the partitions' inputs included | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| slew, capacitance, fanout, clock-pin slew | Liberty and sign-off limits | 0 pins over; clock-pin slew 92 ps at typical | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.22% (VDD), 0.22% (VSS) | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| static IR drop, both levels | at most 3% | 0.40% (VDD), 0.34% (VSS) | both | top sign-off (cdd5987) and partition sign-off (99fcc4a), summed |
+| power, workload at typical | none set | 114.1 mW | engine | top sign-off, working and clean-checkout builds (cdd5987) |
+| flat timing across both levels | passes | setup +0.076 ns, hold +0.018 ns; every port inside the partition budgets (least +0.023 ns) | both | flat timing of the routed levels (cdd5987) |
+| strict antenna deck on the top GDS (own check) | no net over 220 | 0 nets over 220 (two between 200 and 220: 218.95, 202.84) | engine | `make top-antenna-strict` on the cdd5987 layout |
+| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on 663eb1b (-0.377 ns both); 40 ps on 0effb02 (flow +0.067, sign-off +0.107 ns); 0 ps on 3de8995 (+0.086 ns both) and on cdd5987 (+0.076 ns both) | engine | correlation check (663eb1b); final stage and top sign-off (0effb02, 3de8995, cdd5987) |
+| `make signoff` from a clean checkout | well inside 180 min | 104 min (6,211 s), every step passed; both levels SIGNOFF PASS, flat timing PASS, then `--release` PASS at both levels | both | release 1.0, clean checkout (cdd5987) |
 
 ## Closed and open
 
@@ -96,31 +100,36 @@ Closed:
   and LVS clean (`runs/2026-12-24_beam_engine_closure_route.rst`).
 - Flat timing with the single partition constraint set passes: from global
   route on, the top's flow is also held to the partitions' budgets, and on
-  the layout of 3de8995 every port of every instance lies inside them, with
-  both levels giving SIGNOFF PASS (`runs/2026-12-24_beam_engine_budgets.rst`,
+  the layouts of 3de8995 and cdd5987 every port of every instance lies inside
+  them, with both levels giving SIGNOFF PASS (`runs/2026-12-24_beam_engine_budgets.rst`,
   before and after table in `runs/2026-12-24_flat_timing_rebudget.rst`).
 - The scan shift simulation passes through every chain of the routed partition
   and of the routed top, and fails on a cut and a swapped chain. The
   four-state reset simulation passes on the RTL and on the routed netlists,
   and fails on a copy with one partition's reset cut.
-- Release 1.0 (a06005b): `make signoff` rebuilt both levels from a clean
-  checkout with the same figures as the working build, both whole runs passed,
-  and `signoff run --release` passed at both levels
-  (`runs/2026-12-24_release_1.0.rst`).
+- Antennas across the partition edge: the partition's abstract states each
+  pin's gate and diffusion area (every input has a diode inside beside its
+  pin), so the sign-off command's antenna check now reads the nets into the
+  partitions' inputs; on the re-laid top of cdd5987 it finds none over its
+  ratio (`runs/2026-12-25_partition_antenna_abstract.rst`). The strict deck
+  stays as the project's own extra check.
+- Release 1.0 (cdd5987): `make signoff` rebuilt both levels from a clean
+  checkout, and `signoff run --release` ran at both levels
+  (`runs/2026-12-25_release_1.0.rst`). The first candidate, a06005b, is
+  recorded in `runs/2026-12-24_release_1.0.rst`.
 
 Open (each has its row in `signoff/pending`):
 
-- The sign-off command's antenna check cannot see nets into the partition's
-  inputs (its abstract carries no antenna values). This is a 'tool:' row; the
-  project's strict copy of the kit's deck stands in (`make top-antenna-strict`)
-  and passes on the 0effb02 and 3de8995 layouts.
-- Release 1.0 (a06005b) predates the budget fix: its flat timing leaves five
-  partition ports outside their budgets (worst `u_partition0/sum_valid`,
-  0.392 ns). The signed-off layout of 3de8995 has not yet been rebuilt by
-  `make signoff` from a clean checkout.
-- DRC ran without the density rules, and the SRAMs and the partition are black
-  boxes to the top's DRC and LVS, as the sign-off command treats macros.
 - Two mutants change no port; the argument for each is in `signoff/pending`.
+
+Not run, and left to the die (integration notes, section Not run): the kit's
+density rules on a filled GDS (the sign-off DRC runs without them; before
+fill, Activ, Metal1 to Metal5 and TopMetal1 are under their global minimums,
+`runs/2026-12-25_density_before_fill.rst`), current
+density on the supply grid, IR drop at the slow corner, scan capture and
+pattern generation. The SRAMs and the partition are black boxes to the top's
+DRC and LVS, as the sign-off command treats macros; each partition passes its
+own.
 
 ## Using it
 
@@ -135,6 +144,7 @@ Verilator, Icarus Verilog 13, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks (scan shift, four-state reset on RTL and netlists, flat timing, floorplan checks); steps, verdicts and times in `build/signoff_steps.txt` |
 | `make top-clock-report`, `make top-check-clock-buffers` | the top's clock insertion and skew per strip and at each partition's registers; the tree cell distance check |
 | `make top-antenna-strict` | the kit's antenna deck made strict for nets across the partition edge, on the top's GDS |
+| `make top-density-report` | the kit's density deck on the top's GDS before fill, as a report for the die's fill (`runs/2026-12-25_density_before_fill.rst`) |
 | `make handoff` | the hand-off views in `build/handoff` with a manifest of checksums; `make handoff-commit-views` refreshes `views/` |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases from the reference model |
 
