@@ -292,6 +292,7 @@ include flow/signoff.mk
 include flow/handoff.mk
 include flow/clock_report.mk
 include flow/antenna.mk
+include flow/power.mk
 
 # ==============================================================================
 # SCAN

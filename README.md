@@ -148,7 +148,7 @@ Verilator, Icarus Verilog 13, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff` | the hand-off views in `build/handoff` with a manifest of checksums; `make handoff-commit-views` refreshes `views/` |
 | `python3 tests/gen_cases.py` | regenerates the testbench cases from the reference model |
 
-Make `build/` a link to a folder under `/var/cache` before a long run.
+Make `build/` a link to a folder outside the checkout, on a disk with room, before a long run.
 
 ## Layout of the repository
 
