@@ -608,7 +608,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -696,7 +696,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -707,7 +707,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -718,7 +718,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -740,7 +740,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.1092 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -817,7 +817,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.1092 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -850,7 +850,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -971,7 +971,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -1114,7 +1114,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -1125,7 +1125,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.1092 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -1158,7 +1158,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -1202,7 +1202,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 2.9016 ;
+    ANTENNAGATEAREA 1.4508 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -1235,7 +1235,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.4508 ;
+    ANTENNAGATEAREA 0.7254 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -1246,7 +1246,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.7254 ;
+    ANTENNAGATEAREA 0.3146 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -1268,7 +1268,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.4508 ;
+    ANTENNAGATEAREA 0.7254 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -1884,15 +1884,15 @@ MACRO beam_partition
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  1.295 0 999.36 691.74 ;
+     RECT  2.735 0 999.36 691.74 ;
     LAYER Metal2 ;
-     RECT  1.295 0 999.36 691.74 ;
+     RECT  2.735 0 999.36 691.74 ;
     LAYER Metal3 ;
-     RECT  1.295 0 999.36 691.74 ;
+     RECT  2.735 0 999.36 691.74 ;
     LAYER Metal4 ;
-     RECT  1.295 0 999.36 691.74 ;
+     RECT  2.735 0 999.36 691.74 ;
     LAYER Metal5 ;
-     RECT  1.295 0 999.36 691.74 ;
+     RECT  2.735 0 999.36 691.74 ;
   END
 END beam_partition
 END LIBRARY

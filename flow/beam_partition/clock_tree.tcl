@@ -2,11 +2,11 @@ source $::env(PARTITION_FLOW)/load.tcl
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at
-# most 8 sinks and the trunk gets a buffer every 100 um.
+# most 8 sinks and the trunk gets a buffer every 150 um.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
-  -buf_list $clock_buffers -repair_clock_nets
+  -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $clock_leaf_buffer -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS
