@@ -51,7 +51,7 @@ top-clock-report-bad:
 # Every tree cell within CLOCK_BUFFER_LIMIT um of the pins that it drives.
 # The bad case moves one tree cell of the west strip into the spine, and the
 # check must name it.
-CLOCK_BUFFER_LIMIT ?= 400
+CLOCK_BUFFER_LIMIT ?= 550
 CLOCK_CHECK = taskset -c $(CLOCK_CPUS) openroad -no_init -no_splash -threads 1 -exit flow/beam_engine/check_clock_tree.tcl
 
 .PHONY: top-check-clock-buffers top-check-clock-buffers-bad

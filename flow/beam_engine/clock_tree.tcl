@@ -167,15 +167,17 @@ proc move_sinks {iterms net} {
 }
 
 # trunk
-# Strong buffers at most 250 um apart, with one just west of each partition
-# column's clock pins. Each tap hangs on the trunk buffer nearest to it.
+# Strong buffers at most 400 um apart, with one just west of each partition
+# column's clock pins. Each tap hangs on the trunk buffer nearest to it. A
+# trunk stage is mostly the buffer's own delay (0.13 ns at slow over 205 um),
+# so fewer and longer stages bring the clock to the east strip earlier.
 set west_pin_x [lindex [pin_centre [dict get $sinks partition_west]] 0]
 set east_pin_x [lindex [pin_centre [dict get $sinks partition_east]] 0]
 set west_tap_x [lindex [pin_centre [dict get $sinks west]] 0]
 set stops [list [expr {$west_tap_x / 2}] [expr {$west_pin_x - 30}] [expr {$east_pin_x - 30}] [expr {$east_start - 15}]]
 set trunk_x [list [lindex $stops 0]]
 foreach from [lrange $stops 0 end-1] to [lrange $stops 1 end] {
-  set steps [expr {int(ceil(($to - $from) / 250.0))}]
+  set steps [expr {int(ceil(($to - $from) / 400.0))}]
   for {set step 1} {$step <= $steps} {incr step} {
     lappend trunk_x [expr {$from + ($to - $from) * $step / double($steps)}]
   }
@@ -210,10 +212,15 @@ puts "clock_tree: trunk of [llength $trunk] buffers along the spine at y [format
 
 # LEAF TREES
 # Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold at
-# most 8 sinks and the trunk gets a buffer every 100 um. The tree's default
-# non-default rules stopped global routing at the sum buffer (GRT-0229, an
-# edge at 108% of its hard limit), so the clock nets keep the default rule.
-# Nets behind the clock gates get a tree only when they are listed.
+# most 8 sinks. The tree's default non-default rules stopped global routing at
+# the sum buffer (GRT-0229, an edge at 108% of its hard limit), so the clock
+# nets keep the default rule. Nets behind the clock gates get a tree only when
+# they are listed.
+# Left to choose, the builder took sg13g2_buf_16 for every level and leaf, and
+# at a buffer every 100 um strung up to ten levels of single-fanout repeaters
+# down the 1.5 mm strips (1.4 ns from the west tap). A leaf of 8 sinks needs no
+# more than sg13g2_buf_4 and a level no more than sg13g2_buf_8, which drives
+# 200 um of wire between repeaters.
 set leaf_nets [lmap group {west spine east} {expr {[dict exists $taps $group] ? "clk_$group" : [continue]}}]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
@@ -224,14 +231,15 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -repair_clock_nets -apply_ndr none
+  -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+  -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # The builder left single wires of up to 1 mm, to the lockup latches beside
 # the partitions' scan inputs, with one repeater at the driver's end. Longer
-# clock wires get repeaters every 250 um, within the distance checked below.
-repair_clock_nets -max_wire_length 250
+# clock wires get repeaters every 400 um, the trunk's spacing.
+repair_clock_nets -max_wire_length 400
 detailed_placement
 puts "clock_tree: leaf trees on [llength $leaf_nets] nets"
 set clones [lmap inst [$block getInsts] {expr {[string match clone* [$inst getName]] ? [$inst getName] : [continue]}}]
@@ -375,6 +383,10 @@ puts "clock_tree: $gate_delays delay cells ahead of the clock gates"
 # arrival plus the view's insertion delay. Every tap but the latest gets delay
 # cells ahead of it until it is within 40 ps of the latest, first in steps of
 # a delay cell and then of a small buffer, each step's size measured in place.
+# The latest group's arrival before any delay is the target, and a step is
+# taken only where it fits, the last small buffer to the nearer side: when the
+# target moved with each pass, a step past it made its group the latest, and
+# every group chased it to 0.55 ns beyond the undelayed tree's latest arrival.
 proc group_arrivals {} {
   global block insertion
   estimate_parasitics -placement
@@ -409,16 +421,16 @@ proc group_arrivals {} {
 dict for {group mean} [group_arrivals] {
   puts [format "clock_tree: %-15s mean register arrival %.3f ns at slow, before the tap delays" $group $mean]
 }
-foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+set target [tcl::mathfunc::max {*}[dict values [group_arrivals]]]
+foreach {master nominal rounding} {sg13g2_dlygate4sd1_1 0.20 0.0 sg13g2_buf_2 0.10 0.5} {
   set unit [dict create]
   for {set pass 0} {$pass < 6} {incr pass} {
     set means [group_arrivals]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
     set added 0
     dict for {group tap} $taps {
-      set late [expr {$latest - [dict get $means $group]}]
-      set size [expr {[dict exists $unit $group] ? [dict get $unit $group] : 0.0}]
-      set count [expr {$size > 0 ? int(floor($late / $size)) : ($late > 0.04 ? 1 : 0)}]
+      set late [expr {$target - [dict get $means $group]}]
+      set size [expr {[dict exists $unit $group] ? [dict get $unit $group] : $nominal}]
+      set count [expr {int(floor($late / $size + $rounding))}]
       if {$late <= 0.04 || $count < 1} {
         continue
       }
@@ -433,7 +445,7 @@ foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
     dict for {group entry} $unit {
       if {[llength $entry] == 2} {
         lassign $entry count before
-        dict set unit $group [expr {([dict get $after $group] - $before) / $count}]
+        dict set unit $group [expr {max(([dict get $after $group] - $before) / $count, 0.02)}]
       }
     }
     if {!$added} {
@@ -441,10 +453,104 @@ foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
     }
   }
 }
+puts [format "clock_tree: tap delays aimed at %.3f ns at slow" $target]
 dict for {group mean} [group_arrivals] {
   puts [format "clock_tree: %-15s mean register arrival %.3f ns at slow" $group $mean]
 }
 puts "clock_tree: $delay_count delay cells ahead of the taps"
+
+# LEAF BALANCE
+# The builder's leaves still spread by 1 ns across the strips: leaves one level
+# short of their neighbours came 0.4 ns early, and those reached over long
+# repeated wires beside the coarse-delay SRAMs 0.6 ns late. Every leaf driver
+# whose registers arrive more than leaf_window ahead of the latest top
+# register gets delay cells ahead of it, in two rounds of each cell.
+set leaf_window 0.60
+proc leaf_arrivals {} {
+  estimate_parasitics -placement
+  set ::leaf_sinks [dict create]
+  set leaves [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock] || ![dict exists $corners slow]} {
+        continue
+      }
+      set term [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$term getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict lappend leaves [[$iterm getInst] getName] [expr {[dict get $corners slow] * 1e9}]
+          dict lappend ::leaf_sinks [[$iterm getInst] getName] $term
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc arrival_range {leaves} {
+  set all [concat {*}[dict values $leaves]]
+  list [tcl::mathfunc::min {*}$all] [expr {[::tcl::mathop::+ {*}$all] / [llength $all]}] [tcl::mathfunc::max {*}$all]
+}
+
+set leaves [leaf_arrivals]
+lassign [arrival_range $leaves] earliest mean latest
+puts [format "clock_tree: registers %.3f to %.3f ns at slow (mean %.3f), before the leaf balance" $earliest $latest $mean]
+
+# A driver that feeds tree buffers as well keeps them, and its registers move
+# to a buffer of their own, so that only they are delayed.
+proc split_leaf {driver net sinks} {
+  global block delay_count
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_tap_delay_[incr delay_count]]
+  set branch [odb::dbNet_create $block clk_tap_delay_net_$delay_count]
+  $branch setSigType CLOCK
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $branch
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $branch
+  }
+  $cell setLocation {*}[$driver getLocation]
+  $cell setPlacementStatus PLACED
+  return [$cell findITerm A]
+}
+
+set floor [expr {$latest - $leaf_window}]
+set ceiling $latest
+set balanced 0
+foreach {master nominal rounding} {sg13g2_dlygate4sd1_1 0.20 0.0 sg13g2_dlygate4sd1_1 0.20 0.0 sg13g2_buf_2 0.10 0.5 sg13g2_buf_2 0.10 0.5} {
+  set leaves [leaf_arrivals]
+  dict for {name values} $leaves {
+    set late [expr {min($floor - [tcl::mathfunc::min {*}$values], $ceiling - 0.05 - [tcl::mathfunc::max {*}$values])}]
+    set count [expr {int(floor($late / $nominal + $rounding))}]
+    if {$count < 1} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set output_net [[lindex [dict get $::leaf_sinks $name] 0] getNet]
+    set sinks [dict get $::leaf_sinks $name]
+    if {$input eq "NULL" || [llength [$output_net getITerms]] != [llength $sinks] + 1} {
+      set input [split_leaf $inst $output_net $sinks]
+      incr balanced
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      delay_pin $input $master
+      set input [[$block findInst clk_tap_delay_$delay_count] findITerm A]
+      incr balanced
+    }
+  }
+  detailed_placement
+}
+lassign [arrival_range [leaf_arrivals]] earliest mean latest
+puts [format "clock_tree: registers %.3f to %.3f ns at slow (mean %.3f), after %d delay cells ahead of leaf drivers" \
+  $earliest $latest $mean $balanced]
 
 # SRAM CLOCKS
 # The SRAMs share the macro tree with the partitions, and the tree builder
@@ -584,11 +690,11 @@ foreach pass {1 2 3} {
   pull_clock_buffers 150
 }
 
-# The stage fails when a tree cell ends more than 400 um from the pins that it
-# drives (a 250 um repeater spacing and 150 um of legalisation beside the
-# SRAMs' clock pins), or over a macro.
+# The stage fails when a tree cell ends more than 550 um from the pins that it
+# drives (a 400 um trunk spacing and 150 um of legalisation beside the SRAMs'
+# clock pins), or over a macro.
 source [file join [file dirname [info script]] check_clock_tree.tcl]
-check_clock_buffers 400
+check_clock_buffers 550
 
 # Cells added here join the supply nets by the rules stored with the grid.
 global_connect

@@ -86,8 +86,10 @@ top-resize: $(TOP_RESULTS)/3_3_resize.odb
 top-place: $(TOP_RESULTS)/3_4_detail_place.odb
 
 # ROUTING STAGES
-# These read stage_setup.tcl too. Detailed routing has its own cores and
-# threads, so that it can run beside other work.
+# These read stage_setup.tcl too. Global and detailed routing and the stages
+# after them have their own cores and threads, so that they can run beside
+# other work. The resizer's choices at global route follow the thread count,
+# so a rebuild must keep TOP_ROUTE_THREADS.
 TOP_ROUTE_CPUS ?= 0-7
 TOP_ROUTE_THREADS ?= 8
 
@@ -109,13 +111,13 @@ endef
 TOP_ROUTE_OPENROAD = $(subst -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS),-c $(TOP_ROUTE_CPUS) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS),$(TOP_OPENROAD))
 
 $(eval $(call top_routing_stage,clock_tree,3_4_detail_place.odb,4_1_cts.odb,$(TOP_OPENROAD),$(TOP_FLOW_DIR)/check_clock_tree.tcl))
-$(eval $(call top_routing_stage,global_route,4_1_cts.odb,5_1_global_route.odb,$(TOP_OPENROAD),$(TOP_FLOW_DIR)/antenna_diodes.tcl \
+$(eval $(call top_routing_stage,global_route,4_1_cts.odb,5_1_global_route.odb,$(TOP_ROUTE_OPENROAD),$(TOP_FLOW_DIR)/antenna_diodes.tcl \
 	$(TOP_FLOW_DIR)/partition_budgets.tcl))
 $(eval $(call top_routing_stage,detail_route,5_1_global_route.odb,5_2_route.odb,$(TOP_ROUTE_OPENROAD)))
 $(eval $(call top_routing_stage,eco,5_2_route.odb,5_2_eco.odb,$(TOP_ROUTE_OPENROAD),$(TOP_FLOW_DIR)/extract.tcl \
 	$(TOP_FLOW_DIR)/partition_budgets.tcl))
-$(eval $(call top_routing_stage,fill,5_2_eco.odb,5_3_fill.odb,$(TOP_OPENROAD)))
-$(eval $(call top_routing_stage,final,5_3_fill.odb,6_final.odb,$(TOP_OPENROAD)))
+$(eval $(call top_routing_stage,fill,5_2_eco.odb,5_3_fill.odb,$(TOP_ROUTE_OPENROAD)))
+$(eval $(call top_routing_stage,final,5_3_fill.odb,6_final.odb,$(TOP_ROUTE_OPENROAD)))
 
 # The final stage writes its DEF, netlist and SPEF beside the database.
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/6_final.odb

@@ -142,6 +142,7 @@ Verilator, Icarus Verilog 13, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: lock, design, bench, coverage and mutants checks, the four-state reset simulation, the partition through placement with its floorplan check and early sign-off, the top's synthesis and early sign-off |
 | `make partition-final`, `make top-place` | one level through its stages; each stage reruns when the content of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks (scan shift, four-state reset on RTL and netlists, flat timing, floorplan checks); steps, verdicts and times in `build/signoff_steps.txt` |
+| `make power-breakdown` | each level's sign-off power by group, and its clock network by tree cell type and by gated net, checked against the run's own figures (`make power-breakdown-bad` shows a table without one clock cell refused) |
 | `make top-clock-report`, `make top-check-clock-buffers` | the top's clock insertion and skew per strip and at each partition's registers; the tree cell distance check |
 | `make top-antenna-strict` | the kit's antenna deck made strict for nets across the partition edge, on the top's GDS |
 | `make top-density-report` | the kit's density deck on the top's GDS before fill, as a report for the die's fill (`runs/2026-12-25_density_before_fill.rst`) |
