@@ -83,14 +83,16 @@ the only clock and drives every register and SRAM port, at 120 MHz in
 functional use and at up to 50 MHz in scan shift.
 
 The top's tree is balanced to the partitions' register arrivals, using the
-insertion delay that the partition's timing view gives (mean clock latency
-1.39 ns at the slow corner, ``2026-12-24_beam_partition_outline``).
+insertion delay that the partition's timing view gives (1.256 ns at most at
+the slow corner, ``2026-12-25_beam_partition_clock_tree``). Both levels build
+their trees of ``sg13g2_buf_8`` and ``sg13g2_buf_4``, with a trunk of
+``sg13g2_buf_16`` along the engine's spine.
 
 The port budgets count from the mean clock arrival at the engine's registers.
 The die must therefore clock the link receiver's launching registers and the
 chain transmitter's capturing registers at that same time, which means that its
 tree treats the engine's ``clk`` pin as a sink with the engine's insertion
-delay. That delay and the skew in each strip are figures of the final run.
+delay, 2.87 ns at slow and 1.19 ns at fast (figures at the end).
 In the hand-off constraint files that arrival is the clock pin of the
 register nearest the mean at both corners of the routed layout, given as the
 ``-reference_pin`` of every port delay, so that the files need no other script.
@@ -365,33 +367,35 @@ layers that join them.
 Figures of the last runs
 ------------------------
 
-Figures of the layout of commit ``cdd5987`` (release 1.0), from the runs
-named.
+Figures of the layout of commit ``d508b6e`` (partition laid at ``e3b956e``),
+with the clock trees sized for their loads, from the runs named. Release 1.0
+(``cdd5987``) is described by ``2026-12-25_release_1.0``.
 
 - Clock insertion delay and skew at slow, from ``make top-clock-report`` on
-  the routed top (trunk along the spine, leaf trees per strip): west strip
-  4.066 ns mean, 0.977 ns skew; spine 3.716 ns, 0.001 ns; east strip
-  3.947 ns, 0.684 ns; all top registers 4.000 ns, 1.335 ns; partition
-  registers (pin plus view) 3.929 to 4.020 ns; SRAM clock pins 3.146 to
-  3.164 ns. At fast the top's registers have 1.697 ns mean and 0.495 ns skew
-  (``2026-12-25_partition_antenna_abstract``; the clock tree is that of
-  ``2026-12-24_beam_engine_closure_route``). The west strip's spread comes
-  from the write queue's and the coarse delay's gated trees.
-- Sign-off verdict: partition SIGNOFF PASS (setup +0.133 ns at slow, hold
-  +0.017 ns at fast); top SIGNOFF PASS (setup +0.076 ns at slow in ``func``,
-  hold +0.073 ns at fast, shift setup +2.575 ns, clock-pin slew 92 ps at
-  typical, port skew 0.431 ns at slow)
-  (``2026-12-25_partition_antenna_abstract``).
+  the routed top: west strip 3.032 ns mean, 0.544 ns skew; spine 2.961 ns;
+  east strip 2.748 ns, 0.333 ns; all top registers 2.874 ns, 0.734 ns;
+  partition registers (pin plus view) 2.789 to 2.823 ns; SRAM clock pins
+  2.432 to 2.463 ns. At fast the top's registers have 1.188 ns mean and
+  0.217 ns skew. The die's tree should therefore treat ``clk`` as a sink with
+  2.87 ns of insertion delay at slow and 1.19 ns at fast
+  (``2026-12-25_beam_engine_clock_tree``). The latest registers are the
+  first coarse-delay buffer's read registers beside its SRAM.
+- The partition's timing view gives its registers 0.636 to 1.256 ns after its
+  clock pin at slow (0.286 to 0.559 ns at fast).
+- Sign-off verdict: partition SIGNOFF PASS (setup +0.164 ns at slow, hold
+  +0.023 ns at fast); top SIGNOFF PASS (setup +0.246 ns at slow in ``func``,
+  hold +0.066 ns at fast, shift setup +2.704 ns, clock-pin slew 101 ps at
+  typical, port skew 0.389 ns at slow).
 - Flat timing with the partition constraint set: setup and hold pass in both
-  modes and at both corners (+0.076 ns, +0.018 ns), and every port of every
-  instance lies inside its budget (least margin +0.023 ns,
-  ``u_partition0/scan_in[0]`` early at fast). The top's flow holds the top to
-  the budgets from global route on (``2026-12-24_beam_engine_budgets``).
-- Static IR drop, fed at the straps' ends: top 0.22% (VDD) and 0.22% (VSS),
-  partition 0.18% and 0.12%, sum 0.40% and 0.34%, against 3%.
-- Workload power at the typical corner: 114.1 mW for the engine, 18.8 mW for
-  each partition.
+  modes and at both corners (+0.246 ns, +0.024 ns), and every port of every
+  instance lies inside its budget (least margin +0.066 ns,
+  ``u_partition2/cfg_data[39]`` late at slow).
+- Static IR drop, fed at the straps' ends: top 0.23% (VDD) and 0.19% (VSS),
+  partition 0.17% and 0.08%, sum 0.40% and 0.27%, against 3%.
+- Workload power at the typical corner: 90.86 mW for the engine, of which
+  59.80 mW in the four partitions (14.95 mW each), about 2 mW in the two
+  coarse-delay SRAMs and 7.56 mW in the engine's own clock network. The
+  supply figures above, taken at 116.1 mW, cover it.
 - DRC and LVS of the top: clean. Antennas: none over the ratio in the sign-off
   command's check, which reads the nets into the partitions' inputs through
-  the abstract's values; none over 220 in the strict deck (two between 200 and 220, at 218.95 and
-  202.84).
+  the abstract's values.

@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL, the constraints, the outline, the pins and the
+macro placement of release 1.0, and lowers the workload power at the typical
+corner from 114.06 to 90.86 mW for the engine and from 18.85 to 14.95 mW for
+each partition, against goals of 98.0 and 16.0 mW. Its candidate is commit
+``d508b6e``, on which both levels give SIGNOFF PASS and flat timing passes.
+
+- Both levels build their clock trees of ``sg13g2_buf_8`` levels and
+  ``sg13g2_buf_4`` leaves, where the tree builder had taken ``sg13g2_buf_16``
+  for every level and leaf (``2026-12-25_beam_partition_clock_tree``). The
+  partition's clock network takes 3.57 mW instead of 7.40.
+- The engine's trunk has 9 stages instead of 13, its tap delays aim at a fixed
+  target instead of one that moved with each pass, and leaves that arrive
+  over 0.60 ns ahead of the latest register get delay cells
+  (``2026-12-25_beam_engine_clock_tree``). Its registers are clocked 2.874 ns
+  after ``clk`` at slow, with 0.734 ns of skew, where they were at 4.000 ns
+  with 1.335 ns, and its own clock network takes 7.56 mW instead of 14.74.
+- The partition's abstract and timing views change with its tree: the clock
+  pin's ``ANTENNAGATEAREA`` is 1.4508 um2 and its registers lie 0.636 to
+  1.256 ns after the pin at slow. The pins, the budgets and the constraint set
+  are unchanged.
+- ``make power-breakdown`` gives each level's power by group and its clock
+  network by cell type and gated net.
+
+==========================================  ====================  ===================
+figure (1.1 candidate)                      engine (top)          partition
+==========================================  ====================  ===================
+workload power at typical                   90.86 mW              14.95 mW
+clock network                               7.56 mW (own)         3.57 mW
+setup WNS, slow, func                       +0.246 ns             +0.164 ns
+hold WNS, fast, func                        +0.066 ns             +0.023 ns
+setup, hold, shift                          +2.704 ns, +0.066 ns  +2.575 ns, +0.023 ns
+register insertion, skew at slow            2.874 ns, 0.734 ns    0.636 to 1.256 ns
+DRC, LVS, antennas, routing                 clean                 clean
+clock-pin slew at typical                   101 ps                62 ps
+port skew at slow                           0.389 ns              0.051 ns
+static IR drop (VDD, VSS)                   0.23%, 0.19%          0.17%, 0.08%
+placed cells, cell area                     36,153, 701,902 um2   19,838, 284,142 um2
+flat timing, setup slow, hold fast          +0.246 ns, +0.024 ns  (both levels)
+==========================================  ====================  ===================
+
+In flat timing every partition port lies inside its budget, the least margin
+being +0.066 ns (``u_partition2/cfg_data[39]``, late side, slow corner).
+
 Release 1.0
 -----------
 

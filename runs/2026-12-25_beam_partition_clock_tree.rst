@@ -49,22 +49,23 @@ partition-final partition-abstract``, 8 threads), and its whole sign-off
 run gave ``SIGNOFF PASS beam_partition: 30 passed``, with the constraint set
 and budgets unchanged.
 
-==================================  ==============  ==============
-figure                              1.0 (cdd5987)   new tree
-==================================  ==============  ==============
-power, workload at typical (mW)     18.849          14.951
-clock network (mW)                  7.397           3.571
-sequential / combinational (mW)     6.885 / 1.931   6.836 / 1.908
-macros (mW)                         2.636           2.636
-tree cells                          422 x buf_16,   248 x buf_8,
-                                    13 x buf_8      159 x buf_4
-clock gates, dummy loads            11, 84          11, 107
-setup, slow ``func`` (ns)           +0.133          +0.164
-hold, fast ``func`` (ns)            +0.017          +0.023
-view insertion, slow (min..max)     0.603..1.281    0.611..1.256
-clock skew, port skew (ns)          0.218, 0.055    0.282, 0.051
-placed cells, cell area (um2)       19,864, 295,791 19,838, 284,142
-==================================  ==============  ==============
+==================================  ======================  ======================
+figure                              1.0 (cdd5987)           new tree (e3b956e)
+==================================  ======================  ======================
+power, workload at typical (mW)     18.849                  14.951
+clock network (mW)                  7.397                   3.571
+sequential / combinational (mW)     6.885 / 1.931           6.836 / 1.908
+macros (mW)                         2.636                   2.636
+tree buffers                        422 buf_16, 13 buf_8    248 buf_8, 159 buf_4
+clock gates, dummy loads            11, 84                  11, 107
+setup, slow ``func`` (ns)           +0.133                  +0.164
+hold, fast ``func`` (ns)            +0.017                  +0.023
+view insertion, slow (min..max)     0.603..1.281            0.636..1.256
+clock skew, port skew (ns)          0.218, 0.055            0.282, 0.051
+static IR drop                      0.18%                   0.17%
+placed cells                        19,864                  19,838
+cell area (um2)                     295,791                 284,142
+==================================  ======================  ======================
 
 The flow's own final stage read setup +0.205 ns and hold +0.023 ns at fast,
 and detailed routing needed no antenna round. The clock pin's

@@ -32,3 +32,7 @@ release_1.0_make_signoff,2026-12-24,both,signoff (clean checkout),0.107,0.000,0.
 beam_engine_antenna_abstract,2026-12-25,beam_engine,signoff,0.076,0.000,0.073,0,0,772494,cdd5987
 flat_timing_antenna_abstract,2026-12-25,both,signoff (flat),0.076,0.000,0.018,,,,cdd5987
 release_1.0_make_signoff_cdd5987,2026-12-25,both,signoff (clean checkout),0.076,0.000,0.073,0,0,772494,cdd5987
+power_before,2026-12-25,both,signoff (breakdown of release 1.0),0.076,0.000,0.073,,,772494,cdd5987
+beam_partition_clock_tree,2026-12-25,beam_partition,signoff,0.164,0.000,0.023,0,0,284142,e3b956e
+beam_engine_clock_tree,2026-12-25,beam_engine,signoff,0.246,0.000,0.066,0,0,701902,d508b6e
+flat_timing_clock_tree,2026-12-25,both,signoff (flat),0.246,0.000,0.024,,,,d508b6e

@@ -10,58 +10,59 @@ partial sums of the engine to the west. The specification is
 
 ![routed top](runs/beam_engine_routed.png)
 
-**Status: signed off and released.** Both levels give SIGNOFF PASS on the
-layout of commit cdd5987 (partition on its single constraint set, with antenna
-values in its abstract; top held to that set's budgets), and flat timing of
-the two routed levels passes setup and hold in both modes and corners with
-every partition port inside its budgets.
+**Status: signed off; release 1.1 in progress.** Both levels give SIGNOFF PASS
+on commit d508b6e with the clock trees sized for their loads, and flat timing
+of the two routed levels passes setup and hold in both modes and corners with
+every partition port inside its budgets. Workload power at the typical corner
+is 90.9 mW for the engine (goal at most 98.0 mW) and 15.0 mW for each
+partition (goal at most 16.0 mW), where release 1.0 spent 114.1 and 18.8 mW.
 
-**Release 1.0 is commit cdd5987**: both levels SIGNOFF PASS and flat timing PASS,
-rebuilt from a clean checkout by `make signoff` (104 min, every step passed),
-then `signoff run --release` PASS at both levels (release notes:
-[doc/release_notes.rst](doc/release_notes.rst)). An earlier candidate,
-a06005b, passed both whole runs and `--release` but failed flat timing on five
-partition ports, so it was not kept as 1.0. What is closed and open is listed
-below.
+**Release 1.0 is commit cdd5987** (clean-checkout `make signoff` and
+`signoff run --release` at both levels, `runs/2026-12-25_release_1.0.rst`);
+`git checkout cdd5987 && make signoff` rebuilds it. Release notes:
+[doc/release_notes.rst](doc/release_notes.rst). What is closed and open is
+listed below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; each has a record in
-`runs/` and a row in `runs/runs.csv`. The clean checkout of release 1.0
-(`runs/2026-12-25_release_1.0.rst`) repeated every sign-off and flat timing
-figure of cdd5987 below: its `--record` left `runs/signoff.csv` unchanged and
-its flat summary equals the committed one. Sign-off figures are also in
+`runs/` and a row in `runs/runs.csv`. Sign-off figures are also in
 `runs/signoff.csv`. A figure from a placed database uses estimated wires and
-ideal clocks, so it is an estimate.
+ideal clocks, so it is an estimate. The power record of release 1.0 is
+`runs/2026-12-25_power_before.rst`, the tree changes are in
+`runs/2026-12-25_beam_partition_clock_tree.rst` and
+`runs/2026-12-25_beam_engine_clock_tree.rst`.
 
 | target | limit | measured | level | run (commit) |
 | --- | --- | --- | --- | --- |
-| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| setup slack, slow, `func` | at least 0 | +0.133 ns | partition | partition sign-off on the rebudgeted set (b1795b5, repeated on 17c9b09, 99fcc4a and the clean checkout of cdd5987) |
-| hold slack, fast, `func` | at least 0 | +0.017 ns | partition | partition sign-off (b1795b5, repeated on 99fcc4a and the clean checkout of cdd5987) |
-| DRC, LVS, antennas, routing | clean | clean | partition | partition sign-off (b1795b5, repeated on 99fcc4a and the clean checkout of cdd5987) |
-| static IR drop, partition share | at most 1.5% | 0.18% (ideal pins) | partition | partition sign-off (b1795b5, repeated on 99fcc4a and the clean checkout of cdd5987) |
+| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off (d508b6e) |
+| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off (d508b6e) |
+| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off (d508b6e) |
+| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off (d508b6e) |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off (d508b6e) |
+| workload power at typical (`power_mw`) | at most 16.0 mW | 14.95 mW (clock network 3.57 mW; 1.0: 18.85 and 7.40) | partition | partition sign-off (e3b956e) |
+| setup slack, slow, `func` | at least 0 | +0.164 ns | partition | partition sign-off (e3b956e) |
+| hold slack, fast, `func` | at least 0 | +0.023 ns | partition | partition sign-off (e3b956e) |
+| DRC, LVS, antennas, routing | clean | clean | partition | partition sign-off (e3b956e) |
+| static IR drop, partition share | at most 1.5% | 0.17% (VDD), 0.08% (VSS), ideal pins | partition | partition sign-off (e3b956e) |
 | partition utilisation (plan's definition) | 54% | 54.0% | partition | floorplan check in CI (a55027b) |
 | partition cells at the chosen `TAPS` = 5 | nearest 16,500 | 16,373 | partition | tap-count trials (2a054fa) |
-| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off, working and clean-checkout builds (cdd5987) |
-| setup slack, slow, `func` | at least 0 | +0.076 ns | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| hold slack, fast | at least 0 | +0.073 ns | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| setup and hold, `shift` | at least 0 | +2.575 ns, +0.073 ns | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| DRC, LVS, routing | clean | clean | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| antenna | no net over its ratio | 0 nets, nets into the partitions' inputs included | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| slew, capacitance, fanout, clock-pin slew | Liberty and sign-off limits | 0 pins over; clock-pin slew 92 ps at typical | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.22% (VDD), 0.22% (VSS) | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| static IR drop, both levels | at most 3% | 0.40% (VDD), 0.34% (VSS) | both | top sign-off (cdd5987) and partition sign-off (99fcc4a), summed |
-| power, workload at typical | none set | 114.1 mW | engine | top sign-off, working and clean-checkout builds (cdd5987) |
-| flat timing across both levels | passes | setup +0.076 ns, hold +0.018 ns; every port inside the partition budgets (least +0.023 ns) | both | flat timing of the routed levels (cdd5987) |
-| strict antenna deck on the top GDS (own check) | no net over 220 | 0 nets over 220 (two between 200 and 220: 218.95, 202.84) | engine | `make top-antenna-strict` on the cdd5987 layout |
-| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on 663eb1b (-0.377 ns both); 40 ps on 0effb02 (flow +0.067, sign-off +0.107 ns); 0 ps on 3de8995 (+0.086 ns both) and on cdd5987 (+0.076 ns both) | engine | correlation check (663eb1b); final stage and top sign-off (0effb02, 3de8995, cdd5987) |
-| `make signoff` from a clean checkout | well inside 180 min | 104 min (6,211 s), every step passed; both levels SIGNOFF PASS, flat timing PASS, then `--release` PASS at both levels | both | release 1.0, clean checkout (cdd5987) |
+| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off (d508b6e) |
+| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off (d508b6e) |
+| workload power at typical (`power_mw`), partitions included | at most 98.0 mW | 90.86 mW (own clock network 7.56 mW; 1.0: 114.06 and 14.74) | engine | top sign-off (d508b6e) |
+| mean register insertion delay at slow (own figure) | at most 3.0 ns | 2.874 ns (1.0: 4.000 ns) | engine | `make top-clock-report` on the routed top (d508b6e) |
+| register skew at slow (own figure) | at most 0.75 ns | 0.734 ns (1.0: 1.335 ns) | engine | `make top-clock-report` on the routed top (d508b6e) |
+| setup slack, slow, `func` | at least 0 | +0.246 ns | engine | top sign-off (d508b6e) |
+| hold slack, fast | at least 0 | +0.066 ns | engine | top sign-off (d508b6e) |
+| setup and hold, `shift` | at least 0 | +2.704 ns, +0.066 ns | engine | top sign-off (d508b6e) |
+| DRC, LVS, routing | clean | clean | engine | top sign-off (d508b6e) |
+| antenna | no net over its ratio | 0 nets, nets into the partitions' inputs included | engine | top sign-off (d508b6e) |
+| slew, capacitance, fanout, clock-pin slew | Liberty and sign-off limits | 0 pins over; clock-pin slew 101 ps at typical | engine | top sign-off (d508b6e) |
+| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.23% (VDD), 0.19% (VSS) | engine | top sign-off (d508b6e) |
+| static IR drop, both levels | at most 3% | 0.40% (VDD), 0.27% (VSS) | both | top and partition sign-off (d508b6e, e3b956e), summed |
+| flat timing across both levels | passes | setup +0.246 ns, hold +0.024 ns; every port inside the partition budgets (least +0.066 ns) | both | flat timing of the routed levels (d508b6e) |
+| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on d508b6e (+0.246 ns both); 0 ps on cdd5987 (+0.076 ns both) | engine | final stage and top sign-off (cdd5987, d508b6e) |
+| `make signoff` from a clean checkout | well inside 180 min | release 1.0: 104 min (6,211 s), every step passed; release 1.1: see `doc/release_notes.rst` | both | release 1.0, clean checkout (cdd5987) |
 
 ## Closed and open
 
@@ -117,10 +118,28 @@ Closed:
   checkout, and `signoff run --release` ran at both levels
   (`runs/2026-12-25_release_1.0.rst`). The first candidate, a06005b, is
   recorded in `runs/2026-12-24_release_1.0.rst`.
+- Power: the clock trees of both levels are sized for their loads
+  (`sg13g2_buf_8` levels, `sg13g2_buf_4` leaves) where the tree builder had
+  taken `sg13g2_buf_16` throughout. The partition's clock network went from
+  7.40 to 3.57 mW and the engine's own from 14.74 to 7.56 mW, so the engine
+  spends 90.86 mW against the goal of 98.0 and each partition 14.95 mW
+  against 16.0 (`runs/2026-12-25_beam_partition_clock_tree.rst`,
+  `runs/2026-12-25_beam_engine_clock_tree.rst`). No RTL was changed.
+- The engine's clock: a trunk of fewer stages, tap delays aimed at a fixed
+  target and delay cells on early leaves bring its registers to 2.874 ns mean
+  at slow with 0.734 ns of skew (1.0: 4.000 and 1.335 ns), so the die's tree
+  treats `clk` as a 2.9 ns sink.
+- `make power-breakdown` gives each level's power by group and its clock
+  network by cell type and gated net from the whole runs.
 
-Open (each has its row in `signoff/pending`):
+Open:
 
+- Release 1.1: the clean-checkout `make signoff` of d508b6e and
+  `signoff run --release` at both levels (see `doc/release_notes.rst`).
 - Two mutants change no port; the argument for each is in `signoff/pending`.
+- Every flop's reset pin has its own tie cell (5,770 `sg13g2_tiehi` in the
+  top, 1,876 in each partition, 41,875 and 13,615 um2). Shared tie cells would
+  recover most of that area; it was not needed and is left as it is.
 
 Not run, and left to the die (integration notes, section Not run): the kit's
 density rules on a filled GDS (the sign-off DRC runs without them; before
