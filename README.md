@@ -175,7 +175,7 @@ Make `build/` a link to a folder outside the checkout, on a disk with room, befo
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `beam_pkg.sv` holds `TAPS` and the schedule constants |
-| `tb/`, `tests/` | top-level testbench, generated cases, four-state reset and scan shift simulations |
+| `tb/`, `tests/` | top-level testbench and generated cases (both locked: `signoff lock` compares them with the locked copies), four-state reset and scan shift simulations |
 | `model/` | bit-exact, cycle-level reference model |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages for each level |
