@@ -398,4 +398,6 @@ with the clock trees sized for their loads, from the runs named. Release 1.0
   supply figures above, taken at 116.1 mW, cover it.
 - DRC and LVS of the top: clean. Antennas: none over the ratio in the sign-off
   command's check, which reads the nets into the partitions' inputs through
-  the abstract's values.
+  the abstract's values. The project's strict deck finds 2 nets over 220 in
+  the spine beside the west partition column's pins (427.26 and 307.54 from
+  Metal3), which are open (``2026-12-25_release_1.1``).

@@ -9,6 +9,10 @@ macro placement of release 1.0, and lowers the workload power at the typical
 corner from 114.06 to 90.86 mW for the engine and from 18.85 to 14.95 mW for
 each partition, against goals of 98.0 and 16.0 mW. Its candidate is commit
 ``d508b6e``, on which both levels give SIGNOFF PASS and flat timing passes.
+``make signoff`` from a clean checkout repeated the layouts and figures
+exactly and ``signoff run --release`` passed at both levels, but the
+project's strict antenna deck found 2 nets over 220 on the top (427.26 and
+307.54), so the candidate is not released yet (run ``2026-12-25_release_1.1``).
 
 - Both levels build their clock trees of ``sg13g2_buf_8`` levels and
   ``sg13g2_buf_4`` leaves, where the tree builder had taken ``sg13g2_buf_16``

@@ -36,3 +36,4 @@ power_before,2026-12-25,both,signoff (breakdown of release 1.0),0.076,0.000,0.07
 beam_partition_clock_tree,2026-12-25,beam_partition,signoff,0.164,0.000,0.023,0,0,284142,e3b956e
 beam_engine_clock_tree,2026-12-25,beam_engine,signoff,0.246,0.000,0.066,0,0,701902,d508b6e
 flat_timing_clock_tree,2026-12-25,both,signoff (flat),0.246,0.000,0.024,,,,d508b6e
+release_1.1_candidate_make_signoff_d508b6e,2026-12-25,both,signoff (clean checkout; top-antenna-strict failed),0.246,0.000,0.066,0,0,701902,d508b6e

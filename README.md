@@ -10,12 +10,16 @@ partial sums of the engine to the west. The specification is
 
 ![routed top](runs/beam_engine_routed.png)
 
-**Status: signed off; release 1.1 in progress.** Both levels give SIGNOFF PASS
-on commit d508b6e with the clock trees sized for their loads, and flat timing
-of the two routed levels passes setup and hold in both modes and corners with
-every partition port inside its budgets. Workload power at the typical corner
-is 90.9 mW for the engine (goal at most 98.0 mW) and 15.0 mW for each
-partition (goal at most 16.0 mW), where release 1.0 spent 114.1 and 18.8 mW.
+**Status: both levels signed off on d508b6e; release 1.1 open.** Both levels
+give SIGNOFF PASS on commit d508b6e with the clock trees sized for their
+loads, also from a clean checkout with `signoff run --release` at both
+levels, and flat timing of the two routed levels passes setup and hold in
+both modes and corners with every partition port inside its budgets.
+Workload power at the typical corner is 90.86 mW for the engine (goal at most
+98.0 mW) and 14.95 mW for each partition (goal at most 16.0 mW), where
+release 1.0 spent 114.06 and 18.85 mW. The project's strict antenna deck
+finds two nets over 220 on the new top, so d508b6e is not released yet
+(`runs/2026-12-25_release_1.1.rst`).
 
 **Release 1.0 is commit cdd5987** (clean-checkout `make signoff` and
 `signoff run --release` at both levels, `runs/2026-12-25_release_1.0.rst`);
@@ -62,7 +66,8 @@ ideal clocks, so it is an estimate. The power record of release 1.0 is
 | static IR drop, both levels | at most 3% | 0.40% (VDD), 0.27% (VSS) | both | top and partition sign-off (d508b6e, e3b956e), summed |
 | flat timing across both levels | passes | setup +0.246 ns, hold +0.024 ns; every port inside the partition budgets (least +0.066 ns) | both | flat timing of the routed levels (d508b6e) |
 | flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on d508b6e (+0.246 ns both); 0 ps on cdd5987 (+0.076 ns both) | engine | final stage and top sign-off (cdd5987, d508b6e) |
-| `make signoff` from a clean checkout | well inside 180 min | release 1.0: 104 min (6,211 s), every step passed; release 1.1: see `doc/release_notes.rst` | both | release 1.0, clean checkout (cdd5987) |
+| `make signoff` from a clean checkout | well inside 180 min | 126 min (7,540 s); every step passed but `top-antenna-strict`; both levels SIGNOFF PASS, flat timing PASS, then `--release` PASS at both levels (1.0: 104 min, every step passed) | both | release 1.1 candidate, clean checkout (d508b6e); release 1.0 (cdd5987) |
+| strict antenna deck on the top GDS (own check) | no net over 220 | 2 nets over 220 (427.26, 307.54 from Metal3, in the spine beside the west partition column); 1.0 layout: 0 | engine | `make top-antenna-strict` in the clean checkout of d508b6e |
 
 ## Closed and open
 
@@ -134,8 +139,10 @@ Closed:
 
 Open:
 
-- Release 1.1: the clean-checkout `make signoff` of d508b6e and
-  `signoff run --release` at both levels (see `doc/release_notes.rst`).
+- Release 1.1: the strict antenna deck finds 2 nets over 220 on the routed
+  top of d508b6e (427.26 and 307.54, row `antenna-strict` in
+  `signoff/pending`). They need diodes at their gates in the top's ECO stage,
+  then a new clean checkout and `--release` at both levels.
 - Two mutants change no port; the argument for each is in `signoff/pending`.
 - Every flop's reset pin has its own tie cell (5,770 `sg13g2_tiehi` in the
   top, 1,876 in each partition, 41,875 and 13,615 um2). Shared tie cells would
