@@ -29,7 +29,95 @@ set slack_margin 0.02e-9
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set antenna_nets [check_antennas]
-if {$setup_slack >= $slack_margin && $hold_slack >= $slack_margin && $antenna_nets == 0} {
+
+# GATES THAT PARTITIONS DRIVE
+# The global-route stage puts a diode beside each gate that a partition
+# output drives, and its repair then inserts hold buffers on some of those
+# nets, up to 270 um from the net's diodes. check_antennas passes them, since
+# the partition's abstract states its output's diffusion, but that driver
+# joins the top's wires only above Metal3: the project's strict deck found two
+# such buffers at ratios of 427 and 307 from Metal3 (one inserted by this
+# stage's own hold repair). A gate on a partition's output net whose
+# estimated ratio, from the Manhattan distance to the nearest diode on the
+# net at minimum width (0.2 um), exceeds half the rule's limit of 200 gets a
+# diode beside it. Gate areas come from the cell LEF.
+set partition_risk_ratio 100
+set gate_area [dict create]
+set lef_handle [open $::env(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef]
+while {[gets $lef_handle line] >= 0} {
+  if {[regexp {^MACRO\s+(\S+)} $line -> macro_name]} {
+    continue
+  }
+  if {[regexp {^\s+PIN\s+(\S+)} $line -> pin_name]} {
+    continue
+  }
+  if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    dict set gate_area $macro_name/$pin_name $area
+  }
+}
+close $lef_handle
+if {[dict size $gate_area] == 0} {
+  error "eco: no ANTENNAGATEAREA in the cell LEF"
+}
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# {instance pin} pairs of the gates at risk, and one log line for each.
+proc partition_gates_at_risk {} {
+  global block gate_area antenna_cell partition_risk_ratio
+  set pins {}
+  set partition_gates 0
+  foreach partition [instances_of beam_partition] {
+    foreach output [$partition getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set diodes {}
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+          lappend diodes [pin_center $iterm]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set key [$master getName]/[[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $antenna_cell} {
+          continue
+        }
+        if {![dict exists $gate_area $key]} {
+          error "eco: no gate area for $key"
+        }
+        incr partition_gates
+        lassign [pin_center $iterm] x y
+        if {[llength $diodes] == 0} {
+          set ratio inf
+        } else {
+          set distance [lindex [lsort -integer [lmap diode $diodes {
+            lassign $diode diode_x diode_y
+            expr {abs($x - $diode_x) + abs($y - $diode_y)}
+          }]] 0]
+          set ratio [expr {[ord::dbu_to_microns $distance] * 0.2 / [dict get $gate_area $key]}]
+        }
+        if {$ratio eq "inf" || $ratio > $partition_risk_ratio} {
+          lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+          puts [format "eco: %s/%s on %s, estimated ratio %s from its nearest diode" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+            [expr {$ratio eq "inf" ? "without a diode" : [format %.0f $ratio]}]]
+        }
+      }
+    }
+  }
+  if {$partition_gates == 0} {
+    error "eco: no gate on a partition's output net"
+  }
+  puts "eco: [llength $pins] of $partition_gates gates that partitions drive over an estimated ratio of $partition_risk_ratio"
+  return $pins
+}
+set partition_gates [llength [partition_gates_at_risk]]
+
+if {$setup_slack >= $slack_margin && $hold_slack >= $slack_margin && $antenna_nets == 0 && $partition_gates == 0} {
   puts "eco: nothing to repair"
   exit
 }
@@ -58,14 +146,14 @@ proc antenna_gate_pins {report} {
 # are pushed east into the gaps after them, and if those gaps hold less than
 # the diode's width, the gate and the cells to its west are pushed west for
 # the rest. The east strip had no free site for 40 sites and three rows
-# around hold20816, so legalisation alone put the diode 14 um away. Returns
-# the diodes.
-proc diodes_at_gates {report} {
+# around hold20816, so legalisation alone put the diode 14 um away. Takes
+# {instance pin} pairs and returns the diodes.
+proc diodes_at_gates {pins} {
   global block antenna_cell
   set master [[ord::get_db] findMaster $antenna_cell]
   set width [$master getWidth]
   set diodes {}
-  foreach pair [antenna_gate_pins $report] {
+  foreach pair $pins {
     lassign $pair inst_name pin_name
     set gate [$block findInst $inst_name]
     if {$gate eq "NULL"} {
@@ -188,11 +276,18 @@ if {[catch {
   # the router joined them above the gate's Metal3 run, and the net stayed at
   # 228 against 200 through four rounds. A gate over its ratio on the routed
   # database gets a diode on its pin instead, so that the diode joins the pin
-  # below the long run.
-  set diodes {}
+  # below the long run. So does each gate that a partition drives over its
+  # estimated ratio (above), found again after the repair, whose hold buffers
+  # may be new ones.
+  set pins [partition_gates_at_risk]
   if {$antenna_nets} {
-    set diodes [diodes_at_gates $::env(TOP_REPORTS)/5_2_eco_antennas_routed.txt]
+    foreach pin [antenna_gate_pins $::env(TOP_REPORTS)/5_2_eco_antennas_routed.txt] {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
   }
+  set diodes [diodes_at_gates $pins]
 
   # LEGALISATION
   # Cells that the repair left alone are locked, so that legalisation moves
