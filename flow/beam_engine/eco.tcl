@@ -102,9 +102,9 @@ proc partition_gates_at_risk {} {
         }
         if {$ratio eq "inf" || $ratio > $partition_risk_ratio} {
           lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-          puts [format "eco: %s/%s on %s, estimated ratio %s from its nearest diode" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
-            [expr {$ratio eq "inf" ? "without a diode" : [format %.0f $ratio]}]]
+          puts [format "eco: %s/%s on %s, %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [$net getName] [expr {$ratio eq "inf" ? "no diode on the net" : \
+            [format "estimated ratio %.0f from its nearest diode" $ratio]}]]
         }
       }
     }
