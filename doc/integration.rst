@@ -192,7 +192,7 @@ same y on the west and east sides. Both ends of every strap must be joined.
 At the workload's power at the typical corner (116.1 mW,
 ``2026-12-24_beam_engine_signoff``), each rail carries 96.8 mA. Each strap end
 carries 0.9 to 1.8 mA, and each edge about half of the total (VDD 48.7 mA west
-and 48.0 mA east), as our IR check of the routed top found (below).
+and 48.0 mA east), as the project's IR check of the routed top found (below).
 
 =========  ==========  ==========  ====================================  ==================================
 level      layer       direction   width, pitch for one net (um)         role
@@ -218,7 +218,7 @@ The specification allows 3% per rail, split as 1.5% for the partition and
 1.5% for the top, since their drops add. The die's own drop up to the strap
 ends is outside that share.
 
-We ran the sign-off command's IR check alone (``--only ir``) on the routed
+The sign-off command's IR check ran alone (``--only ir``) on the routed
 databases of both levels, with the sign-off configurations as they stand.
 The check holds the supply ideal at a 10 x 10 um area at each end of each
 TopMetal2 strap (82 feed points a rail in the top's configuration), and it uses
@@ -347,7 +347,7 @@ Not run
 - The IR check at the slow corner, and with the die's own grid in front of the
   strap ends.
 - Current density on the supply grid. The sign-off command does not judge it,
-  and we did not check the strap-end currents above against the kit's limits.
+  and the strap-end currents were not checked above against the kit's limits.
 - Capture cycles, pattern generation and fault coverage for the scan chains.
 
 Antennas at the partition edge
@@ -367,15 +367,15 @@ layers that join them.
 Figures of the last runs
 ------------------------
 
-Figures of the layout of commit ``d508b6e`` (partition laid at ``e3b956e``),
-with the clock trees sized for their loads, from the runs named. Release 1.0
+Figures of release 1.1, the layout of commit ``786769d`` (partition laid at
+``e3b956e``), with the clock trees sized for their loads, from the runs named. Release 1.0
 (``cdd5987``) is described by ``2026-12-25_release_1.0``.
 
 - Clock insertion delay and skew at slow, from ``make top-clock-report`` on
-  the routed top: west strip 3.032 ns mean, 0.544 ns skew; spine 2.961 ns;
-  east strip 2.748 ns, 0.333 ns; all top registers 2.874 ns, 0.734 ns;
-  partition registers (pin plus view) 2.789 to 2.823 ns; SRAM clock pins
-  2.432 to 2.463 ns. At fast the top's registers have 1.188 ns mean and
+  the routed top: west strip 3.032 ns mean, 0.544 ns skew; spine 2.970 ns;
+  east strip 2.746 ns, 0.333 ns; all top registers 2.873 ns, 0.735 ns;
+  partition registers (pin plus view) 2.795 to 2.822 ns; SRAM clock pins
+  2.431 to 2.463 ns. At fast the top's registers have 1.187 ns mean and
   0.217 ns skew. The die's tree should therefore treat ``clk`` as a sink with
   2.87 ns of insertion delay at slow and 1.19 ns at fast
   (``2026-12-25_beam_engine_clock_tree``). The latest registers are the
@@ -383,12 +383,12 @@ with the clock trees sized for their loads, from the runs named. Release 1.0
 - The partition's timing view gives its registers 0.636 to 1.256 ns after its
   clock pin at slow (0.286 to 0.559 ns at fast).
 - Sign-off verdict: partition SIGNOFF PASS (setup +0.164 ns at slow, hold
-  +0.023 ns at fast); top SIGNOFF PASS (setup +0.246 ns at slow in ``func``,
-  hold +0.066 ns at fast, shift setup +2.704 ns, clock-pin slew 101 ps at
+  +0.023 ns at fast); top SIGNOFF PASS (setup +0.249 ns at slow in ``func``,
+  hold +0.066 ns at fast, shift setup +2.705 ns, clock-pin slew 101 ps at
   typical, port skew 0.389 ns at slow).
 - Flat timing with the partition constraint set: setup and hold pass in both
-  modes and at both corners (+0.246 ns, +0.024 ns), and every port of every
-  instance lies inside its budget (least margin +0.066 ns,
+  modes and at both corners (+0.249 ns, +0.024 ns), and every port of every
+  instance lies inside its budget (least margin +0.052 ns,
   ``u_partition2/cfg_data[39]`` late at slow).
 - Static IR drop, fed at the straps' ends: top 0.23% (VDD) and 0.19% (VSS),
   partition 0.17% and 0.08%, sum 0.40% and 0.27%, against 3%.
@@ -398,6 +398,7 @@ with the clock trees sized for their loads, from the runs named. Release 1.0
   supply figures above, taken at 116.1 mW, cover it.
 - DRC and LVS of the top: clean. Antennas: none over the ratio in the sign-off
   command's check, which reads the nets into the partitions' inputs through
-  the abstract's values. The project's strict deck finds 2 nets over 220 in
-  the spine beside the west partition column's pins (427.26 and 307.54 from
-  Metal3), which are open (``2026-12-25_release_1.1``).
+  the abstract's values. The project's strict deck finds no gate at or over
+  200; on the first 1.1 candidate (``d508b6e``) it found 2 nets over 220 on
+  hold buffers that repair had inserted on partition outputs, now with a
+  diode beside each (``2026-12-25_beam_engine_strict_antenna``).

@@ -4,15 +4,21 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 keeps the RTL, the constraints, the outline, the pins and the
-macro placement of release 1.0, and lowers the workload power at the typical
-corner from 114.06 to 90.86 mW for the engine and from 18.85 to 14.95 mW for
-each partition, against goals of 98.0 and 16.0 mW. Its candidate is commit
-``d508b6e``, on which both levels give SIGNOFF PASS and flat timing passes.
-``make signoff`` from a clean checkout repeated the layouts and figures
-exactly and ``signoff run --release`` passed at both levels, but the
-project's strict antenna deck found 2 nets over 220 on the top (427.26 and
-307.54), so the candidate is not released yet (run ``2026-12-25_release_1.1``).
+Release 1.1 of the beam synthesis engine is commit ``786769d``. It keeps the
+RTL, the constraints, the outline, the pins and the macro placement of
+release 1.0, and lowers the workload power at the typical corner from 114.06
+to 90.86 mW for the engine and from 18.85 to 14.95 mW for each partition,
+against goals of 98.0 and 16.0 mW. Both levels give SIGNOFF PASS, flat timing
+passes, the project's strict antenna deck passes on the top, ``make signoff``
+rebuilt everything from a clean checkout in 100 minutes with every step
+passing, and ``signoff run --release`` then passed at both levels (run
+``2026-12-25_release_1.1``).
+
+The first candidate, commit ``d508b6e``, passed the same steps but the strict
+deck found 2 nets over 220 on its top (427.26 and 307.54), on hold buffers
+that timing repair had inserted on partition outputs after the diodes were
+placed. The top's ECO now puts a diode beside such gates
+(``2026-12-25_beam_engine_strict_antenna``); nothing else changed.
 
 - Both levels build their clock trees of ``sg13g2_buf_8`` levels and
   ``sg13g2_buf_4`` leaves, where the tree builder had taken ``sg13g2_buf_16``
@@ -21,8 +27,8 @@ project's strict antenna deck found 2 nets over 220 on the top (427.26 and
 - The engine's trunk has 9 stages instead of 13, its tap delays aim at a fixed
   target instead of one that moved with each pass, and leaves that arrive
   over 0.60 ns ahead of the latest register get delay cells
-  (``2026-12-25_beam_engine_clock_tree``). Its registers are clocked 2.874 ns
-  after ``clk`` at slow, with 0.734 ns of skew, where they were at 4.000 ns
+  (``2026-12-25_beam_engine_clock_tree``). Its registers are clocked 2.873 ns
+  after ``clk`` at slow, with 0.735 ns of skew, where they were at 4.000 ns
   with 1.335 ns, and its own clock network takes 7.56 mW instead of 14.74.
 - The partition's abstract and timing views change with its tree: the clock
   pin's ``ANTENNAGATEAREA`` is 1.4508 um2 and its registers lie 0.636 to
@@ -30,26 +36,31 @@ project's strict antenna deck found 2 nets over 220 on the top (427.26 and
   are unchanged.
 - ``make power-breakdown`` gives each level's power by group and its clock
   network by cell type and gated net.
+- The top's ECO puts a diode beside each gate that a partition output drives
+  when its estimated ratio from the net's nearest diode is over 100: 19 gates,
+  18 hold buffers and one repeater inserted after the global-route stage's
+  diodes.
 
 ==========================================  ====================  ===================
-figure (1.1 candidate)                      engine (top)          partition
+figure (release 1.1)                        engine (top)          partition
 ==========================================  ====================  ===================
 workload power at typical                   90.86 mW              14.95 mW
 clock network                               7.56 mW (own)         3.57 mW
-setup WNS, slow, func                       +0.246 ns             +0.164 ns
+setup WNS, slow, func                       +0.249 ns             +0.164 ns
 hold WNS, fast, func                        +0.066 ns             +0.023 ns
-setup, hold, shift                          +2.704 ns, +0.066 ns  +2.575 ns, +0.023 ns
-register insertion, skew at slow            2.874 ns, 0.734 ns    0.636 to 1.256 ns
+setup, hold, shift                          +2.705 ns, +0.066 ns  +2.575 ns, +0.023 ns
+register insertion, skew at slow            2.873 ns, 0.735 ns    0.636 to 1.256 ns
 DRC, LVS, antennas, routing                 clean                 clean
+strict antenna deck, gates at or over 200   0                     0
 clock-pin slew at typical                   101 ps                62 ps
 port skew at slow                           0.389 ns              0.051 ns
 static IR drop (VDD, VSS)                   0.23%, 0.19%          0.17%, 0.08%
-placed cells, cell area                     36,153, 701,902 um2   19,838, 284,142 um2
-flat timing, setup slow, hold fast          +0.246 ns, +0.024 ns  (both levels)
+placed cells, cell area                     36,170, 701,995 um2   19,838, 284,142 um2
+flat timing, setup slow, hold fast          +0.249 ns, +0.024 ns  (both levels)
 ==========================================  ====================  ===================
 
 In flat timing every partition port lies inside its budget, the least margin
-being +0.066 ns (``u_partition2/cfg_data[39]``, late side, slow corner).
+being +0.052 ns (``u_partition2/cfg_data[39]``, late side, slow corner).
 
 Release 1.0
 -----------

@@ -9,8 +9,8 @@ with 12% more and the fast one with 12% less.
 The closure flow (``b1795b5``) sets each corner's wire RC the way sign-off
 does and reads the extracted SPEF once per corner with its capacitance scaled
 the same way (``set_corner_rc`` and ``read_corner_spef`` in the stages'
-common script). We loaded that routed database and its SPEF with the new stage
-set-up, the partition views it was built with and the functional SDC, in a
+common script). That routed database and its SPEF were loaded with the new
+stage set-up, the partition views it was built with and the functional SDC, in a
 scratch folder, and compared with the sign-off run of the same layout
 (``2026-12-24_beam_engine_signoff``)::
 

@@ -5,8 +5,8 @@ The top's sign-off run missed setup by 0.377 ns where the flow's own
 extraction read +0.061 ns on the same layout. Sign-off times the slow corner
 with maximum RC and the fast one with minimum RC, about 12% either side of
 nominal (679.9 pF of wire at slow against 607.0 pF at typical), while the flow
-estimated and extracted nominal wires for both corners. We tried one run of
-the top, from the floorplan, with three changes on top of commit ``87ed6fb``,
+estimated and extracted nominal wires for both corners. One run of the top was
+tried, from the floorplan, with three changes on top of commit ``87ed6fb``,
 in a build folder of its own:
 
 - every wire RC of the platform scaled by 1.12 at the slow corner and 0.88 at

@@ -72,8 +72,8 @@ Global route
 Before routing, 464 ``sg13g2_antennanp`` go beside the partitions' input
 pins and 212 beside the top's gates that partition outputs drive. With the
 partition's layer adjustments (0.65, 0.5, 0.15) the top did not converge:
-after 17 rounds of the 100 allowed, which took over ten minutes, we stopped
-it. A probe after 5 rounds counted 40,345 overflows and 5.4 m of wire
+after 17 rounds of the 100 allowed, which took over ten minutes, it was
+stopped. A probe after 5 rounds counted 40,345 overflows and 5.4 m of wire
 against 3.1 m at the trial route of the placed top, all of it in the east
 strip around the sum buffer. Its 64 gated trees and the hold buffers add
 2,400 cells there::
@@ -137,8 +137,8 @@ Metal5::
 
 The second pass had only brought this down to 116,416 at 70%, after 11.5
 minutes. At that rate the 20 passes that the stage allows would take hours,
-and the routes would still carry the global route's overflow, so we stopped
-the router there. The fill, final and GDS stages and the top's whole
+and the routes would still carry the global route's overflow, so the router
+was stopped there. The fill, final and GDS stages and the top's whole
 sign-off run were therefore not run, and no routed picture exists yet.
 
 Not done

@@ -1,7 +1,7 @@
 The top's first whole sign-off run
 ==================================
 
-We ran ``signoff run signoff/beam_engine.toml`` in full, both modes and every
+``signoff run signoff/beam_engine.toml`` ran in full, both modes and every
 check, on the routed top of commit ``663eb1b`` (``make top-signoff``, 7 jobs,
 20.6 min), with the partition's own whole run on the same RTL and GDS for the
 levels check. The result is ``SIGNOFF FAIL``, with 25 checks passing::

@@ -1,8 +1,8 @@
 Spine width from a trial global route
 =====================================
 
-The plan left the spine's width to the first global route. We routed the
-placed top globally on Metal2 to TopMetal1, with the layer adjustments that
+The plan left the spine's width to the first global route. The placed top
+was routed globally on Metal2 to TopMetal1, with the layer adjustments that
 keep detailed routing fast in this kit (0.65 on Metal2, 0.5 on Metal3, 0.15
 above), and counted overflow. The partition was the routed partition's
 abstract (1171.20 x 593.46 um) and the RTL that of the same day, so timing

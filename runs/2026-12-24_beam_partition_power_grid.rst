@@ -3,8 +3,8 @@ Partition power grid with Metal5 straps over the core
 
 The partition's grid first carried Metal5 only over the SRAMs, because
 pdngen stopped with PDN-0179 whenever the core grid held Metal5 straps beside
-its Metal1 rails and TopMetal1 straps (stand-in record). We moved the Metal5
-straps into a second grid of the same domain, with the same TopMetal1 straps
+its Metal1 rails and TopMetal1 straps (stand-in record). The Metal5 straps
+went into a second grid of the same domain, with the same TopMetal1 straps
 and a Metal5 to TopMetal1 connection only. pdngen then builds all four grids::
 
     [INFO PDN-0001] Inserting grid: core

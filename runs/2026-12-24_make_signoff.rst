@@ -1,9 +1,9 @@
 make signoff from a clean checkout
 ==================================
 
-We cloned the repository at commit ``3429b3a`` into a
+The repository was cloned at commit ``3429b3a`` into a
 new folder, with the locked limits beside it as the sign-off command expects,
-and ran ``make signoff`` there with an empty HOME
+and ``make signoff`` ran there with an empty HOME
 and an empty ``build/`` folder. The run rebuilt both levels from the RTL to
 GDS, ran the sign-off command on each and then the project's own checks. It
 took 5,580 s (93 min) and exited with 2, because one step failed. The run

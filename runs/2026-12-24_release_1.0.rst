@@ -11,9 +11,9 @@ records that signed it off).
 Clean checkout
 --------------
 
-We cloned the repository at ``a06005b`` into a
+The repository was cloned at ``a06005b`` into a
 new folder, with the locked limits beside it as the sign-off command expects,
-linked its ``build/`` to an empty folder outside the checkout, and ran ``make signoff`` there with an empty HOME and only
+linked its ``build/`` to an empty folder outside the checkout, and ``make signoff`` ran there with an empty HOME and only
 PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, pinned to cores 0-7 (the top's
 stages on 4 threads outside routing and 8 in it). It took 7,042 s (117 min)
 and exited with 2, because two steps failed::

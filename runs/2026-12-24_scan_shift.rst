@@ -18,7 +18,7 @@ each block the longest chain plus 64 bits, and every bit that leaves
 
 The kit's flop and latch models get a 0.1 ns output delay in a copy made under
 ``build/scan``, because zero-delay models can lose bits behind a clock tree.
-The routed partition also passed with zero delay. We keep the delay anyway,
+The routed partition also passed with zero delay. The delay stays anyway,
 since a change to the clock tree could break that.
 
 ==============================  ======================  =======================

@@ -3,9 +3,9 @@ Engine clock tree: sized leaves, a faster trunk and balanced leaves
 
 The engine's clock in release 1.0 reached its registers 4.0 ns after the pin
 at slow, with 1.335 ns of skew, and its clock network took 14.7 mW, nearly all
-in 2,172 ``sg13g2_buf_16`` (record ``2026-12-25_power_before``). We traced the
-clock paths of the tree stage (``4_1_cts.odb``, placement estimates, slow) to
-an east-strip register and a west-strip register:
+in 2,172 ``sg13g2_buf_16`` (record ``2026-12-25_power_before``). The clock
+paths of the tree stage (``4_1_cts.odb``, placement estimates, slow) to an
+east-strip register and a west-strip register, traced, show:
 
 - Trunk: 13 ``sg13g2_buf_16`` 205 um apart, 0.128 ns a stage, 1.79 ns to the
   east end. A stage is mostly the buffer's own delay.

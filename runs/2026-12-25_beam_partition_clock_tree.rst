@@ -13,8 +13,9 @@ edge, and a level above it drives a few leaf inputs and up to 150 um of wire.
 Trials
 ------
 
-We rebuilt the tree stage alone from the placed database of ``cdd5987``, with
-only the buffer options changed, and read each result after its timing repair:
+The tree stage alone was rebuilt from the placed database of ``cdd5987``, with
+only the buffer options changed, and each result was read after its timing
+repair:
 the clock group of ``report_power`` at the slow corner with the tree's own
 clock activity (for ranking only, not the workload figure), the mean and range
 of the register arrivals at slow, and the estimated slacks.

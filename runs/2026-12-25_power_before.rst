@@ -4,7 +4,7 @@ Power of release 1.0, by group and by clock branch
 Release 1.0 (``cdd5987``) spends 114.06 mW on the workload at the typical
 corner, of which 77.39 mW in macros (the four partitions at 18.85 mW each,
 by the partition's own run, and the two coarse-delay SRAMs). Before the
-clock trees were changed we broke both whole sign-off runs of that layout
+clock trees were changed, both whole sign-off runs of that layout were broken
 down by group, by tree cell type and by clock branch, to see where the
 locked goals (16.0 mW a partition, 98.0 mW the engine) can come from.
 

@@ -10,9 +10,9 @@ candidate, ``a06005b``, is recorded in ``2026-12-24_release_1.0``.
 Clean checkout
 --------------
 
-We cloned the repository at ``cdd5987`` into a
+The repository was cloned at ``cdd5987`` into a
 new folder, with the locked limits beside it as the sign-off command expects,
-linked its ``build/`` to an empty folder outside the checkout, and ran ``make signoff`` there with an empty HOME and only
+linked its ``build/`` to an empty folder outside the checkout, and ``make signoff`` ran there with an empty HOME and only
 PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, pinned to cores 0-7 (the top's
 stages on 4 threads outside routing and 8 in it). It took 6,211 s (104 min)
 and exited with 0; every step passed::

@@ -37,3 +37,6 @@ beam_partition_clock_tree,2026-12-25,beam_partition,signoff,0.164,0.000,0.023,0,
 beam_engine_clock_tree,2026-12-25,beam_engine,signoff,0.246,0.000,0.066,0,0,701902,d508b6e
 flat_timing_clock_tree,2026-12-25,both,signoff (flat),0.246,0.000,0.024,,,,d508b6e
 release_1.1_candidate_make_signoff_d508b6e,2026-12-25,both,signoff (clean checkout; top-antenna-strict failed),0.246,0.000,0.066,0,0,701902,d508b6e
+beam_engine_strict_antenna,2026-12-25,beam_engine,signoff (strict antenna deck PASS),0.249,0.000,0.066,0,0,701995,786769d
+flat_timing_strict_antenna,2026-12-25,both,signoff (flat),0.249,0.000,0.024,,,,786769d
+release_1.1_make_signoff_786769d,2026-12-25,both,signoff (clean checkout; every step passed; --release PASS both levels),0.249,0.000,0.066,0,0,701995,786769d

@@ -10,16 +10,16 @@ partial sums of the engine to the west. The specification is
 
 ![routed top](runs/beam_engine_routed.png)
 
-**Status: both levels signed off on d508b6e; release 1.1 open.** Both levels
-give SIGNOFF PASS on commit d508b6e with the clock trees sized for their
-loads, also from a clean checkout with `signoff run --release` at both
-levels, and flat timing of the two routed levels passes setup and hold in
-both modes and corners with every partition port inside its budgets.
-Workload power at the typical corner is 90.86 mW for the engine (goal at most
-98.0 mW) and 14.95 mW for each partition (goal at most 16.0 mW), where
-release 1.0 spent 114.06 and 18.85 mW. The project's strict antenna deck
-finds two nets over 220 on the new top, so d508b6e is not released yet
-(`runs/2026-12-25_release_1.1.rst`).
+**Status: release 1.1 is commit 786769d.** Both levels give SIGNOFF PASS
+with the clock trees sized for their loads, flat timing of the two routed
+levels passes setup and hold in both modes and corners with every partition
+port inside its budgets, and the project's strict antenna deck passes on the
+top. `make signoff` rebuilt everything from a clean checkout of 786769d with
+every step passing, and `signoff run --release` passed at both levels
+(`runs/2026-12-25_release_1.1.rst`). Workload power at the typical corner is
+90.86 mW for the engine (goal at most 98.0 mW) and 14.95 mW for each
+partition (goal at most 16.0 mW), where release 1.0 spent 114.06 and
+18.85 mW. `git checkout 786769d && make signoff` rebuilds it.
 
 **Release 1.0 is commit cdd5987** (clean-checkout `make signoff` and
 `signoff run --release` at both levels, `runs/2026-12-25_release_1.0.rst`);
@@ -35,15 +35,17 @@ Figures come from the runs named in the last column; each has a record in
 ideal clocks, so it is an estimate. The power record of release 1.0 is
 `runs/2026-12-25_power_before.rst`, the tree changes are in
 `runs/2026-12-25_beam_partition_clock_tree.rst` and
-`runs/2026-12-25_beam_engine_clock_tree.rst`.
+`runs/2026-12-25_beam_engine_clock_tree.rst`, the diodes that release 1.1's
+top gained over its first candidate in
+`runs/2026-12-25_beam_engine_strict_antenna.rst`.
 
 | target | limit | measured | level | run (commit) |
 | --- | --- | --- | --- | --- |
-| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off (d508b6e) |
-| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off (d508b6e) |
-| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off (d508b6e) |
-| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off (d508b6e) |
-| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off (d508b6e) |
+| frame interval (`bench_frame_cycles`) | at most 160 cycles | 160 | engine | top sign-off (786769d) |
+| latency after the last sample (`bench_latency_cycles`) | at most 200 cycles | 193 | engine | top sign-off (786769d) |
+| chain pass-through (`bench_chain_cycles`) | at most 6 cycles | 5 | engine | top sign-off (786769d) |
+| coverage, lines and branches | 90% each | 100%, 99.6% | engine | top sign-off (786769d) |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | engine | top sign-off (786769d) |
 | workload power at typical (`power_mw`) | at most 16.0 mW | 14.95 mW (clock network 3.57 mW; 1.0: 18.85 and 7.40) | partition | partition sign-off (e3b956e) |
 | setup slack, slow, `func` | at least 0 | +0.164 ns | partition | partition sign-off (e3b956e) |
 | hold slack, fast, `func` | at least 0 | +0.023 ns | partition | partition sign-off (e3b956e) |
@@ -51,23 +53,23 @@ ideal clocks, so it is an estimate. The power record of release 1.0 is
 | static IR drop, partition share | at most 1.5% | 0.17% (VDD), 0.08% (VSS), ideal pins | partition | partition sign-off (e3b956e) |
 | partition utilisation (plan's definition) | 54% | 54.0% | partition | floorplan check in CI (a55027b) |
 | partition cells at the chosen `TAPS` = 5 | nearest 16,500 | 16,373 | partition | tap-count trials (2a054fa) |
-| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off (d508b6e) |
-| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off (d508b6e) |
-| workload power at typical (`power_mw`), partitions included | at most 98.0 mW | 90.86 mW (own clock network 7.56 mW; 1.0: 114.06 and 14.74) | engine | top sign-off (d508b6e) |
-| mean register insertion delay at slow (own figure) | at most 3.0 ns | 2.874 ns (1.0: 4.000 ns) | engine | `make top-clock-report` on the routed top (d508b6e) |
-| register skew at slow (own figure) | at most 0.75 ns | 0.734 ns (1.0: 1.335 ns) | engine | `make top-clock-report` on the routed top (d508b6e) |
-| setup slack, slow, `func` | at least 0 | +0.246 ns | engine | top sign-off (d508b6e) |
-| hold slack, fast | at least 0 | +0.066 ns | engine | top sign-off (d508b6e) |
-| setup and hold, `shift` | at least 0 | +2.704 ns, +0.066 ns | engine | top sign-off (d508b6e) |
-| DRC, LVS, routing | clean | clean | engine | top sign-off (d508b6e) |
-| antenna | no net over its ratio | 0 nets, nets into the partitions' inputs included | engine | top sign-off (d508b6e) |
-| slew, capacitance, fanout, clock-pin slew | Liberty and sign-off limits | 0 pins over; clock-pin slew 101 ps at typical | engine | top sign-off (d508b6e) |
-| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.23% (VDD), 0.19% (VSS) | engine | top sign-off (d508b6e) |
-| static IR drop, both levels | at most 3% | 0.40% (VDD), 0.27% (VSS) | both | top and partition sign-off (d508b6e, e3b956e), summed |
-| flat timing across both levels | passes | setup +0.246 ns, hold +0.024 ns; every port inside the partition budgets (least +0.066 ns) | both | flat timing of the routed levels (d508b6e) |
-| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on d508b6e (+0.246 ns both); 0 ps on cdd5987 (+0.076 ns both) | engine | final stage and top sign-off (cdd5987, d508b6e) |
-| `make signoff` from a clean checkout | well inside 180 min | 126 min (7,540 s); every step passed but `top-antenna-strict`; both levels SIGNOFF PASS, flat timing PASS, then `--release` PASS at both levels (1.0: 104 min, every step passed) | both | release 1.1 candidate, clean checkout (d508b6e); release 1.0 (cdd5987) |
-| strict antenna deck on the top GDS (own check) | no net over 220 | 2 nets over 220 (427.26, 307.54 from Metal3, in the spine beside the west partition column); 1.0 layout: 0 | engine | `make top-antenna-strict` in the clean checkout of d508b6e |
+| die ratio, width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | engine | top sign-off (786769d) |
+| cells at both levels (`all_levels_cells`) | about 79,000 | 81,000 | both | top sign-off (786769d) |
+| workload power at typical (`power_mw`), partitions included | at most 98.0 mW | 90.86 mW (own clock network 7.56 mW; 1.0: 114.06 and 14.74) | engine | top sign-off (786769d) |
+| mean register insertion delay at slow (own figure) | at most 3.0 ns | 2.873 ns (1.0: 4.000 ns) | engine | `make top-clock-report` on the routed top (786769d) |
+| register skew at slow (own figure) | at most 0.75 ns | 0.735 ns (1.0: 1.335 ns) | engine | `make top-clock-report` on the routed top (786769d) |
+| setup slack, slow, `func` | at least 0 | +0.249 ns | engine | top sign-off (786769d) |
+| hold slack, fast | at least 0 | +0.066 ns | engine | top sign-off (786769d) |
+| setup and hold, `shift` | at least 0 | +2.705 ns, +0.066 ns | engine | top sign-off (786769d) |
+| DRC, LVS, routing | clean | clean | engine | top sign-off (786769d) |
+| antenna | no net over its ratio | 0 nets, nets into the partitions' inputs included | engine | top sign-off (786769d) |
+| slew, capacitance, fanout, clock-pin slew | Liberty and sign-off limits | 0 pins over; clock-pin slew 101 ps at typical | engine | top sign-off (786769d) |
+| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.23% (VDD), 0.19% (VSS) | engine | top sign-off (786769d) |
+| static IR drop, both levels | at most 3% | 0.40% (VDD), 0.27% (VSS) | both | top and partition sign-off (786769d, e3b956e), summed |
+| flat timing across both levels | passes | setup +0.249 ns, hold +0.024 ns; every port inside the partition budgets (least +0.052 ns) | both | flat timing of the routed levels (786769d) |
+| flow's setup against sign-off's, same layout | a few tens of ps | 0 ps on 786769d (+0.249 ns both); 0 ps on cdd5987 (+0.076 ns both) | engine | final stage and top sign-off (cdd5987, 786769d) |
+| `make signoff` from a clean checkout | well inside 180 min | 100 min (6,006 s), all 29 steps passed; both levels SIGNOFF PASS, flat timing PASS, then `--release` PASS at both levels (first 1.1 candidate d508b6e: 126 min, `top-antenna-strict` failed; 1.0: 104 min) | both | release 1.1, clean checkout (786769d); release 1.0 (cdd5987) |
+| strict antenna deck on the top GDS (own check) | no net over 220 | 0 nets, no gate at or over 200 (first 1.1 candidate d508b6e: 2 nets over 220, 427.26 and 307.54) | engine | `make top-antenna-strict` in the clean checkout of 786769d |
 
 ## Closed and open
 
@@ -131,19 +133,29 @@ Closed:
   against 16.0 (`runs/2026-12-25_beam_partition_clock_tree.rst`,
   `runs/2026-12-25_beam_engine_clock_tree.rst`). No RTL was changed.
 - The engine's clock: a trunk of fewer stages, tap delays aimed at a fixed
-  target and delay cells on early leaves bring its registers to 2.874 ns mean
-  at slow with 0.734 ns of skew (1.0: 4.000 and 1.335 ns), so the die's tree
+  target and delay cells on early leaves bring its registers to 2.873 ns mean
+  at slow with 0.735 ns of skew (1.0: 4.000 and 1.335 ns), so the die's tree
   treats `clk` as a 2.9 ns sink.
 - `make power-breakdown` gives each level's power by group and its clock
   network by cell type and gated net from the whole runs.
+- Antennas on partition outputs: the first 1.1 candidate (d508b6e) failed the
+  strict deck on 2 nets (427.26 and 307.54), hold buffers that timing repair
+  had inserted on partition outputs far from the nets' diodes. The top's ECO
+  now puts a diode beside each gate that a partition drives when its
+  estimated ratio from the net's nearest diode is over 100 (19 gates); the
+  strict deck then finds no gate at or over 200, and the sign-off figures
+  moved by a few ps (`runs/2026-12-25_beam_engine_strict_antenna.rst`).
+- Release 1.1 (786769d): `make signoff` from a clean checkout with every step
+  passing, then `signoff run --release` at both levels
+  (`runs/2026-12-25_release_1.1.rst`).
 
 Open:
 
-- Release 1.1: the strict antenna deck finds 2 nets over 220 on the routed
-  top of d508b6e (427.26 and 307.54, row `antenna-strict` in
-  `signoff/pending`). They need diodes at their gates in the top's ECO stage,
-  then a new clean checkout and `--release` at both levels.
 - Two mutants change no port; the argument for each is in `signoff/pending`.
+- The top ECO's diode rule for gates that partitions drive is an estimate
+  from the distance to the net's nearest diode; a gate near a diode that joins
+  it only above Metal3 would pass it. The strict deck, a step of
+  `make signoff`, is the check that catches such a gate.
 - Every flop's reset pin has its own tie cell (5,770 `sg13g2_tiehi` in the
   top, 1,876 in each partition, 41,875 and 13,615 um2). Shared tie cells would
   recover most of that area; it was not needed and is left as it is.
