@@ -189,6 +189,21 @@ bank swap and a strobe in the same cycle t            the swap applies from the 
                                                       frame of that strobe keeps the old bank
 bank swap and status clear in one header              both take effect
 delay header and a strobe in the same cycle t         as for a swap: the new delay applies from the next strobe
+delay clear header and a strobe in the same cycle t   (from release 1.2) as for a delay header: the frame of that
+                                                      strobe keeps its delays, the zeros apply from the next strobe
+delay clear header in t, strobe in t + 1 to t + 4     the frame of that strobe gets zero delays for all its samples,
+                                                      its first sample included
+delay clear and a delay packet before it              the packet's delays are cleared with the rest, for the next
+                                                      frame. Words of that packet that a strobe overtook were also
+                                                      written to the open frame, which keeps them
+delay packet after a delay clear                      its delays write over the zeros, by the delay packet's rule
+delay clear header inside a delay packet              the packet ends there, as at any control word, and
+                                                      ``config_error`` is set. Its words before the clear are cleared
+delay clear, swap and status clear in one header      each takes effect by its own rule
+delay clear for another chip                          passes east unchanged and clears nothing here. A chip 7 clear
+                                                      is applied here and passes east
+delay clear and reset or the memory clear             reset sets the delays to 0 anyway. During the memory clear no
+                                                      chain word is taken, so a clear header is lost there
 delay word and a sample of its subarray in one cycle  the sample takes the new delay if the packet's header entered
                                                       before the frame's strobe, and the old one otherwise
 window write and read of one address                  never: the newest sample comes from the broadcast register

@@ -92,6 +92,16 @@ that carries its subarray's delay still uses the old delay, and one that enters
 in the same cycle as that word or later uses the new one. The configuration
 source therefore sends a delay packet whole before the next strobe.
 
+From release 1.2, a control packet with operation bit 2 set (delay clear) sets
+all 16 delays to 0, by the same rule as a delay packet: for a clear header that
+enters in cycle t, the zero delays apply from the first frame whose strobe
+enters in cycle t + 1 or later, and the frame that is open when the header
+enters keeps the delays that it has. A delay packet whose header enters after
+the clear's header writes over the cleared value, so the later header wins. A
+delay word of a packet whose header came before the clear's, in the same frame,
+is written before the clear and so is cleared with the rest. Before release 1.2
+bit 2 is ignored.
+
 Lane schedule
 ~~~~~~~~~~~~~
 
@@ -230,12 +240,15 @@ target            address               payload
 ================  ====================  ================================================
 coefficients      {beam[4:0], s[3:0]}   two words an entry, bits 31:0 of the entry first
 coarse delays     s (low 4 bits)        one word a delay, delay in bits 5:0
-control           operation bits        none: bit 0 bank swap, bit 1 clear status
+control           operation bits        none: bit 0 bank swap, bit 1 clear status,
+                                        bit 2 clear all coarse delays (from release 1.2)
 ================  ====================  ================================================
 
 The address increments by one for each entry, modulo 512 for coefficients and
 16 for delays. A control header has no payload whatever its count field, and
-its operation bits other than 0 and 1 are ignored. A header with target 3 is
+its operation bits above bit 2 are ignored (before release 1.2, every bit other
+than 0 and 1). The operations of one header all take effect, each by its own
+rule, and the delay clear sets no status flag. A header with target 3 is
 followed by count + 1 payload words, which are ignored. A reserved control type
 is handled like a header of target 3, with its chip field deciding whether it
 passes east. A header for this chip is consumed. A header for all chips (chip
