@@ -294,6 +294,7 @@ include flow/clock_report.mk
 include flow/antenna.mk
 include flow/power.mk
 include flow/eco1.mk
+-include tests/eco1.mk
 
 # ==============================================================================
 # SCAN
