@@ -17,29 +17,47 @@ passing, and ``signoff run --release`` then passed at both levels (run
 The first candidate, commit ``d508b6e``, passed the same steps but the strict
 deck found 2 nets over 220 on its top (427.26 and 307.54), on hold buffers
 that timing repair had inserted on partition outputs after the diodes were
-placed. The top's ECO now puts a diode beside such gates
-(``2026-12-25_beam_engine_strict_antenna``); nothing else changed.
+placed. That candidate's clean checkout took 126 minutes, and
+``top-antenna-strict`` was its only failing step. The top's ECO now puts a
+diode beside such gates (``2026-12-25_beam_engine_strict_antenna``), and
+nothing else changed. The sign-off figures moved by a few ps with the new
+diodes.
 
-- Both levels build their clock trees of ``sg13g2_buf_8`` levels and
-  ``sg13g2_buf_4`` leaves, where the tree builder had taken ``sg13g2_buf_16``
-  for every level and leaf (``2026-12-25_beam_partition_clock_tree``). The
-  partition's clock network takes 3.57 mW instead of 7.40.
+Changes
+~~~~~~~
+
+- The power breakdown of release 1.0 (``2026-12-25_power_before``) put 39%
+  of the partition's power in its clock network. Both levels now build their
+  clock trees of ``sg13g2_buf_8`` levels and ``sg13g2_buf_4`` leaves, where
+  the tree builder had taken ``sg13g2_buf_16`` for every level and leaf
+  (``2026-12-25_beam_partition_clock_tree``). The partition's clock network
+  takes 3.57 mW instead of 7.40. No RTL was changed.
 - The engine's trunk has 9 stages instead of 13, its tap delays aim at a fixed
   target instead of one that moved with each pass, and leaves that arrive
   over 0.60 ns ahead of the latest register get delay cells
   (``2026-12-25_beam_engine_clock_tree``). Its registers are clocked 2.873 ns
   after ``clk`` at slow, with 0.735 ns of skew, where they were at 4.000 ns
   with 1.335 ns, and its own clock network takes 7.56 mW instead of 14.74.
+  The die's tree can therefore treat ``clk`` as a 2.9 ns sink.
 - The partition's abstract and timing views change with its tree: the clock
   pin's ``ANTENNAGATEAREA`` is 1.4508 um2 and its registers lie 0.636 to
   1.256 ns after the pin at slow. The pins, the budgets and the constraint set
   are unchanged.
 - ``make power-breakdown`` gives each level's power by group and its clock
-  network by cell type and gated net.
+  network by cell type and gated net, from the whole runs, and checks the
+  table against the run's own figures. ``make power-breakdown-bad`` shows
+  that a table without one clock cell is refused.
 - The top's ECO puts a diode beside each gate that a partition output drives
   when its estimated ratio from the net's nearest diode is over 100: 19 gates,
   18 hold buffers and one repeater inserted after the global-route stage's
   diodes.
+
+Figures
+~~~~~~~
+
+The table gives both levels' sign-off runs on the release's layout (the
+engine on ``786769d``, the partition on ``e3b956e``), which the clean
+checkout repeated.
 
 ==========================================  ====================  ===================
 figure (release 1.1)                        engine (top)          partition
@@ -57,6 +75,8 @@ port skew at slow                           0.389 ns              0.051 ns
 static IR drop (VDD, VSS)                   0.23%, 0.19%          0.17%, 0.08%
 placed cells, cell area                     36,170, 701,995 um2   19,838, 284,142 um2
 flat timing, setup slow, hold fast          +0.249 ns, +0.024 ns  (both levels)
+setup, flow's final stage and sign-off      +0.249 ns, +0.249 ns  -
+``make signoff``, clean checkout            100 min (6,006 s)     (both levels)
 ==========================================  ====================  ===================
 
 In flat timing every partition port lies inside its budget, the least margin
@@ -79,6 +99,119 @@ from a clean checkout and passed both whole runs and ``--release``, but its
 flat timing left five partition ports outside their budgets (run
 ``2026-12-24_release_1.0``), so it did not meet the bar of this release and
 was not kept as 1.0.
+
+Work closed for release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The specification, the interface (with every collision on one resource and
+  its outcome), the floorplan and clocking, the design review and the
+  integration notes are in ``doc/``.
+- The bit-exact reference model and the self-checking testbench pass all
+  twelve runs, with coverage and mutants above their bars. A status clear is
+  lined up against flag events in every cycle of its window, and a copy of
+  the RTL in which the clear wins fails that phase (``make bench-clear-bad``).
+  The testbench and its cases are locked. The RTL is frozen at ``424b83d``
+  (run ``2026-12-24_rtl_freeze``).
+- The single rebudget gives one partition constraint set in both modes, with
+  budgets from the routed flat run. The partition pays for early arrivals, and
+  ``scan_in`` is timed from the falling edge of its lockup latches
+  (``2026-12-24_beam_partition_rebudget``). Flat timing after it puts every
+  port of every instance inside those budgets in both modes and corners
+  (``2026-12-24_flat_timing_rebudget``, with the before and after table).
+- ``beam_partition`` gives SIGNOFF PASS on that set at its 1004.16 x 691.74 um
+  outline, and the hand-off views are compared with the committed ones in
+  ``views/``.
+- The flow times each corner with sign-off's wire RC. On the first routed top
+  its view reads -0.377 ns setup and +0.044 ns hold, exactly as sign-off does,
+  where it had read +0.061 ns (``2026-12-24_beam_engine_correlation``).
+- The top's functional sign-off holds ``scan_enable`` at 0, as the
+  partition's does. The flow frees it only for hold repair.
+- The receiver die's grid meets the top's TopMetal2 straps at their west and
+  east ends, and the IR check is fed there (integration notes, section
+  Supply).
+- The top's closure flow builds a trunk along the spine with leaf trees per
+  strip, uses sign-off's corner RC in every stage, places timing-driven,
+  inserts diodes ahead of routing and lockup latches on the free clock, and
+  ends with an ECO that puts diodes beside the gates left over their ratio.
+  It gives SIGNOFF PASS at ``0effb02`` with setup +0.107 ns and hold
+  +0.084 ns, no antenna, slew, capacitance or clock-pin slew miss, and DRC and
+  LVS clean (``2026-12-24_beam_engine_closure_route``).
+- The scan shift simulation passes through every chain of the routed
+  partition and of the routed top, and fails on a cut and on a swapped chain.
+  The four-state reset simulation passes on the RTL and on the routed
+  netlists, and fails on a copy with one partition's reset cut.
+
+Closed since the first candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- From global route on, the top's flow is also held to the partitions'
+  budgets (``17c9b09``). Every port lies inside them, the least margin being
+  +0.023 ns (``u_partition0/scan_in[0]``, early at fast). On the layouts of
+  ``3de8995`` and ``cdd5987`` both levels give SIGNOFF PASS with every port of
+  every instance inside the budgets (``2026-12-24_beam_engine_budgets``).
+- The partition's abstract states each pin's antenna gate and diffusion area
+  (``99fcc4a``), with a diode inside beside every input pin, so the sign-off
+  command's antenna check now reads the nets into the partitions' inputs. On
+  the re-laid top of ``cdd5987`` it finds none over its ratio
+  (``2026-12-25_partition_antenna_abstract``). The pending row that the
+  project's strict deck stood in for is removed, and the deck stays as an
+  extra check of the project's own. On ``cdd5987`` it passes with no net over
+  220 and two between 200 and 220 (218.95 and 202.84).
+
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the top's whole sign-off run on ``cdd5987`` and the partition's on
+``99fcc4a`` (run ``2026-12-25_partition_antenna_abstract``; the partition's
+figures are those of its rebudgeted set, run
+``2026-12-24_beam_partition_rebudget``, repeated unchanged). The clean
+checkout of the release repeated them (run ``2026-12-25_release_1.0``).
+
+==========================================  ====================  ===================
+figure                                      engine (top)          partition
+==========================================  ====================  ===================
+setup WNS, slow, func                       +0.076 ns             +0.133 ns
+hold WNS, fast, func                        +0.073 ns             +0.017 ns
+setup, hold, shift                          +2.575 ns, +0.073 ns  +2.369 ns, +0.017 ns
+DRC, LVS, antennas, routing                 clean                 clean
+clock-pin slew at typical                   92 ps                 50 ps
+port skew at slow                           0.431 ns              -
+static IR drop (VDD, VSS)                   0.22%, 0.22%          0.18%, 0.12%
+workload power at typical                   114.1 mW              18.8 mW
+placed cells, cell area                     36,972, 772,494 um2   19,864, 295,791 um2
+die                                         3137.76 x 1564.92 um  1004.16 x 691.74 um
+bench frame, latency, chain (cycles)        160, 193, 5           -
+flat timing, setup slow, hold fast          +0.076 ns, +0.018 ns  (both levels)
+setup, flow's final stage and sign-off      +0.076 ns, +0.076 ns  -
+``make signoff``, clean checkout            104 min               (both levels)
+==========================================  ====================  ===================
+
+In flat timing every partition port lies inside its budget, the least margin
+being +0.023 ns (``u_partition0/scan_in[0]``, early side, fast corner).
+
+Open items
+----------
+
+These are open at release 1.1.
+
+- Two mutants of the RTL change no port. Each has a ``bench-weak`` row in
+  ``signoff/pending`` with the argument for it.
+- The top ECO's diode rule for gates that partitions drive is an estimate
+  from the distance to the net's nearest diode, so a gate near a diode that
+  joins it only above Metal3 would pass it. The strict deck, a step of
+  ``make signoff``, is the check that catches such a gate.
+- Every flop's reset pin has its own tie cell (5,770 ``sg13g2_tiehi`` in the
+  top, 1,876 in each partition, 41,875 and 13,615 um2). Shared tie cells would
+  recover most of that area, but it was not needed and is left as it is.
+- The SRAMs and the partition are black boxes to the top's DRC and LVS, as
+  the sign-off command treats macros. Each partition passes its own.
+
+Not run, and left to the die (integration notes, section Not run): the kit's
+density rules on a filled GDS, current density on the supply grid, IR drop at
+the slow corner, scan capture and pattern generation. The sign-off DRC runs
+without the density rules. Before fill, Activ, Metal1 to Metal5 and TopMetal1
+are under their global minimums (``2026-12-25_density_before_fill``), and
+``make top-density-report`` gives that report for the die's fill.
 
 Views
 -----
@@ -111,55 +244,3 @@ The SDC views name their reference register (the clock pin nearest the mean
 register arrival of the routed level), so they need no script of the
 sign-off command.
 
-Figures
--------
-
-From the top's whole sign-off run on ``cdd5987`` and the partition's on
-``99fcc4a`` (run ``2026-12-25_partition_antenna_abstract``; the partition's
-figures are those of its rebudgeted set, run
-``2026-12-24_beam_partition_rebudget``, repeated unchanged). The clean
-checkout of the release repeated them (run ``2026-12-25_release_1.0``).
-
-==========================================  ====================  ===================
-figure                                      engine (top)          partition
-==========================================  ====================  ===================
-setup WNS, slow, func                       +0.076 ns             +0.133 ns
-hold WNS, fast, func                        +0.073 ns             +0.017 ns
-setup, hold, shift                          +2.575 ns, +0.073 ns  +2.369 ns, +0.017 ns
-DRC, LVS, antennas, routing                 clean                 clean
-clock-pin slew at typical                   92 ps                 50 ps
-port skew at slow                           0.431 ns              -
-static IR drop (VDD, VSS)                   0.22%, 0.22%          0.18%, 0.12%
-workload power at typical                   114.1 mW              18.8 mW
-placed cells, cell area                     36,972, 772,494 um2   19,864, 295,791 um2
-die                                         3137.76 x 1564.92 um  1004.16 x 691.74 um
-bench frame, latency, chain (cycles)        160, 193, 5           -
-flat timing, setup slow, hold fast          +0.076 ns, +0.018 ns  (both levels)
-==========================================  ====================  ===================
-
-In flat timing every partition port lies inside its budget, the least margin
-being +0.023 ns (``u_partition0/scan_in[0]``, early side, fast corner).
-
-Open items
-----------
-
-Each has its row in ``signoff/pending``.
-
-- Two mutants of the RTL change no port; the argument for each is in
-  ``signoff/pending``.
-
-Not run (integration notes, section Not run): the kit's density rules on a
-filled GDS, current density on the supply grid, IR drop at the slow corner,
-scan capture and pattern generation.
-
-Closed since the first candidate
---------------------------------
-
-- Flat timing, partition budgets: from global route on the top's flow is held
-  to the budgets (``17c9b09``); every port lies inside them (least margin
-  +0.023 ns, ``u_partition0/scan_in[0]`` early at fast).
-- Antennas across the partition edge: the abstract states each pin's gate and
-  diffusion area (``99fcc4a``), and the sign-off command's antenna check now
-  reads the nets into the partitions' inputs. The pending row that the
-  project's strict deck stood in for is removed; the deck stays as an extra
-  own check (on ``cdd5987``: PASS, no net over 220, two between 200 and 220 at 218.95 and 202.84).
