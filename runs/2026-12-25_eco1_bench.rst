@@ -49,20 +49,27 @@ delay clear at strobe -4 ... +4 (9)        0, 4  header from 4 cycles before to 
                                                  checked before and 12 cycles after the header
 delay clear after delay packet             0     the packet's delays are cleared for the next frame
 delay clear before delay packet            5     a packet for 7 subarrays after the clear: those take its
-                                                 delays, the others 0
+                                                 delays, the others 0. Then a clear 4 cycles before a strobe
+                                                 with a one-word packet between them, and a clear followed
+                                                 by a packet that the next strobe overtakes
 delay clear after overtaken packet         0     packet header 3 cycles before a strobe, a word every other
                                                  cycle. The open frame's first samples enter before, with
                                                  and after their word, and keep what they took after the clear
 delay clear inside delay packet            3     clear after 6 words: ``config_error``, the 10 words after it
-                                                 are stray, all delays 0. A later packet applies as usual
+                                                 are stray, all delays 0. A later packet applies as usual.
+                                                 Then a clear cuts a packet that a strobe overtook, whose
+                                                 words after the strobe stay in the open frame
 delay clear with swap and status clear     0     bits 0, 1 and 2 in one header, with ``config_error`` set
                                                  before it: new bank and zero delays from the next frame,
-                                                 flag cleared
+                                                 flag cleared. The same header later cuts a delay packet,
+                                                 and the cut's ``config_error`` stays set
 delay clear for all chips                  3     applied here and passed east 5 cycles later
 delay clear for another chip               0     headers for chips 5 and 1 (the latter with bits 0 to 2) pass
                                                  east. Delays, bank and ``config_error`` stay
 delay clear op bits above 2                2     bits 3 to 8 alone (own chip with a count, and chip 7) do
-                                                 nothing, with bit 2 the delays clear
+                                                 nothing, with bit 2 the delays clear. Bit 2 of the address
+                                                 field of a delay, target 3 or coefficient header clears
+                                                 nothing
 delay clear during memory clear            1     a chip 7 header with bits 0 to 2 in every cycle of both
                                                  memory clears (a reset falls inside the first). Nothing
                                                  passes east and the bank does not swap. Ends in mid-traffic
@@ -74,7 +81,9 @@ delay clear and reset                      2     the frames before the first pac
                                                  the next reset falls in mid-traffic
 delay clear in mid traffic                 4     16 frames of random arrival with delays of 1 to 12, upstream
                                                  blocks on time, a clear at 77 cycles into frame 8 and a
-                                                 partial packet in frame 11
+                                                 partial packet in frame 11. Clears also cut a coefficient
+                                                 packet (``config_error``) and frame 13's upstream block
+                                                 after 10 sums (``stray_block``), and both apply
 =========================================  ====  ===========================================================
 
 The phases at -4 and -3 go beyond the range first planned (-2 to +4), because
@@ -84,7 +93,15 @@ after reset in any case, so that phase rests on the word passed east and the
 bank. For the same reason the header in the first ready cycle of "delay clear
 and reset" is for another chip: a clear applied there would hide whether the
 reset zeroed the delays. A copy of the patched RTL whose delay registers keep
-their values through reset fails that phase alone (42 mismatches).
+their values through reset fails that phase alone (48 mismatches).
+
+The design review (section ECO 1: delay clear) lists the cases that had no
+bench phase. The phases above now cover the clear before an overtaken packet,
+a delay header between a clear and the strobe, the clear inside an overtaken
+packet, bits 0 to 2 inside a packet, bit 2 outside a control header, and the
+clear inside a coefficient packet and a frame block. Two remain without a
+phase: a chip 7 clear dropped at the head in its block cycles, and an engine
+strapped to 7.
 
 Bench times
 -----------
@@ -94,18 +111,19 @@ Verilator wall time of each run in the sign-off run below, in seconds:
 =========  ======  =========  ======
 run        time    run        time
 =========  ======  =========  ======
-workload   0.093   queue      0.071
-reset      0.055   config     0.042
-frames     0.063   delays     0.386
-upstream   0.028   swap       0.062
-head       0.031   arrival    0.039
-link       0.016   random     0.054
+workload   0.094   queue      0.085
+reset      0.099   config     0.072
+frames     0.120   delays     0.639
+upstream   0.052   swap       0.130
+head       0.027   arrival    0.072
+link       0.042   random     0.075
 =========  ======  =========  ======
 
-The 12 runs take 0.88 s of simulation together (``rtl_simulation_s``), and
-the bench check 19 s with its build. Wall times vary by a factor of about two
-between runs on a loaded machine (an earlier run of nearly the same cases gave
-1.51 s). The delays run grew from 2,510 stimulus records to 15,370.
+The sign-off run gives 0.74 s for the 12 runs together
+(``rtl_simulation_s``), and 22 s for the bench check with its build, far
+inside the 40 s that the bench may take. Wall times vary by a factor of about
+two between runs on this shared machine. The delays run grew from 2,510
+stimulus records to 15,633.
 
 Frozen RTL
 ----------
@@ -115,14 +133,14 @@ and runs ``test=delays``. It passes only when the run fails with every
 mismatch in a "delay clear ..." phase::
 
     MISMATCH test=delays phase 2 (delay clear at strobe -4) cycle 2146: chain_out_data is 000f4e_ffef0d, expected 000836_fffcaa
-    BENCH FAIL test=delays: 463 mismatches
-    eco1-bench-frozen: the frozen RTL fails 18 delay clear phases, 463 mismatches, as it must
+    BENCH FAIL test=delays: 518 mismatches
+    eco1-bench-frozen: the frozen RTL fails 18 delay clear phases, 518 mismatches, as it must
 
 The two phases that pass on the frozen RTL are "delay clear for another
 chip" and "delay clear during memory clear", whose outcome is the same before
 release 1.2. The target was seen to fail twice: with the patched RTL in place
 of the frozen one (``BENCH PASS``, 0 mismatches) and with a decoder copy that
-takes bit 2 from any header target (38 mismatches, none in a delay clear
+takes bit 2 from any header target (94 mismatches, 38 of them in the old
 phase). ``make eco1-cases-check`` regenerates the patched cases from the
 patched model and compares them; a changed expected word was seen to fail it.
 
@@ -147,8 +165,8 @@ mutants, control   100 %         100 % (20 of 20)
 The uncovered branch is the synchroniser's test-mode bypass. The two
 survivors (``stage_last`` never reset in the distribution, and a constant bit
 of the coefficient table's clear data) are in release 1.1 logic. No mutant of
-the draw falls in the new lines. A second draw (``--seed 2``) caught 28 of 30
-and 18 of 20. It caught the pending delay's gate enable stuck at 0, and its
+the draw falls in the new lines. A second draw (``--seed 2``), run before the
+last additions to the phases, caught 28 of 30 and 18 of 20. It caught the pending delay's gate enable stuck at 0, and its
 survivors are again in release 1.1 logic.
 
 We also built five copies of the patched RTL, each with one fault in the new
@@ -157,7 +175,8 @@ lines, and ran them on the new cases. Every one fails run ``test=delays``:
 - bit 3 taken for bit 2 (also fails ``config``)
 - the clear taken from a header for any chip (fails in "delay clear for
   another chip")
-- the clear taken from a header of any target (also fails ``config``)
+- the clear taken from a header of any target (fails in "delay clear op bits
+  above 2", and also fails ``config``)
 - the pending delays' gate enable without the clear
 - the clear also written to the active delays (also fails ``config``)
 
