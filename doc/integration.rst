@@ -174,9 +174,9 @@ The configuration source at the west end of the chain keeps three rules
 - no word that would pass the head in its own block cycles, F(n) + 281 to
   F(n) + 313 at the head's output.
 
-A swap sent to all chips takes effect in the same frame at every engine,
-because each engine binds it to the first strobe after the packet, and packets
-and strobes have the same hop delay.
+A swap or, from release 1.2, a delay clear sent to all chips takes effect in
+the same frame at every engine, because each engine binds it to the first
+strobe after the packet, and packets and strobes have the same hop delay.
 
 Supply
 ------

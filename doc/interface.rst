@@ -191,17 +191,21 @@ bank swap and status clear in one header              both take effect
 delay header and a strobe in the same cycle t         as for a swap: the new delay applies from the next strobe
 delay clear header and a strobe in the same cycle t   (from release 1.2) as for a delay header: the frame of that
                                                       strobe keeps its delays, the zeros apply from the next strobe
-delay clear header in t, strobe in t + 1 to t + 4     the frame of that strobe gets zero delays for all its samples,
-                                                      its first sample included
+delay clear header in t, strobe in t + 1 or later     the first such frame gets zero delays from its first sample on,
+                                                      except where a delay packet whose header entered after the
+                                                      clear writes over them
 delay clear and a delay packet before it              the packet's delays are cleared with the rest, for the next
                                                       frame. Words of that packet that a strobe overtook were also
                                                       written to the open frame, which keeps them
 delay packet after a delay clear                      its delays write over the zeros, by the delay packet's rule
 delay clear header inside a delay packet              the packet ends there, as at any control word, and
-                                                      ``config_error`` is set. Its words before the clear are cleared
+                                                      ``config_error`` is set. Its words before the clear are
+                                                      cleared for the next frame. Words that a strobe overtook stay
+                                                      in the open frame
 delay clear, swap and status clear in one header      each takes effect by its own rule
 delay clear for another chip                          passes east unchanged and clears nothing here. A chip 7 clear
-                                                      is applied here and passes east
+                                                      is applied here and passes east, except at an engine strapped
+                                                      to 7
 delay clear and reset or the memory clear             reset sets the delays to 0 anyway. During the memory clear no
                                                       chain word is taken, so a clear header is lost there
 delay word and a sample of its subarray in one cycle  the sample takes the new delay if the packet's header entered
