@@ -248,8 +248,8 @@ also writes the active delays fails the run as well.
      - low
      - Name the delay clear beside the swap in that sentence of the
        integration notes.
-     - ``delays``: "delay clear for all chips". The drop at the head is not
-       covered by a bench phase
+     - ``delays``: "delay clear for all chips", "delay clear for all chips
+       dropped at the head"
    * - E11
      - Clear for another chip, with bit 2 alone and with bits 0 to 2.
      - ``delay_clear`` stays 0 and the header leaves east unchanged in
@@ -266,7 +266,7 @@ also writes the active delays fails the run as well.
        so no site has such an engine.
      - low
      - Add "except at an engine strapped to 7" to that row.
-     - not covered by a bench phase
+     - ``delays``: "delay clear at an engine strapped to 7"
    * - E13
      - Operation bits above 2, and bit 2 outside a control header.
      - A control header with address 0x1FC clears, whatever its count, and
