@@ -132,7 +132,8 @@ s + 1, where the active delays take the pending ones, and a sample in the
 strobe cycle takes its delay from the pending table.
 
 No fault was found in the RTL change. Three rows of the interface document and
-one sentence of the integration notes need wording fixes (E10, E12, E18, E19).
+one sentence of the integration notes needed wording fixes (E10, E12, E18, E19),
+which are now made.
 The ``delays`` run passes all its delay clear phases on the patched RTL. A
 clear decoded one cycle late fails "delay clear at strobe -1", and a clear that
 also writes the active delays fails the run as well.
@@ -206,7 +207,7 @@ also writes the active delays fails the run as well.
      - none
      - none needed
      - ``delays``: "delay clear before delay packet". The overtaken variant
-       is not covered by a bench phase
+       is in the same phase
    * - E7
      - Delay packet overtaken by a strobe, then a clear in the same frame.
      - The words after the strobe were written to the active delays too, and
@@ -225,7 +226,7 @@ also writes the active delays fails the run as well.
      - none
      - none needed
      - ``delays``: "delay clear inside delay packet". The overtaken variant
-       is not covered by a bench phase
+       is in the same phase
    * - E9
      - One header with bits 0, 1 and 2, alone and inside a delay packet.
      - ``status`` reads the cleared flags from t + 2. The swap and the zero
@@ -235,7 +236,7 @@ also writes the active delays fails the run as well.
      - none
      - none needed
      - ``delays``: "delay clear with swap and status clear". The variant
-       inside a packet is not covered by a bench phase
+       inside a packet is in the same phase
    * - E10
      - Clear for all chips (chip 7) at a chain member and at the head.
      - Applied here and passed east unchanged in t + 5. At the head, a clear
@@ -275,7 +276,7 @@ also writes the active delays fails the run as well.
      - none
      - none needed
      - ``delays``: "delay clear op bits above 2". Bit 2 outside a control
-       header is not covered by a bench phase
+       header is in the same phase
    * - E14
      - Reset with a clear header in the decoder's input register, and a
        clear in the first cycle in which ``status[0]`` reads 1.
@@ -303,7 +304,7 @@ also writes the active delays fails the run as well.
      - none
      - none needed
      - ``delays``: "delay clear in mid traffic". A clear inside a frame block
-       or a coefficient packet is not covered by a bench phase
+       and one inside a coefficient packet are in the same phase
    * - E17
      - Scan, at the delay table's clock gates.
      - The change adds no register, so the scan chains stay as in release
@@ -331,7 +332,7 @@ also writes the active delays fails the run as well.
        after the clear writes over them".
      - ``delays``: "delay clear at strobe -4" to "delay clear at strobe -1",
        "delay clear before delay packet". A delay header between the clear
-       and a strobe 1 to 4 cycles later is not covered by a bench phase
+       and a strobe 4 cycles later is in the last of these
    * - E19
      - Interface row "delay clear header inside a delay packet", for a
        packet that a strobe overtook.
@@ -342,4 +343,4 @@ also writes the active delays fails the run as well.
      - low
      - Add "for the next frame. Words that a strobe overtook stay in the open
        frame".
-     - not covered by a bench phase
+     - ``delays``: "delay clear inside delay packet"
