@@ -8,6 +8,7 @@
 ECO1_BUILD := build/beam_engine_eco1
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO1_COPIED := $(sort $(shell git ls-files rtl model tb tests 2>/dev/null))
 
 $(ECO1_BUILD)/stamps/src.hash: FORCE
@@ -27,11 +28,28 @@ $(ECO1_SRC)/applied.txt: $(ECO1_BUILD)/stamps/src.hash
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/applied.txt
 
+# CONTINUOUS INTEGRATION
+# The ECO configuration's lock, design, bench, coverage and mutants on the
+# patched sources, and its early sign-off on the patched RTL's netlist. CI has
+# no partition layout, so that netlist takes the partition as a black box from
+# its RTL, in a build folder of its own.
+ECO1_CI_BUILD := build/beam_engine_eco1_ci
+
+.PHONY: eco1-bench eco1-early
+eco1-bench: eco1-src
+	signoff run signoff/beam_engine_eco1.toml --only lock,design,bench,coverage,mutants --out $(ECO1_BUILD)/signoff_bench
+
+eco1-early: eco1-src
+	@$(MAKE) --no-print-directory TOP_BUILD=$(abspath $(ECO1_CI_BUILD)) TOP_PARTITION_ABSTRACT= ECO1_SYNTH_ONLY=1 \
+		TOP_RTL_FILES="$(abspath $(ECO1_DESIGN_FILES))" $(abspath $(ECO1_CI_BUILD))/results/1_2_yosys.v
+	signoff run signoff/beam_engine_eco1.toml --early $(ECO1_CI_BUILD)/results/1_2_yosys.v --out $(ECO1_BUILD)/signoff_early
+
+ci: eco1-bench eco1-early
+
 # SYNTHESIS
 # The patched RTL through the release's own synthesis rule and settings, in
 # the ECO's build folder. Its netlist is the ECO's files.synth, and the source
 # of the cones that the ECO stage copies into the routed top.
-ECO1_DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO1_RTL = $(abspath $(filter-out %/rtl/beam_partition.sv,$(ECO1_DESIGN_FILES)))
 ECO1_RESULTS := $(ECO1_BUILD)/results
 
@@ -155,6 +173,112 @@ eco1-flat-timing:
 eco1-antenna-strict: $(ECO1_RESULTS)/6_final.gds
 	@$(MAKE) --no-print-directory top-antenna-strict ANTENNA_BUILD=build/antenna_eco1 \
 		ANTENNA_TOP_GDS=$(ECO1_RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The engine's views of the ECO, written by the release's hand-off rules into
+# a folder of their own: SDC with the reference register found on the ECO's
+# layout, GDS, the netlists and parasitics that its sign-off run checked, and
+# flat timing with the unchanged partition. The partition's views stay release
+# 1.1's, in the release's hand-off folder.
+ECO1_HANDOFF := build/handoff_eco1
+ECO1_FLAT := build/flat_eco1/signoff
+ECO1_KEPT_HANDOFF := $(HANDOFF)
+ECO1_KEPT_TEXT_VIEWS := $(HANDOFF_TEXT_VIEWS)
+ECO1_KEPT_OTHER_VIEWS := $(HANDOFF_OTHER_VIEWS)
+ECO1_KEPT_TEXT_ENTRIES := $(HANDOFF_TEXT_ENTRIES)
+ECO1_KEPT_OTHER_ENTRIES := $(HANDOFF_OTHER_ENTRIES)
+HANDOFF := $(ECO1_HANDOFF)
+HANDOFF_TEXT_VIEWS :=
+HANDOFF_OTHER_VIEWS :=
+HANDOFF_TEXT_ENTRIES :=
+HANDOFF_OTHER_ENTRIES :=
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,beam_engine,$(mode),beam_engine_$(mode).sdc,$(ECO1_RESULTS),\
+	$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))))
+$(eval $(call handoff_view,OTHER,beam_engine.gds,$(ECO1_RESULTS)/6_final.gds,eco1-gds))
+$(eval $(call handoff_view,OTHER,beam_engine.v,$(ECO1_SIGNOFF)/layout/final.v,eco1-signoff))
+$(eval $(call handoff_view,OTHER,beam_engine.pg.v,$(ECO1_SIGNOFF)/layout/final.pg.v,eco1-signoff))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,OTHER,beam_engine_$(corner).spef,\
+	$(ECO1_SIGNOFF)/parasitics/$(corner).spef,eco1-signoff)))
+
+$(ECO1_HANDOFF)/beam_engine_flat_timing.txt: $(ECO1_FLAT)/summary.txt $(HANDOFF_SCRIPT)
+	@$(PYTHON) $(HANDOFF_SCRIPT) flat $< $@
+
+HANDOFF_OTHER_VIEWS += beam_engine_flat_timing.txt
+HANDOFF_OTHER_ENTRIES += --view $(ECO1_HANDOFF)/beam_engine_flat_timing.txt $(ECO1_FLAT)/summary.txt eco1-flat-timing
+
+ECO1_HANDOFF_VIEWS := $(HANDOFF_TEXT_VIEWS) $(HANDOFF_OTHER_VIEWS)
+ECO1_HANDOFF_TEXT_VIEWS := $(HANDOFF_TEXT_VIEWS)
+ECO1_HANDOFF_ENTRIES := $(HANDOFF_TEXT_ENTRIES) $(HANDOFF_OTHER_ENTRIES)
+HANDOFF := $(ECO1_KEPT_HANDOFF)
+HANDOFF_TEXT_VIEWS := $(ECO1_KEPT_TEXT_VIEWS)
+HANDOFF_OTHER_VIEWS := $(ECO1_KEPT_OTHER_VIEWS)
+HANDOFF_TEXT_ENTRIES := $(ECO1_KEPT_TEXT_ENTRIES)
+HANDOFF_OTHER_ENTRIES := $(ECO1_KEPT_OTHER_ENTRIES)
+
+$(addprefix $(ECO1_SIGNOFF)/,$(HANDOFF_SIGNOFF_FILES)):
+	@test -f $@ || { echo "$@ is missing: make eco1-signoff again"; exit 1; }
+
+$(ECO1_FLAT)/summary.txt:
+	@test -f $@ || { echo "$@ is missing: make eco1-flat-timing again"; exit 1; }
+
+.PHONY: eco1-handoff-views eco1-handoff eco1-handoff-commit-views eco1-handoff-flat-check
+eco1-handoff-views: $(addprefix $(ECO1_HANDOFF)/,$(ECO1_HANDOFF_TEXT_VIEWS))
+
+eco1-handoff: $(addprefix $(ECO1_HANDOFF)/,$(ECO1_HANDOFF_VIEWS))
+	@$(PYTHON) $(HANDOFF_SCRIPT) manifest $(ECO1_HANDOFF)/MANIFEST.tsv $(ECO1_HANDOFF_ENTRIES) \
+		--signoff $(ECO1_SIGNOFF) eco1-signoff
+
+handoff: eco1-handoff
+
+# The SDC views and the flat summary are kept in views/eco1, as the release's
+# are in views/.
+ECO1_VIEWS_DIR := views/eco1
+
+eco1-handoff-commit-views: eco1-handoff
+	@mkdir -p $(ECO1_VIEWS_DIR)
+	@for view in $(ECO1_HANDOFF_TEXT_VIEWS) beam_engine_flat_timing.txt; do \
+		cmp -s $(ECO1_HANDOFF)/$$view $(ECO1_VIEWS_DIR)/$$view && continue; \
+		cp $(ECO1_HANDOFF)/$$view $(ECO1_VIEWS_DIR)/$$view || exit 1; \
+		echo "$(ECO1_VIEWS_DIR)/$$view written from $(ECO1_HANDOFF)/$$view"; \
+	done
+
+eco1-handoff-flat-check: $(ECO1_HANDOFF)/beam_engine_flat_timing.txt
+	@$(call handoff_flat_compare,$(ECO1_VIEWS_DIR)/beam_engine_flat_timing.txt,$<)
+	@echo "eco1-handoff-flat-check: $(ECO1_VIEWS_DIR)/beam_engine_flat_timing.txt equals $<"
+
+# ECO STAGE TIME
+# The ECO's make step, from the rebuilt routed top to its GDS, against half
+# of the release top's own step (top-gds) in the same make signoff run, both
+# on the routing stages' cores and threads. A steps file without either line
+# fails.
+ECO1_STEPS ?= build/signoff_steps.txt
+eco1_time_check = awk -v file=$(1) '$$1 == "top-gds" && $$2 == "pass" {top = $$3} \
+	$$1 == "eco1-gds" && $$2 == "pass" {eco = $$3} \
+	END {if (top == "" || eco == "") {print "eco1-time-check: no passed top-gds or eco1-gds step in " file; exit 1} \
+	printf "eco1-time-check: eco1-gds %d s, top-gds %d s, limit %d s\n", eco, top, top / 2; exit !(eco + 0 <= top / 2)}' $(1)
+
+.PHONY: eco1-time-check eco1-time-check-bad
+eco1-time-check:
+	@$(call eco1_time_check,$(ECO1_STEPS))
+
+# Bad input: a steps file whose ECO took more than half of the top's time.
+eco1-time-check-bad:
+	@mkdir -p $(ECO1_BUILD)/bad
+	@printf 'top-gds pass 2000 s\neco1-gds pass 1001 s\n' > $(ECO1_BUILD)/bad/steps.txt
+	@if $(call eco1_time_check,$(ECO1_BUILD)/bad/steps.txt); then \
+		echo "eco1-time-check-bad: the slow ECO was not caught"; exit 1; fi
+	@echo "eco1-time-check-bad: the slow ECO fails as it must"
+
+# The changed region of the routed top: new cells red, patched endpoints blue,
+# release cells grey.
+$(ECO1_REPORTS)/eco1_region.png: $(ECO1_RESULTS)/6_final.def $(ECO1_BASE_RESULTS)/6_final.def flow/eco1/eco_image.py
+	$$PYTHON_EXE flow/eco1/eco_image.py $(ECO1_RESULTS)/6_final.def $(ECO1_BASE_RESULTS)/6_final.def $@ \
+		--endpoints $(ECO1_REPORTS)/cones.txt --width 900 \
+		$(foreach lef,$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_MACRO_LEFS),--lef $(abspath $(lef)))
+
+.PHONY: eco1-image
+eco1-image: $(ECO1_REPORTS)/eco1_region.png
 
 # Worst paths of the ECO's routed top, extracted, for its run record.
 .PHONY: eco1-paths
