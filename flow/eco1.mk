@@ -80,6 +80,23 @@ $(ECO1_REPORTS)/changes.txt: $(ECO1_BUILD)/stamps/changes.hash
 	done
 	$(PYTHON) flow/eco1/rtl_changes.py $(@D)/base_rtl.json $(@D)/eco1_rtl.json --top beam_engine --out $@
 
+# Bad input: the release's design against itself must give no change, and
+# against a copy with one constant bit inverted in the chain adder, changes
+# in the chain adder alone.
+.PHONY: eco1-changes-bad
+eco1-changes-bad: $(ECO1_REPORTS)/changes.txt
+	@mkdir -p $(ECO1_BUILD)/bad
+	@$(PYTHON) flow/eco1/rtl_changes.py $(ECO1_REPORTS)/base_rtl.json $(ECO1_REPORTS)/base_rtl.json --top beam_engine \
+		--out $(ECO1_BUILD)/bad/same.txt
+	@test ! -s $(ECO1_BUILD)/bad/same.txt || { echo "eco1-changes-bad: the release differs from itself"; exit 1; }
+	@$(PYTHON) flow/eco1/plant_change.py $(ECO1_REPORTS)/base_rtl.json $(ECO1_BUILD)/bad/planted.json --top beam_engine \
+		--scope u_chain_adder.
+	@$(PYTHON) flow/eco1/rtl_changes.py $(ECO1_REPORTS)/base_rtl.json $(ECO1_BUILD)/bad/planted.json --top beam_engine \
+		--out $(ECO1_BUILD)/bad/planted.txt
+	@if [ ! -s $(ECO1_BUILD)/bad/planted.txt ] || grep -qv "^changed [a-z]*:u_chain_adder\." $(ECO1_BUILD)/bad/planted.txt; then \
+		echo "eco1-changes-bad: the planted change was not found, or not alone"; exit 1; fi
+	@echo "eco1-changes-bad: the planted change is found, and nothing else"
+
 # PLAN
 $(ECO1_BUILD)/stamps/plan.hash: $(ECO1_REPORTS)/changes.txt FORCE
 	@$(HASH) $@ $< $(ECO1_BASE_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_yosys.v flow/eco1/cones.py flow/eco1/netlist.py

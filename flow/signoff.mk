@@ -8,7 +8,7 @@ SIGNOFF_STEPS := partition-final partition-abstract partition-pins top-gds eco1-
 	partition-signoff top-signoff eco1-signoff eco1-time-check eco1-time-check-bad power-breakdown power-breakdown-bad top-antenna-strict top-antenna-strict-bad partition-antenna-strict partition-check top-check-floorplan top-clock-report top-clock-report-bad \
 	top-check-clock-buffers top-check-clock-buffers-bad \
 	partition-scan-sim partition-scan-sim-bad top-scan-sim reset-x reset-x-gates reset-x-gates-bad flat-timing \
-	eco1-antenna-strict eco1-scan-sim eco1-reset-x-gates eco1-flat-timing eco1-bench-frozen eco1-cases-check \
+	eco1-changes-bad eco1-antenna-strict eco1-scan-sim eco1-reset-x-gates eco1-flat-timing eco1-bench-frozen eco1-cases-check \
 	handoff handoff-flat-check eco1-handoff-flat-check handoff-bad handoff-sdc-bad
 
 .PHONY: signoff

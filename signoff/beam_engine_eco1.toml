@@ -62,3 +62,11 @@ figure = "cells_removed"
 
 [[goal]]
 figure = "cells_resized"
+
+# HAND-OFF VIEWS
+# The ECO's SDC views, written by make eco1-handoff-views from its layout,
+# equal the release's: the constraints are unchanged and the reference
+# register is the same.
+[[rebuilt]]
+committed = "views/beam_engine_*.sdc"
+built = "build/handoff_eco1/beam_engine_*.sdc"
