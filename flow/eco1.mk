@@ -40,7 +40,7 @@ eco1-bench: eco1-src
 	signoff run signoff/beam_engine_eco1.toml --only lock,design,bench,coverage,mutants --out $(ECO1_BUILD)/signoff_bench
 
 eco1-early: eco1-src
-	@$(MAKE) --no-print-directory TOP_BUILD=$(abspath $(ECO1_CI_BUILD)) TOP_PARTITION_ABSTRACT= ECO1_SYNTH_ONLY=1 \
+	@$(MAKE) --no-print-directory TOP_BUILD=$(abspath $(ECO1_CI_BUILD)) TOP_PARTITION_ABSTRACT= ECO1_INNER=1 \
 		TOP_RTL_FILES="$(abspath $(ECO1_DESIGN_FILES))" $(abspath $(ECO1_CI_BUILD))/results/1_2_yosys.v
 	signoff run signoff/beam_engine_eco1.toml --early $(ECO1_CI_BUILD)/results/1_2_yosys.v --out $(ECO1_BUILD)/signoff_early
 
@@ -55,14 +55,14 @@ ECO1_RESULTS := $(ECO1_BUILD)/results
 
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_SRC)/applied.txt
-	@$(MAKE) --no-print-directory TOP_BUILD=$(abspath $(ECO1_BUILD)) TOP_RTL_FILES="$(ECO1_RTL)" ECO1_SYNTH_ONLY=1 \
+	@$(MAKE) --no-print-directory TOP_BUILD=$(abspath $(ECO1_BUILD)) TOP_RTL_FILES="$(ECO1_RTL)" ECO1_INNER=1 \
 		$(abspath $(ECO1_RESULTS))/1_2_yosys.v
 
 # CHANGED ENDPOINTS
 # Both designs as Yosys reads them, after proc and flatten and before any
 # mapping, where the rest of the design stays cell for cell the same. The
 # endpoints whose cones differ are the registers and cell pins to patch.
-ifeq ($(ECO1_SYNTH_ONLY),)
+ifeq ($(ECO1_INNER),)
 ECO1_BASE_RESULTS := $(TOP_RESULTS)
 ECO1_REPORTS := $(ECO1_BUILD)/reports
 ECO1_LIBS := $(filter %.lib,$(TOP_SLOW_LIBS)) $(TOP_PARTITION_SRAM_LIBS)
@@ -177,18 +177,18 @@ eco1-signoff: $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds eco1-synth
 		--record --out $(ECO1_SIGNOFF)
 
 eco1-scan-sim: $(ECO1_RESULTS)/6_final.odb
-	@$(MAKE) --no-print-directory top-scan-sim SCAN_BUILD=build/scan_eco1 SCAN_TOP_RESULTS=$(ECO1_RESULTS)
+	@$(MAKE) --no-print-directory top-scan-sim ECO1_INNER=1 SCAN_BUILD=build/scan_eco1 SCAN_TOP_RESULTS=$(ECO1_RESULTS)
 
 eco1-reset-x-gates: eco1-scan-sim
-	@$(MAKE) --no-print-directory reset-x-gates SCAN_BUILD=build/scan_eco1 SCAN_TOP_RESULTS=$(ECO1_RESULTS) \
+	@$(MAKE) --no-print-directory reset-x-gates ECO1_INNER=1 SCAN_BUILD=build/scan_eco1 SCAN_TOP_RESULTS=$(ECO1_RESULTS) \
 		RESET_X_TOP_NETLIST=build/scan_eco1/top/beam_engine.v RESET_X_GATES=build/verif/reset_x_gates_eco1
 
 eco1-flat-timing:
 	@test -f $(ECO1_SIGNOFF)/report.json || { echo "eco1-flat-timing: no ECO sign-off run in $(ECO1_SIGNOFF)"; exit 1; }
-	@$(MAKE) --no-print-directory flat-timing FLAT_BUILD=build/flat_eco1 FLAT_TOP_SIGNOFF=$(ECO1_SIGNOFF)
+	@$(MAKE) --no-print-directory flat-timing ECO1_INNER=1 FLAT_BUILD=build/flat_eco1 FLAT_TOP_SIGNOFF=$(ECO1_SIGNOFF)
 
 eco1-antenna-strict: $(ECO1_RESULTS)/6_final.gds
-	@$(MAKE) --no-print-directory top-antenna-strict ANTENNA_BUILD=build/antenna_eco1 \
+	@$(MAKE) --no-print-directory top-antenna-strict ECO1_INNER=1 ANTENNA_BUILD=build/antenna_eco1 \
 		ANTENNA_TOP_GDS=$(ECO1_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS OF RELEASE 1.2

@@ -15,6 +15,22 @@ beam_engine,setup_slack_ns,0.248913
 beam_engine,synth_cells,20647
 beam_engine,timed_endpoints,26557
 beam_engine,wire_length_um,3.19781e+06
+beam_engine_eco1,bench_chain_cycles,5
+beam_engine_eco1,bench_frame_cycles,160
+beam_engine_eco1,bench_latency_cycles,193
+beam_engine_eco1,cell_area_um2,703102
+beam_engine_eco1,core_area_um2,4.87167e+06
+beam_engine_eco1,die_area_um2,4.91034e+06
+beam_engine_eco1,excepted_endpoints,892
+beam_engine_eco1,exceptions,8
+beam_engine_eco1,hold_slack_ns,0.064545
+beam_engine_eco1,max_delays_ns,12
+beam_engine_eco1,period_ns,8.333
+beam_engine_eco1,power_mw,90.9545
+beam_engine_eco1,setup_slack_ns,0.261202
+beam_engine_eco1,synth_cells,20754
+beam_engine_eco1,timed_endpoints,26557
+beam_engine_eco1,wire_length_um,3.20966e+06
 beam_partition,bench_chain_cycles,5
 beam_partition,bench_frame_cycles,160
 beam_partition,bench_latency_cycles,193

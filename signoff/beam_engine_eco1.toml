@@ -64,9 +64,9 @@ figure = "cells_removed"
 figure = "cells_resized"
 
 # HAND-OFF VIEWS
-# The ECO's SDC views, written by make eco1-handoff-views from its layout,
-# equal the release's: the constraints are unchanged and the reference
-# register is the same.
+# The ECO's SDC views, written by make eco1-handoff-views from its layout.
+# They equal the release's in views/, since the constraints are unchanged and
+# the reference register is the same.
 [[rebuilt]]
-committed = "views/beam_engine_*.sdc"
+committed = "views/eco1/beam_engine_*.sdc"
 built = "build/handoff_eco1/beam_engine_*.sdc"
