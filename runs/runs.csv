@@ -40,3 +40,7 @@ release_1.1_candidate_make_signoff_d508b6e,2026-12-25,both,signoff (clean checko
 beam_engine_strict_antenna,2026-12-25,beam_engine,signoff (strict antenna deck PASS),0.249,0.000,0.066,0,0,701995,786769d
 flat_timing_strict_antenna,2026-12-25,both,signoff (flat),0.249,0.000,0.024,,,,786769d
 release_1.1_make_signoff_786769d,2026-12-25,both,signoff (clean checkout; every step passed; --release PASS both levels),0.249,0.000,0.066,0,0,701995,786769d
+eco1_cones_no_sizing,2026-12-25,beam_engine_eco1,final (flow extracted; cones copied without leaf buffers or sizing),0.035,0.000,0.072,0,0,702728,before 1dfba38
+eco1_extracted_sizing,2026-12-25,beam_engine_eco1,final (flow extracted; release paths loaded by the new cones),0.189,0.000,0.072,0,0,702735,before 1dfba38
+eco1_leaf_buffers,2026-12-25,beam_engine_eco1,final (flow extracted; leaf buffers),0.261,0.000,0.072,0,0,703102,1dfba38
+eco1_signoff,2026-12-25,beam_engine_eco1,signoff (SIGNOFF PASS; goals met; flat PASS),0.261,0.000,0.065,0,0,703102,87474f4
