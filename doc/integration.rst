@@ -317,6 +317,32 @@ All four chains of the routed top shifted 10,068 bits each with no wrong bit
 ``2026-12-24_scan_shift``). The partition chains' lengths are from
 ``2026-12-24_beam_partition_outline``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the delay clear (control operation bit 2) by an ECO on the
+routed top of release 1.1 (``2026-12-25_eco1``). For the die:
+
+- The engine's GDS, netlist and parasitics change, in 166 new cells and 11
+  removed ones between the decoder and the coarse delay, and 385 rerouted
+  nets. The 1.2 views and their manifest come from ``make handoff``, in
+  ``build/handoff_eco1``.
+- The outline, the pins and their order, the supply straps, the macro and
+  partition placement, the clock tree and the scan chains are unchanged, as
+  the ECO's frozen check shows. So are the constraint files and the port
+  budgets, and the SDC views are byte for byte release 1.1's.
+- The configuration source gains one operation. A clear sent to all chips
+  applies in the same frame at every engine, as a swap does (section
+  Configuration source).
+- At the typical corner the workload power is 90.95 mW, 0.09 mW above
+  release 1.1. The registers' mean clock insertion at slow is 2.878 ns
+  (2.873 ns) and their skew 0.744 ns (0.735 ns), within the targets of
+  3.0 and 0.75 ns.
+- Flat timing with the unchanged partition passes, and the least port margin
+  is +0.041 ns at ``u_partition2/cfg_data[39]`` (+0.052 ns in release 1.1),
+  since the ECO's buffers add one load to the decoder's registers that also
+  feed the configuration path.
+
 What the engine leaves to the die
 ---------------------------------
 

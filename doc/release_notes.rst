@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of the beam synthesis engine is commit ``87474f4``. It adds
+one control operation, the delay clear: a control header for this chip or for
+all chips with operation bit 2 set sets all 16 coarse delays to 0, with the
+delay packet's timing (specification, section Coarse delay). The change is an
+ECO on the routed top of release 1.1, which ``make`` rebuilds from the locked
+RTL and constraints with its routed DEF equal to release 1.1's. The partition,
+its layout and its views are release 1.1's. ``make signoff`` from a clean
+checkout of ``87474f4`` passed all 42 steps in 140 minutes, the release 1.1
+top's routed DEF came out identical to release 1.1's, and ``signoff run
+--release`` passed for ``beam_partition``, ``beam_engine`` and
+``beam_engine_eco1`` (run ``2026-12-25_release_1.2``). The ECO's own step
+took 512 s against 2,387 s for the top's.
+
+Changes
+~~~~~~~
+
+- The RTL change is ``eco/01_rtl.patch`` (15 lines in the decoder, the coarse
+  delay and the top). ``make eco1-src`` applies it and the bench patch to a
+  copy of the frozen sources, and ``eco/design.json`` names that copy.
+- The reference model, 22 new phases of the ``delays`` run and the
+  regenerated ``config`` case are ``eco/02_bench.patch``. The frozen RTL
+  fails 20 of the new phases and nothing else (``make eco1-bench-frozen``).
+- The ECO stage copies the 112 changed endpoints' cones from the patched
+  netlist into the routed top, behind a buffer at each of their 51 release
+  registers, sweeps 11 dead repeaters, and reroutes 385 nets. No release cell
+  moves or changes size, and the clock tree, pins and outline are unchanged
+  (``2026-12-25_eco1``).
+- ``signoff/beam_engine_eco1.toml`` judges the ECO with the engine's limits,
+  a ``[frozen]`` table from the rebuilt release top and the ECO's goals. The
+  engine's shared settings are in ``signoff/beam_engine_common.toml``.
+- The 1.2 engine views are in ``build/handoff_eco1`` with their manifest. The
+  SDC views equal release 1.1's.
+- The interface document gives the outcome where the clear meets a strobe, a
+  delay packet, a swap, a status clear, another chip, reset and the memory
+  clear, and the design review adds rows E1 to E19.
+
+Figures
+~~~~~~~
+
+=======================================  ==============  ==============
+figure (engine)                          release 1.1     release 1.2
+=======================================  ==============  ==============
+workload power at typical                90.86 mW        90.95 mW
+setup WNS, slow, func                    +0.249 ns       +0.261 ns
+hold WNS, fast, func                     +0.066 ns       +0.065 ns
+setup, hold, shift                       +2.705, +0.066  +2.707, +0.065
+cell area                                701,995 um2     703,102 um2
+placed cells                             36,170          36,325
+register skew at slow                    0.735 ns        0.744 ns
+flat timing, least port margin           +0.052 ns       +0.041 ns
+=======================================  ==============  ==============
+
 Release 1.1
 -----------
 

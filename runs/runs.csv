@@ -44,3 +44,4 @@ eco1_cones_no_sizing,2026-12-25,beam_engine_eco1,final (flow extracted; cones co
 eco1_extracted_sizing,2026-12-25,beam_engine_eco1,final (flow extracted; release paths loaded by the new cones),0.189,0.000,0.072,0,0,702735,before 1dfba38
 eco1_leaf_buffers,2026-12-25,beam_engine_eco1,final (flow extracted; leaf buffers),0.261,0.000,0.072,0,0,703102,1dfba38
 eco1_signoff,2026-12-25,beam_engine_eco1,signoff (SIGNOFF PASS; goals met; flat PASS),0.261,0.000,0.065,0,0,703102,87474f4
+release_1.2_make_signoff_87474f4,2026-12-25,all three,signoff (clean checkout; 42 steps passed; --release PASS at three configurations),0.261,0.000,0.065,0,0,703102,87474f4
