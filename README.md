@@ -27,7 +27,7 @@ and the ECO, and passed every step. `signoff run --release` then passed for
 In the run column, "eco" is the ECO level's whole sign-off run
 (`make eco1-signoff`, 87474f4, record `runs/2026-12-25_eco1.rst`) and
 "partition" the partition's on e3b956e. The clean checkout of 87474f4
-repeated both, with the release 1.1 top's own run. Release 1.1's table is in
+repeated both, with the release 1.1 top's own run. Release 1.1's figures are in
 the release notes. Runs are listed in
 `runs/runs.csv` and sign-off figures in `runs/signoff.csv`.
 
