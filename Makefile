@@ -293,8 +293,6 @@ include flow/handoff.mk
 include flow/clock_report.mk
 include flow/antenna.mk
 include flow/power.mk
-include flow/eco1.mk
--include tests/eco1.mk
 
 # ==============================================================================
 # SCAN

@@ -186,6 +186,7 @@ class Frame:
     slot_starts: list = dataclasses.field(default_factory=list)
     bank: int = 0
     delays: list = None
+    overtaken: list = None
     sums: list = None
     complete: int = None
     late: bool = False
@@ -219,7 +220,7 @@ class Engine:
         self.coarse_writes = collections.defaultdict(list)
         self.outputs = []       # (cycle, kind, word, frame, beam)
         self.config_items = []  # (cycle, order, kind, address, value)
-        self.delay_words = []   # (header cycle, cycle, subarray, delay)
+        self.delay_words = []   # (header cycle, cycle, subarray, delay), subarray None for a clear
         self.accepted_swaps = []
         self.table_writes = []  # (cycle, bank, address, value)
         self.words = {}
@@ -329,6 +330,8 @@ class Engine:
                             order += 1
                         if address & 2:
                             self.clears.append(cycle)
+                        if address & 4:
+                            self.delay_words.append((cycle, cycle, None, 0))
                 if target == TARGET_COEFFICIENT:
                     length = 2 * (count + 1)
                 elif target == TARGET_CONTROL:
@@ -450,15 +453,32 @@ class Engine:
 
     # PARTITIONS
 
+    # A frame starts with every delay word and clear that entered before its
+    # strobe. Words of a packet whose header came before the strobe but which
+    # enter later still reach the open frame, from their own cycle on.
     def frame_delays(self):
-        words = sorted(self.delay_words)
+        words = sorted(self.delay_words, key=lambda word: word[1])
         delays = [0] * SUBARRAYS
         position = 0
         for frame in self.frames:
-            while position < len(words) and words[position][0] < frame.strobe:
-                delays[words[position][2]] = words[position][3]
+            while position < len(words) and words[position][1] < frame.strobe:
+                _, _, subarray, delay = words[position]
+                if subarray is None:
+                    delays = [0] * SUBARRAYS
+                else:
+                    delays[subarray] = delay
                 position += 1
             frame.delays = list(delays)
+            frame.overtaken = [word for word in words[position:] if word[0] < frame.strobe]
+
+    def sample_delay(self, frame, subarray, arrival):
+        delay = frame.delays[subarray]
+        for _, cycle, target, value in frame.overtaken:
+            if cycle > arrival:
+                break
+            if target == subarray:
+                delay = value
+        return delay
 
     def frame_banks(self):
         for frame in self.frames:
@@ -490,7 +510,7 @@ class Engine:
                 continue
             frame = slot.frame
             subarray = slot.subarray
-            delay = frame.delays[subarray]
+            delay = self.sample_delay(frame, subarray, slot.arrival)
             data = self.coarse_read(subarray, (frame.counter - delay) % FRAME_COUNT, slot.start)
             sample = (signed(data >> 12, 12), signed(data, 12))
             row = window[subarray]

@@ -1,6 +1,4 @@
-# Shared by the engine's configurations: the release 1.1 top (beam_engine) and
-# its ECO (beam_engine_eco1), which has the same macros, supply, port budgets,
-# scan and reset.
+# Macros, supply, port budgets, scan and reset of the engine.
 # DRC and LVS of the whole die, partitions included, take several times the
 # tools' default time.
 patience = 4

@@ -21,6 +21,7 @@ RESET = 4
 LABEL = 5
 END = 6
 ADVANCE = 7
+WAIT_WORD = 8
 DELTA_LIMIT = 0xFFF
 EXPECT_WORD = 1
 EXPECT_PHASE = 2
@@ -54,8 +55,9 @@ class Case:
     """Traffic between two resets, in cycles from the first ready cycle."""
 
     def __init__(self, label, chip_id=0, edges=4, junk=False, fall=0.3, rise=0.35,
-                 measure=False, abort=0):
+                 measure=False, abort=0, wait_word=None):
         self.label = label
+        self.wait_word = wait_word  # chain word held in every cycle of the memory clear
         self.chip_id = chip_id
         self.edges = edges
         self.junk = junk
@@ -131,8 +133,9 @@ def delay_words(chip, address, delays):
     return words + [model.payload_word(delay) for delay in delays]
 
 
-def control(chip, swap=False, clear=False):
-    return model.header_word(chip, model.TARGET_CONTROL, (2 if clear else 0) | (1 if swap else 0), 0)
+def control(chip, swap=False, clear=False, zero_delays=False):
+    operations = (4 if zero_delays else 0) | (2 if clear else 0) | (1 if swap else 0)
+    return model.header_word(chip, model.TARGET_CONTROL, operations, 0)
 
 
 def packets(entries):
@@ -858,7 +861,7 @@ def run_config():
     case.expect(end + 20, model.CONFIG_ERROR, 0)
 
     # a control header has no payload whatever its count, and its operation
-    # bits above bit 1 are ignored
+    # bits above bit 2 are ignored (bit 2 clears the delays from release 1.2)
     cycle = window()
     case.put(cycle, model.header_word(4, model.TARGET_CONTROL, 0x1FC, 42))
     end = case.put_words(cycle + 1, delay_words(4, 13, [3]))
@@ -941,7 +944,301 @@ def run_delays():
     case.length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
     case.expect(case.length - 1, model.CONFIG_ERROR, 0)
     case.exact_words(0, case.length - 1)
-    return [case], 20
+    return [case] + delay_clear_cases(), 20
+
+
+# DELAY CLEAR
+
+def clear_table(rng):
+    """Half the beams read the newest window sample (residual 0), so every
+    frame's sums show the delays that its own samples took."""
+    newest = spread(rng)
+    entries = beam_rows(rng, [beam for beam in spread(rng) if beam not in newest])
+    entries.update(beam_rows(rng, newest, residual=0))
+    return entries
+
+
+def nonzero_delays(rng, high=6):
+    return [rng.randint(1, high) for _ in range(16)]
+
+
+def other_delays(rng, delays):
+    return [delay + rng.randint(1, 6) for delay in delays]
+
+
+def clear_phase(label, rng, chip, frames, offsets=None, orders=None):
+    """Coefficients and non-zero delays, then frames with a sample in each
+    strobe's cycle; returns the case, the strobes and the delays."""
+    case = Case(label, chip_id=chip, edges=4)
+    delays = nonzero_delays(rng)
+    cycle = load_and_swap(case, 0, chip, clear_table(rng), delays=delays)
+    strobes = []
+    for index in range(frames):
+        strobe = cycle + 10 + index * FRAME
+        pattern = offsets(index) if offsets else even_offsets()
+        add_frame(case, strobe, pattern, rng, order=(orders or {}).get(index))
+        strobes.append(strobe)
+    return case, strobes, delays
+
+
+def close_clear_phase(case, strobes, rng, length=None, flags=True, skip=()):
+    """Upstream blocks at a chain member, the length and the final checks."""
+    if length is None:
+        length = strobes[-1] + model.HEAD_BLOCK_LAST + 20
+    if case.chip_id:
+        for strobe in strobes:
+            if strobe in skip:
+                continue
+            if strobe + RELEASE + 40 < length:
+                add_block(case, case.free_at(strobe + RELEASE, 33), rng)
+    case.length = length
+    if flags:
+        for bit in (model.CONFIG_ERROR, model.LATE_SUMS, model.FRAME_ERROR, model.QUEUE_OVERFLOW):
+            case.expect(length - 1, bit, 0)
+    case.exact_words(0, length - 1)
+    return case
+
+
+def overtaken_words(case, strobe, words, cut=None):
+    """A delay packet whose header enters 3 cycles before the strobe, with a
+    word every other cycle, optionally cut by a control word after cut words."""
+    if cut is None:
+        return case.put_words(strobe - 3, words, [0] + [1] * (len(words) - 1))
+    end = case.put_words(strobe - 3, words[:cut + 1], [0] + [1] * cut)
+    case.put(end, cut_word(case))
+    return case.put_words(end + 1, words[cut + 1:])
+
+
+def cut_word(case):
+    return control(case.chip_id, zero_delays=True)
+
+
+def clear_at_strobe(rng, offset, chip):
+    # the frame before ends with samples in its last three cycles
+    tail = even_offsets()[:13] + [157, 158, 159]
+    case, strobes, _ = clear_phase(f"delay clear at strobe {offset:+d}", rng, chip, 10,
+                                   offsets=lambda index: tail if index == 5 else even_offsets())
+    header = strobes[6] + offset
+    case.put(header, control(chip, zero_delays=True))
+    case.check(header - 1)
+    case.check(header + 12)
+    return close_clear_phase(case, strobes, rng)
+
+
+def clear_with_packets(rng):
+    cases = []
+
+    # a delay packet, then a clear in the same frame
+    case, strobes, delays = clear_phase("delay clear after delay packet", rng, 0, 9)
+    end = case.put_words(strobes[5] + 20, delay_words(0, 0, other_delays(rng, delays)))
+    case.put(end + 3, control(0, zero_delays=True))
+    case.check(end + 15)
+    cases.append(close_clear_phase(case, strobes, rng))
+
+    # A clear, then a packet for seven subarrays: those take the packet's
+    # delays. Then a clear 4 cycles before a strobe with a one-word packet
+    # between them, and a clear followed by a packet that the next strobe
+    # overtakes.
+    first = [7, 5, 14, 13, 15]
+    order = first + [subarray for subarray in range(16) if subarray not in first]
+    case, strobes, delays = clear_phase("delay clear before delay packet", rng, 5, 10, orders={8: order})
+    case.put(strobes[5] + 20, control(5, zero_delays=True))
+    case.put_words(strobes[5] + 22, delay_words(5, 4, other_delays(rng, delays)[4:11]))
+    case.put(strobes[7] - 4, control(5, zero_delays=True))
+    case.put_words(strobes[7] - 2, delay_words(5, 12, [9]))
+    case.put(strobes[8] - 6, control(5, zero_delays=True))
+    overtaken_words(case, strobes[8], delay_words(5, 0, other_delays(rng, delays)))
+    cases.append(close_clear_phase(case, strobes, rng))
+
+    # A packet whose header enters before a strobe sends a word every other
+    # cycle, so the frame's first samples enter before, with and after the
+    # word of their subarray. The clear later in that frame leaves it as it is.
+    case, strobes, delays = clear_phase("delay clear after overtaken packet", rng, 0, 9, orders={5: order})
+    overtaken_words(case, strobes[5], delay_words(0, 0, other_delays(rng, delays)))
+    case.put(strobes[5] + 40, control(0, zero_delays=True))
+    cases.append(close_clear_phase(case, strobes, rng))
+
+    # The clear cuts a delay packet after six words, and the rest are stray.
+    # Later it cuts a packet that a strobe overtook, whose words after the
+    # strobe stay in the open frame.
+    case, strobes, delays = clear_phase("delay clear inside delay packet", rng, 3, 11, orders={8: order})
+    words = delay_words(3, 0, other_delays(rng, delays))
+    end = case.put_words(strobes[5] + 20, words[:7])
+    case.put(end, control(3, zero_delays=True))
+    case.put_words(end + 1, words[7:])
+    case.expect(end - 1, model.CONFIG_ERROR, 0)
+    case.expect(end + 12, model.CONFIG_ERROR, 1)
+    clear(case, strobes[7] + 20, 3)
+    case.expect(strobes[7] + 32, model.CONFIG_ERROR, 0)
+    case.put_words(strobes[7] + 40, delay_words(3, 2, [5, 9, 1]))
+    end = overtaken_words(case, strobes[8], delay_words(3, 0, other_delays(rng, delays)), cut=10)
+    case.expect(end + 12, model.CONFIG_ERROR, 1)
+    clear(case, strobes[9] + 40, 3)
+    cases.append(close_clear_phase(case, strobes, rng))
+    return cases
+
+
+def clear_with_control(rng):
+    cases = []
+
+    # bits 0, 1 and 2 in one header, with config_error set before it by a delay of 63
+    case = Case("delay clear with swap and status clear", chip_id=0, edges=4)
+    cycle = load_and_swap(case, 0, 0, clear_table(rng), delays=nonzero_delays(rng))
+    last = load(case, cycle, 0, clear_table(rng))
+    strobes = add_frames(case, last + 20, 10, rng)
+    index = next(i for i, strobe in enumerate(strobes) if strobe > last + SWAP_SPACING)
+    case.put_words(strobes[index] + 20, delay_words(0, 3, [63]))
+    header = strobes[index] + 40
+    case.expect(header - 1, model.CONFIG_ERROR, 1)
+    case.put(header, control(0, swap=True, clear=True, zero_delays=True))
+    case.expect(header + 10, model.CONFIG_ERROR, 0)
+    case.check(header + 10)
+
+    # the same header cuts a delay packet, and the cut's config_error stays set
+    cut = strobes[index + 2] + 20
+    case.put_words(cut, delay_words(0, 0, nonzero_delays(rng))[:5])
+    case.put(cut + 5, control(0, swap=True, clear=True, zero_delays=True))
+    case.expect(cut + 17, model.CONFIG_ERROR, 1)
+    clear(case, strobes[index + 3] + 20, 0)
+    cases.append(close_clear_phase(case, strobes, rng))
+
+    # chip 7: applied here and passed east
+    case, strobes, _ = clear_phase("delay clear for all chips", rng, 3, 9)
+    case.put(strobes[5] + 50, control(ALL_CHIPS, zero_delays=True))
+    case.check(strobes[5] + 62)
+    cases.append(close_clear_phase(case, strobes, rng))
+
+    # other chips: passed east, and neither the delays, the bank nor the flags change
+    case, strobes, _ = clear_phase("delay clear for another chip", rng, 0, 10)
+    case.put_words(strobes[3] + 30, delay_words(0, 9, [63]))
+    case.put(strobes[4] + 50, control(5, zero_delays=True))
+    case.put(strobes[6] + 50, control(1, swap=True, clear=True, zero_delays=True))
+    case.expect(strobes[6] + 60, model.CONFIG_ERROR, 1)
+    clear(case, strobes[7] + 30, 0)
+    cases.append(close_clear_phase(case, strobes, rng))
+
+    # Bits 3 to 8 alone do nothing, and with bit 2 the delays clear. Bit 2 of
+    # the address field of a delay, target 3 or coefficient header is no clear.
+    case, strobes, delays = clear_phase("delay clear op bits above 2", rng, 2, 10)
+    case.put_words(strobes[1] + 50, delay_words(2, 4, other_delays(rng, delays)[4:6]))
+    case.put_words(strobes[2] + 50, [model.header_word(2, model.TARGET_RESERVED, 0x1FF, 1), 0x11, 0x22])
+    case.put_words(strobes[2] + 60, coefficient_words(2, 0x1F4, [random_entry(rng)]))
+    case.expect(strobes[2] + 70, model.CONFIG_ERROR, 1)
+    clear(case, strobes[2] + 100, 2)
+    case.put(strobes[3] + 50, model.header_word(2, model.TARGET_CONTROL, 0x1F8, 13))
+    case.put(strobes[4] + 50, model.header_word(ALL_CHIPS, model.TARGET_CONTROL, 0x1F8, 0))
+    case.put(strobes[6] + 50, model.header_word(2, model.TARGET_CONTROL, 0x1FC, 0))
+    case.check(strobes[6] + 62)
+    cases.append(close_clear_phase(case, strobes, rng))
+    return cases
+
+
+def clear_with_reset(rng):
+    cases = []
+
+    # Clear headers for all chips, with swap and status clear, in every cycle
+    # of both memory clears (a reset falls inside the first). None may pass
+    # east or swap the bank. The phase ends in mid-traffic with non-zero delays.
+    word = model.header_word(ALL_CHIPS, model.TARGET_CONTROL, 7, 0)
+    case = Case("delay clear during memory clear", chip_id=1, edges=4, abort=200, wait_word=word)
+    last = case.put_words(0, delay_words(1, 0, nonzero_delays(rng))) + 1
+    last = load(case, last, 1, clear_table(rng))
+    case.put(last + SWAP_SPACING, control(1, swap=True))
+    strobes = add_frames(case, last + SWAP_SPACING + 10, 8, rng)
+    cases.append(close_clear_phase(case, strobes, rng, length=strobes[-1] + 100))
+
+    # The frames before the first delay packet show that the reset zeroed the
+    # delays. The header in the first ready cycle is for another chip, because
+    # a clear applied there would hide the reset's zeros. A clear for this chip
+    # enters in the last cycle before the next reset falls.
+    case = Case("delay clear and reset", chip_id=2, edges=4)
+    case.put(0, control(5, swap=True, clear=True, zero_delays=True))
+    last = load(case, 1, 2, clear_table(rng))
+    case.put(last + SWAP_SPACING, control(2, swap=True))
+    strobes = add_frames(case, last + 20, 12, rng)
+    case.put_words(strobes[6] + 20, delay_words(2, 0, nonzero_delays(rng)))
+    case.put(strobes[8] + 60, control(2, zero_delays=True))
+    case.put_words(strobes[9] + 20, delay_words(2, 0, nonzero_delays(rng)))
+    length = strobes[-1] + 100
+    case.put(length - 1, control(2, zero_delays=True))
+    cases.append(close_clear_phase(case, strobes, rng, length=length))
+    return cases
+
+
+def clear_in_traffic(rng):
+    case = Case("delay clear in mid traffic", chip_id=4, edges=4)
+    cycle = load_and_swap(case, 0, 4, clear_table(rng), delays=nonzero_delays(rng, 12))
+    strobes = add_frames(case, cycle + 10, 16, rng, pattern="random")
+
+    # a clear that cuts a coefficient packet in its second entry, then new delays
+    words = coefficient_words(4, 0x1F0, [random_entry(rng), random_entry(rng)])
+    end = case.put_words(case.free_at(strobes[4] + 30, 6), words[:4])
+    case.put(end, control(4, zero_delays=True))
+    case.put(end + 1, words[4])
+    case.expect(end + 12, model.CONFIG_ERROR, 1)
+    clear(case, strobes[5] + 30, 4)
+    case.put_words(strobes[6] + 30, delay_words(4, 0, nonzero_delays(rng, 12)))
+
+    case.put(strobes[8] + 77, control(4, zero_delays=True))
+    case.check(strobes[8] + 89)
+    case.put_words(strobes[11] + 90, delay_words(4, 10, nonzero_delays(rng, 12)[:6]))
+
+    # a clear that cuts frame 13's upstream block after 10 sums
+    start = strobes[13] + RELEASE
+    case.put_words(start, block_words([random_sum(rng) for _ in range(10)]))
+    case.put(start + 11, control(4, zero_delays=True))
+    case.expect(start + 24, model.STRAY_BLOCK, 1)
+    return close_clear_phase(case, strobes, rng, skip=(strobes[13],))
+
+
+def clear_not_passed(rng):
+    cases = []
+
+    # An engine strapped to 7 takes a chip 7 clear as its own and passes
+    # nothing east. A clear for chip 3 still passes.
+    case, strobes, _ = clear_phase("delay clear at an engine strapped to 7", rng, ALL_CHIPS, 9)
+    case.put(strobes[3] + 50, control(3, zero_delays=True))
+    header = strobes[5] + 50
+    case.put(header, control(ALL_CHIPS, zero_delays=True))
+    case.check(header - 1)
+    case.check(header + 12)
+    cases.append(close_clear_phase(case, strobes, rng))
+
+    # At the head, chip 7 clears due to leave with the marker and with the last
+    # sum are dropped, and one due a cycle after the last sum passes. All three
+    # apply from the next strobe. Own delay packets reload the delays between them.
+    case, strobes, delays = clear_phase("delay clear for all chips dropped at the head", rng, 0, 11)
+    first = strobes[2] + RELEASE
+    case.put(first, control(ALL_CHIPS, zero_delays=True))
+    case.expect(first - 1, model.DROPPED_WORD, 0)
+    case.expect(first + 14, model.DROPPED_WORD, 1)
+    case.put_words(strobes[4] + 20, delay_words(0, 0, other_delays(rng, delays)))
+    clear(case, strobes[4] + 60, 0)
+    case.expect(strobes[4] + 72, model.DROPPED_WORD, 0)
+
+    last = strobes[5] + RELEASE + 32
+    case.put(last, control(ALL_CHIPS, zero_delays=True))
+    case.expect(last + 14, model.DROPPED_WORD, 1)
+    case.put_words(strobes[7] + 20, delay_words(0, 0, other_delays(rng, delays)))
+    clear(case, strobes[7] + 60, 0)
+
+    after = strobes[8] + RELEASE + 33
+    case.put(after, control(ALL_CHIPS, zero_delays=True))
+    case.expect(after + 14, model.DROPPED_WORD, 0)
+    cases.append(close_clear_phase(case, strobes, rng))
+    case.expect(case.length - 1, model.DROPPED_WORD, 0)
+    return cases
+
+
+def delay_clear_cases():
+    rng = random.Random(919)
+    cases = [clear_at_strobe(rng, offset, 0 if offset % 2 == 0 else 4) for offset in range(-4, 5)]
+    cases += clear_with_packets(rng)
+    cases += clear_with_control(rng)
+    cases += clear_with_reset(rng)
+    cases.append(clear_in_traffic(rng))
+    cases += clear_not_passed(rng)
+    return cases
 
 
 def run_swap():
@@ -982,8 +1279,8 @@ def run_swap():
     case.put(strobes[index] + 51, control(0, swap=True))
     case.expect(strobes[index] + 70, model.QUEUE_OVERFLOW, 1)
 
-    # a swap with every reserved operation bit set and a count, then one with
-    # reserved bits alone, which does nothing
+    # a swap with every operation bit above 1 set and a count, then one with
+    # those bits alone, which does nothing here since every delay is 0
     index += 4
     clear(case, strobes[index] + 10, 0)
     case.put(strobes[index] + 30, model.header_word(0, model.TARGET_CONTROL, 0x1FD, 21))
@@ -1200,7 +1497,7 @@ class RecordFile:
 
 
 def label_payloads(text):
-    raw = text.encode("ascii")[:36]
+    raw = text.encode("ascii")[:48]
     raw += b"\0" * (-len(raw) % 6)
     return [int.from_bytes(raw[i:i + 6], "big") for i in range(0, len(raw), 6)]
 
@@ -1227,6 +1524,8 @@ def write_run(name, cases, preroll):
         prediction, checks = predict(case)
         for payload in label_payloads(case.label):
             stimulus.add(LABEL, stimulus.cycle, payload)
+        if case.wait_word is not None:
+            stimulus.add(WAIT_WORD, stimulus.cycle, case.wait_word)
         stimulus.add(RESET, previous_end, reset_payload(case), restart=True)
         events = []
         for cycle, (strobe, valid, subarray, data) in case.samples.items():
