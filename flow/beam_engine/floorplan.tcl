@@ -30,7 +30,5 @@ puts "removing [llength $abc_buffers] synthesis buffers"
 if {[llength $abc_buffers]} {
   remove_buffers {*}$abc_buffers
 }
-repair_tie_fanout -separation 10 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI
 
 save_stage 2_1_floorplan.odb

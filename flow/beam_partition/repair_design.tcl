@@ -1,9 +1,10 @@
 source $::env(PARTITION_FLOW)/load.tcl
+source $::env(PROJECT_SCRIPTS)/ties.tcl
+source $::env(PROJECT_SCRIPTS)/spares.tcl
 
-# TIES
-# One tie cell for each load, placed beside it.
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+# TIES AND SPARES
+cluster_ties $block $tie_max_loads $tie_radius {}
+insert_spares $block $spare_pitch $spare_radius
 
 # PORT BUFFERS
 # Every port but the clock gets a buffer of its own beside its pin, so that the

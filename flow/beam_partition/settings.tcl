@@ -21,6 +21,12 @@ set tie_high_cell sg13g2_tiehi
 set scan_out_gate_cell sg13g2_and2_1
 set scan_out_enable test_mode
 
+# TIES AND SPARES
+set tie_max_loads 32             ;# loads on one tie cell
+set tie_radius 40.0              ;# um from a tie to its loads, before legalisation
+set spare_pitch 120.0            ;# um between spare groups on the lattice
+set spare_radius 140.0           ;# um from any cell to a spare group
+
 # CLOCK TREE
 # Left to choose, the tree builder took sg13g2_buf_16 for the root, every level
 # and every leaf, about four sinks a buffer and 39% of the partition's power.
