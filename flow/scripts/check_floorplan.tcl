@@ -249,10 +249,13 @@ result [expr {$max_signal_layer eq "Metal5" && ![llength $high]}] routing_layers
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set plain {}
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_dfrbp* $master]} {
     lappend plain [$inst getName]
+  } elseif {$master in $scan_masters && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
   } elseif {$master in $scan_masters} {
     dict set scan_flops [$inst getName] 0
   }
@@ -374,6 +377,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
 result [expr {$chain_count == $scan_chains && $unchained == 0}] chains \
   "$chain_count of $scan_chains chains traced, $unchained scan flops in no chain"
+
+# Spare flops keep their scan input and enable on their group's tie.
+set chained_spares {}
+foreach inst $spare_flops {
+  foreach pin {SCD SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match spare_*_tie_net [$net getName]]} {
+      lappend chained_spares [$inst getName]
+    }
+  }
+}
+result [expr {![llength $chained_spares]}] spare_flops_off_chains \
+  "[llength $spare_flops] spare flops, [llength $chained_spares] with a scan pin off their tie [lrange $chained_spares 0 2]"
 if {[llength $lengths]} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   result [expr {$spread <= 1}] chain_balance "lengths $lengths"

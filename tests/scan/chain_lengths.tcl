@@ -207,6 +207,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # UNCHAINED FLOPS
 set unchained {}
 foreach inst [$block getInsts] {
+  # Spare flops stand off the chains, their scan pins on their group's tie.
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[scan_flop [[$inst getMaster] getName]] && ![dict exists $claimed [$inst getName]]} {
     lappend unchained [$inst getName]
   }
