@@ -108,7 +108,7 @@ $(eval $(call partition_stage,scan_replace,2_3_pin_place.odb,2_4_scan_replace.od
 $(eval $(call partition_stage,power_grid,2_4_scan_replace.odb,2_5_power_grid.odb))
 $(eval $(call partition_stage,global_place,2_5_power_grid.odb,3_1_global_place.odb))
 $(eval $(call partition_stage,scan_stitch,3_1_global_place.odb,3_2_scan_stitch.odb,flow/scripts/scan.tcl))
-$(eval $(call partition_stage,repair_design,3_2_scan_stitch.odb,3_3_repair_design.odb,flow/scripts/ties.tcl flow/scripts/spares.tcl))
+$(eval $(call partition_stage,repair_design,3_2_scan_stitch.odb,3_3_repair_design.odb,flow/scripts/rows.tcl flow/scripts/ties.tcl flow/scripts/spares.tcl))
 $(eval $(call partition_stage,detail_place,3_3_repair_design.odb,3_4_placed.odb))
 
 .PHONY: partition-place

@@ -69,7 +69,7 @@ $(eval $(call top_stage,scan_replace,2_3_pin_place.odb,2_4_scan_replace.odb))
 $(eval $(call top_stage,pdn,2_4_scan_replace.odb,2_5_pdn.odb))
 $(eval $(call top_stage,global_place,2_5_pdn.odb,3_1_global_place.odb))
 $(eval $(call top_stage,scan_stitch,3_1_global_place.odb,3_2_scan_stitch.odb))
-$(eval $(call top_stage,resize,3_2_scan_stitch.odb,3_3_resize.odb,$(TOP_ROOT)/flow/scripts/ties.tcl $(TOP_ROOT)/flow/scripts/spares.tcl))
+$(eval $(call top_stage,resize,3_2_scan_stitch.odb,3_3_resize.odb,$(TOP_ROOT)/flow/scripts/rows.tcl $(TOP_ROOT)/flow/scripts/ties.tcl $(TOP_ROOT)/flow/scripts/spares.tcl))
 $(eval $(call top_stage,detail_place,3_3_resize.odb,3_4_detail_place.odb))
 
 .PHONY: top-synth top-floorplan top-macro-place top-pin-place top-scan-replace top-pdn \

@@ -9,11 +9,12 @@ detailed_placement
 # TIES AND SPARES
 # The lockup latches' ties stay their own, since the latches move beside the
 # partitions' scan inputs with them in the clock tree stage.
+source [file join [file dirname [info script]] .. scripts rows.tcl]
 source [file join [file dirname [info script]] .. scripts ties.tcl]
 source [file join [file dirname [info script]] .. scripts spares.tcl]
 set block [ord::get_db_block]
-cluster_ties $block 32 40.0 {scan_lockup_tie_*}
 insert_spares $block 140.0 140.0
+cluster_ties $block 32 50.0 55.0 59.5 {scan_lockup_tie_* spare_*}
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4

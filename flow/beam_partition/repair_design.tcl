@@ -1,10 +1,14 @@
 source $::env(PARTITION_FLOW)/load.tcl
+source $::env(PROJECT_SCRIPTS)/rows.tcl
 source $::env(PROJECT_SCRIPTS)/ties.tcl
 source $::env(PROJECT_SCRIPTS)/spares.tcl
 
 # TIES AND SPARES
-cluster_ties $block $tie_max_loads $tie_radius {}
+# Spares and ties are placed on legal sites of the legalised placement, the
+# spares first, so that later legalisation leaves them where they stand.
+detailed_placement
 insert_spares $block $spare_pitch $spare_radius
+cluster_ties $block $tie_max_loads $tie_radius $tie_limit $tie_macro_limit {spare_*}
 
 # PORT BUFFERS
 # Every port but the clock gets a buffer of its own beside its pin, so that the

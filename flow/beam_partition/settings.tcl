@@ -23,7 +23,9 @@ set scan_out_enable test_mode
 
 # TIES AND SPARES
 set tie_max_loads 32             ;# loads on one tie cell
-set tie_radius 40.0              ;# um from a tie to its loads, before legalisation
+set tie_radius 50.0              ;# um from a cluster's centre to its loads
+set tie_limit 55.0               ;# um from a placed tie to its loads
+set tie_macro_limit 59.5         ;# um from a placed tie to the macro pins it holds
 set spare_pitch 120.0            ;# um between spare groups on the lattice
 set spare_radius 140.0           ;# um from any cell to a spare group
 

@@ -22,10 +22,11 @@ set ::spare_mix {
   sg13g2_sdfrbpq_1 1
 }
 
+# Creates group index with its cells side by side in rows of about 30 um,
+# fixed at the nearest legal spot to the point that no macro, blockage or
+# fixed cell holds. The cells there are moved aside by the next legalisation.
 proc spare_group {block index x y} {
   set db [ord::get_db]
-  set row_height [ord::microns_to_dbu 3.78]
-  set site [ord::microns_to_dbu 0.48]
   set row_width [ord::microns_to_dbu 30.0]
   set prefix spare_$index
   set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tie]
@@ -45,9 +46,8 @@ proc spare_group {block index x y} {
     }
   }
 
-  # Side by side from the point, in rows of about 30 um.
-  set x0 [expr {($x / $site) * $site}]
-  set y0 [expr {($y / $row_height) * $row_height}]
+  # ROWS
+  set layout {}
   set cursor 0
   set row 0
   foreach cell $cells {
@@ -56,15 +56,25 @@ proc spare_group {block index x y} {
       set cursor 0
       incr row
     }
-    $cell setLocation [expr {$x0 + $cursor}] [expr {$y0 + $row * $row_height}]
-    $cell setPlacementStatus PLACED
+    lappend layout [list $cell $cursor $row]
+    set cursor [expr {$cursor + $width}]
+  }
+  set spot [rows_place $x $y $row_width [expr {$row + 1}] 40]
+  if {$spot eq {}} {
+    error "spares: no room for group $index near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+  }
+  lassign $spot x0 y0 orients
+  foreach entry $layout {
+    lassign $entry cell offset row
+    $cell setOrient [lindex $orients $row]
+    $cell setLocation [expr {$x0 + $offset}] [expr {$y0 + $row * $::row_height}]
+    $cell setPlacementStatus FIRM
     if {![string match *sdfrbpq* [[$cell getMaster] getName]]} {
       lappend ::spare_held $cell
     }
-    set cursor [expr {$cursor + $width}]
   }
   lappend ::spare_held $net
-  return [list $x0 $y0]
+  return [list [expr {$x0 + $row_width / 2}] [expr {$y0 + ($row + 1) * $::row_height / 2}]]
 }
 
 # A point is free when it lies in a row, with room for a group to its east,
@@ -92,6 +102,7 @@ proc spare_free_point {rows macros x y} {
 }
 
 proc insert_spares {block pitch radius} {
+  rows_load $block fixed
   set step [ord::microns_to_dbu $pitch]
   set limit [ord::microns_to_dbu $radius]
   set core [$block getCoreArea]

@@ -1,0 +1,147 @@
+# ROW OCCUPANCY
+# Free stretches of every row, from the placed cells (or only the fixed ones
+# and the macros), and the placement blockages, so that cells placed by script
+# land on legal sites.
+proc rows_load {block which} {
+  array unset ::row_free
+  array unset ::row_orient
+  set rows [$block getRows]
+  set first [lindex $rows 0]
+  set ::row_height [[$first getSite] getHeight]
+  set ::row_site [[$first getSite] getWidth]
+  set ::row_base [[$first getBBox] yMin]
+  set segments [dict create]
+  foreach row $rows {
+    set box [$row getBBox]
+    set ::row_base [expr {min($::row_base, [$box yMin])}]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    set ::row_orient([$box yMin]) [$row getOrient]
+  }
+
+  set taken [dict create]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set fixed [expr {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    if {[$inst isPlaced] && ($which eq "all" || $fixed)} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    set y [expr {$::row_base + (($y_min - $::row_base) / $::row_height) * $::row_height}]
+    for {} {$y < $y_max} {incr y $::row_height} {
+      dict lappend taken $y [list $x_min $x_max]
+    }
+  }
+
+  dict for {y spans} $segments {
+    set busy [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+    set free {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span start end
+      set cursor $start
+      foreach interval $busy {
+        lassign $interval a b
+        if {$b <= $cursor || $a >= $end} {
+          continue
+        }
+        if {$a > $cursor} {
+          lappend free [list $cursor $a $start]
+        }
+        set cursor [expr {max($cursor, $b)}]
+      }
+      if {$cursor < $end} {
+        lappend free [list $cursor $end $start]
+      }
+    }
+    set ::row_free($y) $free
+  }
+}
+
+# Nearest free stretch of the given width to a point, in count rows stacked
+# from a row within reach rows of it. Returns x, y and the rows' orientations,
+# and takes the stretches unless take is 0.
+proc rows_place {x y width count reach {take 1}} {
+  set centre_row [expr {$::row_base + (($y - $::row_base) / $::row_height) * $::row_height}]
+  set best {}
+  for {set k [expr {-$reach}]} {$k <= $reach} {incr k} {
+    set row_y [expr {$centre_row + $k * $::row_height}]
+    if {![info exists ::row_free($row_y)]} {
+      continue
+    }
+    foreach gap $::row_free($row_y) {
+      lassign $gap a b origin
+      if {$b - $a < $width} {
+        continue
+      }
+      set left [expr {min(max($x - $width / 2, $a), $b - $width)}]
+      set left [expr {$origin + (($left - $origin) / $::row_site) * $::row_site}]
+      if {$left < $a} {
+        incr left $::row_site
+      }
+      if {$left + $width > $b} {
+        continue
+      }
+      set stacked 1
+      for {set j 1} {$j < $count} {incr j} {
+        set above [expr {$row_y + $j * $::row_height}]
+        set fits 0
+        if {[info exists ::row_free($above)]} {
+          foreach other $::row_free($above) {
+            if {[lindex $other 0] <= $left && [lindex $other 1] >= $left + $width} {
+              set fits 1
+              break
+            }
+          }
+        }
+        if {!$fits} {
+          set stacked 0
+          break
+        }
+      }
+      if {!$stacked} {
+        continue
+      }
+      set cost [expr {abs($left + $width / 2 - $x) + abs($row_y + $count * $::row_height / 2 - $y)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $left $row_y]
+      }
+    }
+  }
+  if {$best eq {}} {
+    return {}
+  }
+  lassign $best cost left row_y
+  set orients {}
+  for {set j 0} {$j < $count} {incr j} {
+    set above [expr {$row_y + $j * $::row_height}]
+    if {$take} {
+      rows_take $above $left [expr {$left + $width}]
+    }
+    lappend orients $::row_orient($above)
+  }
+  return [list $left $row_y $orients]
+}
+
+proc rows_take {y start end} {
+  set free {}
+  foreach gap $::row_free($y) {
+    lassign $gap a b origin
+    if {$b <= $start || $a >= $end} {
+      lappend free $gap
+      continue
+    }
+    if {$a < $start} {
+      lappend free [list $a $start $origin]
+    }
+    if {$b > $end} {
+      lappend free [list $end $b $origin]
+    }
+  }
+  set ::row_free($y) $free
+}
