@@ -104,6 +104,175 @@ constraint set for all four instances: 4.0 ns for inputs (at least 0.2 ns) and
 sample inputs keep 4.8 ns and its chain inputs 3.9 ns for the path to their
 input registers, and the chain output register keeps 4.3 ns.
 
+Ties and spares
+---------------
+
+Both levels drive their constant inputs from shared tie cells and carry groups
+of unused gates for metal-only changes. The partition adds both in its repair
+stage after global placement, and the top in its resize stage after
+legalisation. Both come after scan stitching, which keeps the spares off the
+scan chains.
+
+=================================  ==================  ======================
+rule                               partition           top
+=================================  ==================  ======================
+loads on one tie (N)               at most 32          at most 32
+tie to load, at insertion          at most 40 um       at most 40 um
+tie to load, final layout (D)      at most 50 um       at most 50 um
+ties left one per load             none                the 4 lockup latches
+tie area, spare ties included      at most 1,362 um2   at most 4,188 um2
+spare lattice pitch                120 um              140 um
+cell to spare group, at insertion  at most 140 um      at most 140 um
+cell to spare group, final layout  at most 150 um      at most 150 um
+spare share of standard-cell area  1.5% to 3%          1.5% to 3%
+=================================  ==================  ======================
+
+Distances are Manhattan, from a tie to each load pin and from a cell's centre
+to the tie of the nearest spare group. The tie areas are a tenth of release
+1.1's, which had one tie per load.
+
+Shared ties
+~~~~~~~~~~~
+
+The loads of the synthesised ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells are
+collected by kind and cut into clusters of at most N loads and 80 um across in
+the frame u = x + y, v = x - y, where a Manhattan diamond is a square. The new
+tie (``tie_high_K`` or ``tie_low_K``, dont_touch with its net) is placed at the
+centre of the cluster's diamond, where its largest distance to a load is
+least, and legalised to the nearest free site. The top's lockup latches keep
+their own ties, because they move beside the partitions' scan inputs in the
+clock tree stage.
+
+The slow Liberty gives the tie cells no timing tables, only the library
+defaults of 0.3 pF and a fanout of 8. A tie net never switches, so the fanout
+limit, which guards slew, does not bind it, and OpenSTA checks neither limit on
+a constant tie output (a synthesised tie with 1,876 loads reported no
+violation). What binds is the capacitance, with the tie's weak hold against
+coupling. We keep a quarter of the 300 fF for coupling and the extraction's
+spread. The wire is 0.194 fF/um at slow (the platform's 0.173 fF/um times
+1.12), and the largest spanning tree of a full cluster on the release 1.2
+partition is 333 um, or 64.5 fF. The remaining 160 fF admits 33 loads of
+4.83 fF (``RESET_B`` of ``sg13g2_sdfrbpq_1``, the largest tie load), and N is
+set to 32.
+
+One tie per load cost 7.26 um2 and a site beside each load. Release 1.2 had
+1,876 tiehi and 369 tielo in the partition and 5,770 and 396 at the top. A
+shared tie costs wire instead, about 9.3 um a load.
+
+D follows from the density of the tie loads, which are registers without reset
+and SRAM test inputs. Because they lie in banks, a diamond about a load holds
+more than the mean density suggests. A diamond of radius r covers 2r\ :sup:`2`,
+3,200 um2 at 40 um and 5,000 um2 at 50 um. On the release 1.2 layouts:
+
+==============  ==========  =====  =============  ========  ========  ====  ===========
+region          rows (um2)  loads  per 1,000 um2  in 40 um  in 50 um  ties  loads a tie
+==============  ==========  =====  =============  ========  ========  ====  ===========
+partition core  453,036     2,245  4.96           22, 31    32, 44    156   14.4
+west strip      810,679     2,849  3.51           19, 24    28, 35    196   14.5
+spine           268,368     0      0              -         -         0     -
+east strip      587,194     3,313  5.64           22, 26    37, 41    162   20.5
+==============  ==========  =====  =============  ========  ========  ====  ===========
+
+The diamond columns count the loads about the median load and about the load
+at the 90th percentile. In the partition and the east strip a diamond of 40 to
+50 um holds about N loads, so N and D bind together there, while the sparser
+west strip gives its ties fewer loads. The insertion radius is D less 10 um for
+legalisation and later moves. At 30 um the partition would need 217 ties and
+exceed its area limit. With the spare groups' ties, the partition needs
+156 + 28 = 184 ties (1,335 um2) and the top 358 + 4 + 86 = 448 (3,251 um2).
+
+Spare groups
+~~~~~~~~~~~~
+
+A metal-only change joins a spare's input to a net and its output to a load,
+with two wires each as long as the distance d to the group. We take the weakest
+outputs of the group, each driven by a cell of the same kind with a 0.1 ns input
+slew and loading a 4.83 fF pin, on wire of 2.07 ohm/um and 0.194 fF/um. The
+slow Liberty tables and the Elmore delay of the wires give the delay added over
+a spare at the net (ns):
+
+======  =========  =======  ======  =====  ===========
+d (um)  wire (fF)  nand2_1  nor2_1  inv_1  nor2_1 slew
+======  =========  =======  ======  =====  ===========
+100     19.4       0.38     0.46    0.26   0.36
+150     29.1       0.56     0.69    0.38   0.49
+200     38.8       0.74     0.92    0.51   0.61
+300     58.2       1.12     1.39    0.77   0.87
+======  =========  =======  ======  =====  ===========
+
+The wires' RC adds at most 41 ps, and the rest is the extra load on the two
+weak cells. At slow, release 1.2 leaves at least 0.88 ns of setup slack at each
+of the partition's 1,773 register inputs, and the partition's worst margin of
+about 0.2 ns lies on port and scan paths. At the top, all but 18 of the 6,061
+register inputs keep 0.7 ns, the exceptions being mostly the configuration
+decoder's packet registers and the status flags. We let the weakest spare spend
+the partition's least register slack less a 0.2 ns margin, 0.68 ns, which
+``nor2_1`` reaches at 148 um, and this sets the final coverage limit. At 200 um
+it would cost more than that least slack, and at 300 um its slew nears 0.9 ns.
+A fix at one of the top's tight registers takes a nearer group or drives the
+long wire from the group's ``buf_4``, which brings ``nor2_1`` at 150 um to
+0.55 ns with an 82 ps slew.
+
+On a checkerboard lattice of pitch p (points (i p, j p) with i + j even) the
+diamonds of radius p about the points tile the plane, and the pitch can be at
+most the insertion limit. A group goes to each point whose diamond holds
+standard cells, at the point if that is a free row location and otherwise at
+the diamond's cell nearest to it. Groups are then added at the farthest cell
+until every cell is covered. The area decides the rest, as groups and their
+share of the standard-cell area less ties, fill and diodes (267,044 um2 in the
+partition, 647,061 um2 at the top):
+
+==========  ==========  ==========
+pitch (um)  partition   top
+==========  ==========  ==========
+100         37, 2.64%   129, 3.80%
+120         28, 2.00%   96, 2.83%
+140         20, 1.43%   86, 2.53%
+160         40, 2.85%   106, 3.12%
+==========  ==========  ==========
+
+The top takes 140 um, the widest pitch that the coverage allows, with 78 groups
+on the lattice and 8 added. The partition would fall under 1.5% there and
+takes 120 um. Past 140 um the added groups outnumber those saved.
+
+A group serves one register slice of the kind that ECO 1 changed. Its cone had
+96 cells over 16 slices, about 6 gates a slice: 41 two-input NAND and NOR
+gates, 28 inverters, 22 wider or AND-OR gates, 3 XNOR gates and 2 others.
+
+=======  ======  =======  =======  =====  ======  ======  =====  =====  =========  =====
+nand2_1  nor2_1  a21oi_1  o21ai_1  inv_1  xor2_1  mux2_1  buf_1  buf_4  sdfrbpq_1  tielo
+=======  ======  =======  =======  =====  ======  ======  =====  =====  =========  =====
+3        2       1        1        2      1       1       1      1      1          1
+=======  ======  =======  =======  =====  ======  ======  =====  =====  =========  =====
+
+The two-input gates and inverters rebuild most of a slice, a NAND or NOR with
+joined inputs inverts as well, and the AOI and OAI gates make the wider gates
+in two levels. A register fix takes the scan flop with reset, the mux for a
+hold or enable, the XOR for a compare and the buffers to drive. A group
+(``spare_K``) is 15 cells and 190.5 um2, with all 30 inputs on its tie
+(``spare_K_tie``) and its outputs open. The gates and the tie are dont_touch.
+
+The flop's ``CLK``, ``D``, ``RESET_B``, ``SCD`` and ``SCE`` are tied low with
+the rest. It is held in reset and is no sink of the clock tree, which would
+otherwise load and unbalance the tree and draw clock power for nothing. In a
+scan chain it would change the chain lengths and the patterns. It is not
+dont_touch, because a dont_touch flop stops the tree builder (ODB-0370).
+
+To clock the flop, a metal-only change cuts ``CLK`` from the group tie and
+joins it to the nearest leaf net of the tree. A leaf buffer drives at most 8
+sinks, so the leaf must have room, or else a spare buffer fed from a tree
+buffer becomes a leaf of its own. ``RESET_B`` goes to the reset network or to
+a tie-high net with fewer than N loads, and hold is then rechecked at both
+corners.
+
+The figures come from the release 1.2 routed DEFs of both levels, and the
+register slacks from OpenSTA on the routed netlists with extracted parasitics::
+
+   python3 flow/scripts/tie_spare_plan.py PARTITION_DEF TOP_DEF \
+       $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl \
+       $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib
+
 Power
 -----
 

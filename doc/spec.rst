@@ -45,6 +45,37 @@ parameter                 value  note
 ``RESET_CYCLES``          4      minimum length of a reset
 ========================  =====  ==============================================
 
+Placed cells
+~~~~~~~~~~~~
+
+The engine is planned at about 79,000 cells, four partitions of 16,500 and
+13,000 of the top's own, counted at the first synthesis. The layout's figure to
+set against it is the engine column below, the top's placed cells plus four
+times the partition's, with fill and decap cells left out. That total also
+holds the cells that the layout adds to the synthesised netlist (every row
+after logic), and it lies above the plan by about their sum. The logic row is
+close to what the plan counted.
+
+==================  ==============  ==============  ==============
+kind                partition       top (own)       engine
+==================  ==============  ==============  ==============
+logic               ...             ...             ...
+buffers and repair  ...             ...             ...
+ties                ...             ...             ...
+spares              ...             ...             ...
+clock tree          ...             ...             ...
+antenna diodes      ...             ...             ...
+placed cells        ...             ...             ...
+==================  ==============  ==============  ==============
+
+- Logic is every synthesised gate and register, with the scan flops, clock
+  gates and lockup latches.
+- Buffers and repair are every other buffer and delay cell, from port
+  buffering and from electrical, setup and hold repair.
+- Ties are the shared ties and the lockup latches' own. The spare groups count
+  under spares with their ties.
+- The clock tree is its buffers. Clock gates count as logic.
+
 Data flow
 ---------
 
