@@ -18,6 +18,7 @@ options = db.LoadLayoutOptions()
 config = db.LEFDEFReaderConfiguration()
 config.lef_files = args.lef
 config.read_lef_with_def = False
+config.instance_property_name = "name"
 config.macro_resolution_mode = 1
 options.lefdef_config = config
 placed = db.Layout()
@@ -39,6 +40,7 @@ picture = db.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell("beam_engine")
 layers = {name: picture.layer(index + 1, 0) for index, (name, _, _) in enumerate(kinds)}
+spares = picture.layer(23, 0)
 outline = picture.layer(20, 0)
 pins = picture.layer(21, 0)
 blockages = picture.layer(22, 0)
@@ -47,6 +49,9 @@ canvas.shapes(outline).insert(top.bbox())
 unknown = set()
 for instance in top.each_inst():
     master = instance.cell.name
+    # Spare cells are widened to be seen, and drawn over the rest.
+    if str(instance.property("name") or "").startswith("spare_"):
+        canvas.shapes(spares).insert(instance.bbox().enlarged(int(10.0 / placed.dbu), int(10.0 / placed.dbu)))
     if master.startswith("VIA_"):
         continue
     for name, pattern, _ in kinds:
@@ -106,5 +111,5 @@ view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.02))
 height = int(args.width * box.height() / box.width())
 view.save_image(args.png, args.width, height)
 counts = ", ".join(f"{name} {canvas.shapes(layers[name]).size()}" for name, _, _ in kinds)
-print(f"layout_image: {args.png} {args.width} x {height}: {counts}, pins {canvas.shapes(pins).size()}, "
+print(f"layout_image: {args.png} {args.width} x {height}: {counts}, spares {canvas.shapes(spares).size()}, pins {canvas.shapes(pins).size()}, "
       f"blockages {canvas.shapes(blockages).size()}")

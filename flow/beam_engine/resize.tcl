@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] .. scripts ties.tcl]
 source [file join [file dirname [info script]] .. scripts spares.tcl]
 set block [ord::get_db_block]
 insert_spares $block 140.0 140.0
-cluster_ties $block 32 50.0 55.0 59.5 {scan_lockup_tie_* spare_*}
+cluster_ties $block 32 50.0 52.0 59.5 {scan_lockup_tie_* spare_*}
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4

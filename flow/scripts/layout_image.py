@@ -18,6 +18,7 @@ options = db.LoadLayoutOptions()
 config = db.LEFDEFReaderConfiguration()
 config.lef_files = args.lef
 config.read_lef_with_def = False
+config.instance_property_name = "name"
 # Cells from their LEF outlines, since no GDS is read here.
 config.macro_resolution_mode = 1
 options.lefdef_config = config
@@ -40,6 +41,7 @@ picture = db.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell("partition")
 layers = {name: picture.layer(index + 1, 0) for index, (name, _, _) in enumerate(kinds)}
+spares = picture.layer(13, 0)
 outline = picture.layer(10, 0)
 pins = picture.layer(11, 0)
 straps = picture.layer(12, 0)
@@ -47,6 +49,9 @@ straps = picture.layer(12, 0)
 canvas.shapes(outline).insert(top.bbox())
 for instance in top.each_inst():
     master = instance.cell.name
+    # Spare cells are widened to be seen, and drawn over the rest.
+    if str(instance.property("name") or "").startswith("spare_"):
+        canvas.shapes(spares).insert(instance.bbox().enlarged(int(4.0 / placed.dbu), int(4.0 / placed.dbu)))
     # Fillers would cover the free rows.
     if re.match(r"^sg13g2_fill_", master):
         continue
@@ -86,6 +91,7 @@ def add_layer(layer, colour, filled):
 for name, _, colour in kinds:
     add_layer(layers[name], colour, True)
 add_layer(straps, 0xc8a0e0, True)
+add_layer(spares, 0x000000, True)
 add_layer(outline, 0x000000, False)
 add_layer(pins, 0xd000d0, True)
 
@@ -94,4 +100,4 @@ view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.02))
 height = int(args.width * box.height() / box.width())
 view.save_image(args.png, args.width, height)
 counts = ", ".join(f"{name} {canvas.shapes(layers[name]).size()}" for name, _, _ in kinds)
-print(f"layout_image: {args.png} {args.width} x {height}: {counts}, pins {canvas.shapes(pins).size()}, straps {canvas.shapes(straps).size()}")
+print(f"layout_image: {args.png} {args.width} x {height}: {counts}, spares {canvas.shapes(spares).size()}, pins {canvas.shapes(pins).size()}, straps {canvas.shapes(straps).size()}")
