@@ -6,15 +6,14 @@ load_stage 3_2_scan_stitch.odb
 # before the repair, so that it buffers the wires they really have.
 detailed_placement
 
-# TIES AND SPARES
+# TIES
 # The lockup latches' ties stay their own, since the latches move beside the
 # partitions' scan inputs with them in the clock tree stage.
 source [file join [file dirname [info script]] .. scripts rows.tcl]
 source [file join [file dirname [info script]] .. scripts ties.tcl]
 source [file join [file dirname [info script]] .. scripts spares.tcl]
 set block [ord::get_db_block]
-insert_spares $block 140.0 140.0
-cluster_ties $block 32 50.0 52.0 59.5 {scan_lockup_tie_* spare_*}
+cluster_ties $block 32 50.0 52.0 59.5 {scan_lockup_tie_*}
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
@@ -25,6 +24,11 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 size_buffers_for_load
+
+# SPARES
+# After the repair, so that the spine's repeaters and the port buffers are
+# covered too. The groups keep clear of the fixed ties.
+insert_spares $block 140.0 140.0
 report_design_area
 
 save_stage 3_3_resize.odb
