@@ -322,9 +322,10 @@ if {$level eq "top"} {
 }
 
 # CELLS BY KIND
-# Spares are found by name. The clock tree is every buffer, inverter, delay
-# cell and clock gate reached from the clock port through such cells, and its
-# nets are the clock nets.
+# Spares are found by name. The clock tree is every buffer, inverter and delay
+# cell reached from the clock port through such cells and the clock gates, and
+# the nets on the way are the clock nets. Clock gates, lockup latches and the
+# synthesised inverters count as logic.
 set tie_outputs {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set clock_port clk
 set clock_nets [dict create]
@@ -342,11 +343,14 @@ while {[llength $pending]} {
   dict set clock_nets [$net getName] 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if {[$iterm getIoType] ne "INPUT" || [string match spare_* [$inst getName]] \
-      || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [[$inst getMaster] getName]]} {
+      || ![regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master -> type]} {
       continue
     }
-    dict set clock_cells [$inst getName] 1
+    if {$type ne "slgcp"} {
+      dict set clock_cells [$inst getName] 1
+    }
     foreach output [$inst getITerms] {
       if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
         lappend pending [$output getNet]
@@ -360,7 +364,6 @@ foreach kind [concat $kinds fill] {
   set count($kind) 0
   set kind_area($kind) 0.0
 }
-set repair_inverters 0
 set ties {}
 set groups [dict create]
 set cells {}
@@ -381,11 +384,8 @@ foreach inst [$block getInsts] {
     set kind diodes
   } elseif {[dict exists $clock_cells $name]} {
     set kind clock
-  } elseif {[regexp {^sg13g2_(buf|dlygate|inv)} $master -> type]} {
+  } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
     set kind repair
-    if {$type eq "inv"} {
-      incr repair_inverters
-    }
   } else {
     set kind logic
   }
@@ -440,13 +440,14 @@ foreach tie $ties {
     incr unloaded
   }
 
-  # Shared ties carry the flow's names, the lockup latches keep one tie each.
+  # Shared ties carry the flow's names. Only the top's lockup latches keep a
+  # tie of their own.
   if {[regexp {^tie_(high|low)_[0-9]+$} $name -> value]} {
     dict incr names shared
     if {$master ne [dict get {high sg13g2_tiehi low sg13g2_tielo} $value]} {
       lappend odd "$name is $master"
     }
-  } elseif {[string match scan_lockup_tie_* $name]} {
+  } elseif {$level eq "top" && [string match scan_lockup_tie_* $name]} {
     dict incr names lockup
     if {$load_count != 1} {
       lappend odd "$name has $load_count loads"
@@ -694,11 +695,7 @@ set labels {
   diodes "antenna diodes"
 }
 foreach kind $kinds {
-  set detail [format "%-19s %6d cells %11.1f um2" "[dict get $labels $kind]:" $count($kind) $kind_area($kind)]
-  if {$kind eq "repair"} {
-    append detail " ($repair_inverters inverters)"
-  }
-  puts "cells $detail"
+  puts [format "cells %-19s %6d cells %11.1f um2" "[dict get $labels $kind]:" $count($kind) $kind_area($kind)]
 }
 puts [format "cells %-19s %6d cells %11.1f um2" "placed:" [llength $cells] $cell_area]
 puts [format "cells %-19s %6d cells %11.1f um2 (not counted)" "fill and decap:" $count(fill) $kind_area(fill)]
