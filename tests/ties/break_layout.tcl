@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # The flow marks spares and tie nets dont_touch, and odb refuses to connect
 # them. The mark is lifted for the change and set again, so that the copy
-# differs from the layout in the one connection alone.
+# differs from the layout in its connections alone.
 proc reconnect {iterm net} {
   set inst [$iterm getInst]
   set old [$iterm getNet]
