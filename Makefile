@@ -293,6 +293,7 @@ include flow/handoff.mk
 include flow/clock_report.mk
 include flow/antenna.mk
 include flow/power.mk
+include flow/ties_check.mk
 
 # ==============================================================================
 # SCAN

@@ -5,7 +5,7 @@
 # command on each, then the project's own checks. Every step runs even when an earlier check fails, as
 # long as what it reads was built; the target fails at the end if any step did.
 SIGNOFF_STEPS := partition-final partition-abstract partition-pins top-gds handoff-views \
-	partition-signoff top-signoff power-breakdown power-breakdown-bad top-antenna-strict top-antenna-strict-bad partition-antenna-strict partition-check top-check-floorplan top-clock-report top-clock-report-bad \
+	partition-signoff top-signoff power-breakdown power-breakdown-bad top-antenna-strict top-antenna-strict-bad partition-antenna-strict partition-check top-check-floorplan partition-check-ties partition-check-ties-bad top-check-ties top-check-ties-bad top-clock-report top-clock-report-bad \
 	top-check-clock-buffers top-check-clock-buffers-bad \
 	partition-scan-sim partition-scan-sim-bad top-scan-sim reset-x reset-x-gates reset-x-gates-bad flat-timing \
 	handoff handoff-flat-check handoff-bad handoff-sdc-bad
