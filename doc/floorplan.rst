@@ -108,17 +108,20 @@ Ties and spares
 ---------------
 
 Both levels drive their constant inputs from shared tie cells and carry groups
-of unused gates for metal-only changes. The partition adds both in its repair
-stage after global placement, and the top in its resize stage after
-legalisation. Both come after scan stitching, which keeps the spares off the
-scan chains.
+of unused gates for metal-only changes. Both are added on the legalised
+placement after scan stitching, which keeps the spares off the scan chains.
+The partition adds them in its repair stage, spares first. The top adds its
+ties in its resize stage and its spares after the electrical repair there, so
+that the spine's repeaters and the port buffers are covered too.
 
 =================================  ==================  ======================
 rule                               partition           top
 =================================  ==================  ======================
 loads on one tie (N)               at most 32          at most 32
-tie to load, at insertion          at most 40 um       at most 40 um
-tie to load, final layout (D)      at most 50 um       at most 50 um
+cluster radius, at insertion       50 um               50 um
+tie to load, when placed           at most 52 um       at most 52 um
+tie to macro pin, when placed      at most 59.5 um     at most 59.5 um
+tie to load, final layout (D)      at most 60 um       at most 60 um
 ties left one per load             none                the 4 lockup latches
 tie area, spare ties included      at most 1,362 um2   at most 4,188 um2
 spare lattice pitch                120 um              140 um
@@ -127,21 +130,33 @@ cell to spare group, final layout  at most 150 um      at most 150 um
 spare share of standard-cell area  1.5% to 3%          1.5% to 3%
 =================================  ==================  ======================
 
-Distances are Manhattan, from a tie to each load pin and from a cell's centre
-to the tie of the nearest spare group. The tie areas are a tenth of release
-1.1's, which had one tie per load.
+Distances are Manhattan, from a tie's centre to each load pin and from a
+cell's centre to the centre of the nearest complete spare group (the mean of
+its cells' centres). The tie areas are a tenth of release 1.1's tiehi area,
+which had one tie per load. The spare share is taken over every standard cell
+but fill and decap.
 
 Shared ties
 ~~~~~~~~~~~
 
 The loads of the synthesised ``sg13g2_tiehi`` and ``sg13g2_tielo`` cells are
-collected by kind and cut into clusters of at most N loads and 80 um across in
+collected by kind and cut into clusters of at most N loads and 100 um across in
 the frame u = x + y, v = x - y, where a Manhattan diamond is a square. The new
-tie (``tie_high_K`` or ``tie_low_K``, dont_touch with its net) is placed at the
-centre of the cluster's diamond, where its largest distance to a load is
-least, and legalised to the nearest free site. The top's lockup latches keep
-their own ties, because they move beside the partitions' scan inputs in the
-clock tree stage.
+tie (``tie_high_K`` or ``tie_low_K``, dont_touch with its net) is fixed on the
+site nearest the centre of its cluster's diamond, where its largest distance
+to a load is least, that no macro, blockage or fixed cell holds. The next
+legalisation moves the cells that it lands on, not the tie. Loads left more
+than 52 um from their tie join the nearest tie of their kind that has room and
+reaches them, or are clustered again in smaller diamonds, and a tie of at most
+16 loads gives them up where every one reaches another tie with room.
+
+SRAM pins lie on the macro's edge, with the 20 um halo between them and the
+nearest row, so a tie stands at least 23 um from them. Their ties are laid
+along each pin row instead: a window of pins grows along the row while the
+tie's site, at the window's middle in the nearest free row, still reaches every
+pin within 59.5 um. Both ends are fixed there, so the limit can come close to
+D. The top's lockup latches keep their own ties, because they move beside the
+partitions' scan inputs in the clock tree stage.
 
 The slow Liberty gives the tie cells no timing tables, only the library
 defaults of 0.3 pF and a fanout of 8. A tie net never switches, so the fanout
@@ -176,10 +191,23 @@ east strip      587,194     3,313  5.64           22, 26    37, 41    162   20.5
 The diamond columns count the loads about the median load and about the load
 at the 90th percentile. In the partition and the east strip a diamond of 40 to
 50 um holds about N loads, so N and D bind together there, while the sparser
-west strip gives its ties fewer loads. The insertion radius is D less 10 um for
-legalisation and later moves. At 30 um the partition would need 217 ties and
-exceed its area limit. With the spare groups' ties, the partition needs
-156 + 28 = 184 ties (1,335 um2) and the top 358 + 4 + 86 = 448 (3,251 um2).
+west strip gives its ties fewer loads. Where the loads are sparse, the reach
+alone sets the count, about one tie for every 2r\ :sup:`2` of rows that hold
+loads, and the SRAM pin rows need a tie for every stretch of pins that one site
+23 um away reaches.
+
+The partition sets D, because its tie budget of 187 cells is the tighter. On
+the release 1.2 placement, clusters 40 um in radius would need 156 ties and the
+spare groups 28 more, 184 against 187, with nothing left for the sites that
+legalisation gives. A placed partition with ties fixed within 45 um of their
+loads (D of 50 um) needed 175 ties, 56 of them for the SRAM pin rows, which is
+203 with the spares' (1,473 um2, over the limit). D is therefore 60 um, with
+clusters 50 um in radius, ties placed within 52 um and 8 um kept for the cells'
+later moves, which reached 6 um on a partition run. The partition then needs
+124 ties, 38 of them for the SRAM pins, and 152 with the spares' (1,103 um2).
+A longer reach costs wire only: the heaviest tie net of the partition, with 32
+loads, is given in the placed-cell figures of the sign-off record and stays
+under the 225 fF kept for N.
 
 Spare groups
 ~~~~~~~~~~~~
