@@ -115,7 +115,7 @@ $(eval $(call partition_stage,detail_place,3_3_repair_design.odb,3_4_placed.odb)
 partition-place: partition-detail_place
 
 $(eval $(call partition_stage,clock_tree,3_4_placed.odb,4_1_cts.odb))
-$(eval $(call partition_stage,global_route,4_1_cts.odb,5_1_global_route.odb))
+$(eval $(call partition_stage,global_route,4_1_cts.odb,5_1_global_route.odb,flow/scripts/rows.tcl flow/scripts/ties.tcl))
 $(eval $(call partition_stage,detail_route,5_1_global_route.odb,5_2_route.odb))
 $(eval $(call partition_stage,fill,5_2_route.odb,5_3_fill.odb))
 $(eval $(call partition_stage,final,5_3_fill.odb,6_final.odb))

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] stage_setup.tcl]
 set ::clock_tree_built 1
 load_routing_stage 4_1_cts.odb
+source [file join [file dirname [info script]] .. scripts rows.tcl]
+source [file join [file dirname [info script]] .. scripts ties.tcl]
 source [file join [file dirname [info script]] partition_budgets.tcl]
 constrain_partition_budgets
 set block [ord::get_db_block]
@@ -125,6 +127,7 @@ proc report_moves {stage} {
 foreach round {1 2} {
   repair_on_route
   report_moves "global_route round $round"
+  tie_reach_repair [ord::get_db_block] 32 56.0
   global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $::env(TOP_REPORTS)/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -1,5 +1,7 @@
 set ::clock_tree_built 1
 source $::env(PARTITION_FLOW)/load.tcl
+source $::env(PROJECT_SCRIPTS)/rows.tcl
+source $::env(PROJECT_SCRIPTS)/ties.tcl
 
 # INPUT DIODES
 # The top's antenna check sees no gate behind a pin of the partition's
@@ -53,6 +55,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_conges
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS)/5_1_antennas.txt
+
+# TIE REACH
+# After the last legalisation, which the antenna diodes bring.
+global_route -start_incremental
+tie_reach_repair $block $tie_max_loads $tie_reach_limit
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_slack global_route "after repair"

@@ -26,6 +26,7 @@ set tie_max_loads 32             ;# loads on one tie cell
 set tie_radius 50.0              ;# um from a cluster's centre to its loads
 set tie_limit 52.0               ;# um from a placed tie to its loads, 8 um kept for later moves
 set tie_macro_limit 59.5         ;# um from a placed tie to the macro pins it holds
+set tie_reach_limit 56.0         ;# um from a tie to a load after the last legalisation
 set spare_pitch 120.0            ;# um between spare groups on the lattice
 set spare_radius 140.0           ;# um from any cell to a spare group
 

@@ -331,3 +331,87 @@ proc macro_ties {macro_loads max_loads limit} {
   }
   return $placed
 }
+
+# REACH REPAIR
+# Legalisation after timing repair can move a load away from its fixed tie
+# (16 um on one flop beside an SRAM's output registers). Macro pins do not
+# move and keep their own limit. A load further than
+# the limit joins the nearest shared tie of its kind that has room and reaches
+# it, or else gets a new tie on the free site nearest to it. The nets are
+# released from dont_touch while their pins change.
+proc tie_reach_repair {block max_loads limit} {
+  set db [ord::get_db]
+  set limit_dbu [ord::microns_to_dbu $limit]
+  set tie_masters {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[string match tie_high_* [$inst getName]] || [string match tie_low_* [$inst getName]]} {
+      set box [$inst getBBox]
+      set net [[$inst findITerm [dict get $tie_masters [[$inst getMaster] getName]]] getNet]
+      lappend ties [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+    }
+  }
+
+  set far {}
+  foreach tie $ties {
+    lassign $tie inst x y net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $limit_dbu} {
+        lappend far [list $iterm $load_x $load_y [[$inst getMaster] getName] $net]
+      }
+    }
+  }
+
+  set moved 0
+  set created {}
+  if {[llength $far]} {
+    rows_load $block all
+  }
+  foreach entry $far {
+    lassign $entry iterm load_x load_y master old_net
+    set best {}
+    foreach tie $ties {
+      lassign $tie inst x y net
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {[[$inst getMaster] getName] eq $master && $net ne $old_net && [llength [$net getITerms]] <= $max_loads
+          && $distance <= $limit_dbu && ($best eq {} || $distance < [lindex $best 0])} {
+        set best [list $distance $net]
+      }
+    }
+    if {$best eq {}} {
+      set name [string map {sg13g2_tiehi tie_high sg13g2_tielo tie_low} $master]_reach_[llength $created]
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      set width [[$inst getMaster] getWidth]
+      set spot [rows_place $load_x $load_y $width 1 10]
+      if {$spot eq {}} {
+        error "tie_reach_repair: no free site near [[$iterm getInst] getName]"
+      }
+      lassign $spot x y orients
+      $inst setOrient [lindex $orients 0]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set net [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm [dict get $tie_masters $master]] connect $net
+      lappend ties [list $inst [expr {$x + $width / 2}] [expr {$y + [[$inst getMaster] getHeight] / 2}] $net]
+      lappend created $inst
+      set best [list 0 $net]
+    }
+    set net [lindex $best 1]
+    $old_net setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $old_net setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr moved
+  }
+  global_connect
+  foreach inst $created {
+    $inst setDoNotTouch 1
+  }
+  puts [format "ties: %d loads beyond %.1f um rejoined, %d new ties" $moved $limit [llength $created]]
+}
