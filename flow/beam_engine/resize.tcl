@@ -27,7 +27,9 @@ size_buffers_for_load
 
 # SPARES
 # After the repair, so that the spine's repeaters and the port buffers are
-# covered too. The groups keep clear of the fixed ties.
+# covered too, and on the legalised placement, since repair leaves some
+# buffers over the partitions. The groups keep clear of the fixed ties.
+detailed_placement
 insert_spares $block 140.0 140.0
 report_design_area
 

@@ -1,7 +1,7 @@
 # ROW OCCUPANCY
 # Free stretches of every row, from the placed cells (or only the fixed ones
 # and the macros), and the placement blockages, so that cells placed by script
-# land on legal sites.
+# land on legal sites. Soft blockages only steer the placer and are left out.
 proc rows_load {block which} {
   array unset ::row_free
   array unset ::row_orient
@@ -28,6 +28,9 @@ proc rows_load {block which} {
     }
   }
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

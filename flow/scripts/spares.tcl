@@ -177,7 +177,13 @@ proc insert_spares {block pitch radius} {
     if {$worst <= $limit} {
       break
     }
-    set group [spare_group $block $index {*}[lindex $points [lsearch -exact -integer $nearest $worst]]]
+    set point [lindex $points [lsearch -exact -integer $nearest $worst]]
+    set group [spare_group $block $index {*}$point]
+    set reach [expr {abs([lindex $point 0] - [lindex $group 0]) + abs([lindex $point 1] - [lindex $group 1])}]
+    if {$reach > $limit} {
+      error [format "spares: group %d stands %.1f um from the cell at %.1f %.1f um that it was added for" $index \
+        [ord::dbu_to_microns $reach] [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+    }
     lappend groups $group
     incr index
     lassign $group group_x group_y

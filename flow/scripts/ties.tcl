@@ -368,6 +368,11 @@ proc tie_reach_repair {block max_loads limit} {
 
   set moved 0
   set created {}
+  set next -1
+  foreach tie $ties {
+    regexp {_(\d+)$} [[lindex $tie 0] getName] -> index
+    set next [expr {max($next, $index)}]
+  }
   if {[llength $far]} {
     rows_load $block all
   }
@@ -383,7 +388,7 @@ proc tie_reach_repair {block max_loads limit} {
       }
     }
     if {$best eq {}} {
-      set name [string map {sg13g2_tiehi tie_high sg13g2_tielo tie_low} $master]_reach_[llength $created]
+      set name [string map {sg13g2_tiehi tie_high sg13g2_tielo tie_low} $master]_[incr next]
       set inst [odb::dbInst_create $block [$db findMaster $master] $name]
       set width [[$inst getMaster] getWidth]
       set spot [rows_place $load_x $load_y $width 1 10]
