@@ -202,12 +202,30 @@ spare groups 28 more, 184 against 187, with nothing left for the sites that
 legalisation gives. A placed partition with ties fixed within 45 um of their
 loads (D of 50 um) needed 175 ties, 56 of them for the SRAM pin rows, which is
 203 with the spares' (1,473 um2, over the limit). D is therefore 60 um, with
-clusters 50 um in radius, ties placed within 52 um and 8 um kept for the cells'
-later moves, which reached 6 um on a partition run. The partition then needs
-124 ties, 38 of them for the SRAM pins, and 152 with the spares' (1,103 um2).
-A longer reach costs wire only: the heaviest tie net of the partition, with 32
-loads, is given in the placed-cell figures of the sign-off record and stays
-under the 225 fF kept for N.
+clusters 50 um in radius and ties placed within 52 um. The loads still move
+after that, by up to 26 um where legalisation makes room for repair buffers
+and antenna diodes beside the SRAM output registers and in the pin band. A
+reach repair therefore runs after the last legalisation of each level's global
+route stage: a standard-cell load more than 56 um from its tie joins the
+nearest tie of its kind with room within 56 um, or else a new tie on the free
+site nearest to it. Detailed routing moved no tie load by more than 1.4 um,
+which the last 4 um cover. The partition then needs 126 ties, 38 of them for
+the SRAM pins, and 154 with the spares' (1,118 um2).
+
+A longer reach costs wire only. On the routed partition the heaviest tie net
+is ``tie_high_73_net`` with 32 ``RESET_B`` loads, 52.4 fF of wire (58.7 fF at
+slow) and 155 fF of pins, 214 fF in all. The largest tie loads are not the
+registers but the window buffer's BIST address pins, up to 14.0 fF each, and
+``tie_low_33_net`` with 28 SRAM pins comes to 212 fF. Both stay under the
+225 fF kept for N.
+
+A glitch coupled onto a tie net reaches ``RESET_B`` directly, and a low pulse
+there clears the register. The tie holds the net only through its weak
+output, so what bounds the glitch is the share of the net's capacitance that
+couples to switching wires. On the routed partition the largest share on a
+net with a ``RESET_B`` load is 29.6% (``tie_high_111_net``), which bounds a
+glitch at 0.32 V at slow, and full 32-load nets stay near 0.11 V, well under
+half the supply.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -247,8 +265,10 @@ most the insertion limit. A group goes to each point whose diamond holds
 standard cells, at the point if that is a free row location and otherwise at
 the diamond's cell nearest to it. Groups are then added at the farthest cell
 until every cell is covered. The area decides the rest, as groups and their
-share of the standard-cell area less ties, fill and diodes (267,044 um2 in the
-partition, 647,061 um2 at the top):
+share of the release 1.2 standard-cell area less ties, fill and diodes
+(267,044 um2 in the partition, 647,061 um2 at the top). The check takes the
+share over every standard cell but fill and decap of the new layout, which
+gives 1.95% for the partition's 28 groups:
 
 ==========  ==========  ==========
 pitch (um)  partition   top
@@ -285,13 +305,17 @@ the rest. It is held in reset and is no sink of the clock tree, which would
 otherwise load and unbalance the tree and draw clock power for nothing. In a
 scan chain it would change the chain lengths and the patterns. It is not
 dont_touch, because a dont_touch flop stops the tree builder (ODB-0370).
+OpenSTA lists its clock pin as unclocked, which is expected, and the sign-off
+command's constrained check passes with it.
 
 To clock the flop, a metal-only change cuts ``CLK`` from the group tie and
 joins it to the nearest leaf net of the tree. A leaf buffer drives at most 8
 sinks, so the leaf must have room, or else a spare buffer fed from a tree
-buffer becomes a leaf of its own. ``RESET_B`` goes to the reset network or to
-a tie-high net with fewer than N loads, and hold is then rechecked at both
-corners.
+buffer becomes a leaf of its own. ``RESET_B`` goes to the reset network, or to
+the group's own ``inv_1`` fed by the group tie, since a tie-high with room may
+not lie within D of the group. Hold is then rechecked at both corners. A spare
+flop that is put to use stays off the scan chains, so the change's record must
+give the fault coverage that it loses.
 
 The figures come from the release 1.2 routed DEFs of both levels, and the
 register slacks from OpenSTA on the routed netlists with extracted parasitics::
