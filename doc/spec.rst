@@ -73,8 +73,10 @@ placed cells        ...             ...             ...
 - Buffers and repair are every other buffer and delay cell, from port
   buffering and from electrical, setup and hold repair.
 - Ties are the shared ties and the lockup latches' own. The spare groups count
-  under spares with their ties.
-- The clock tree is its buffers. Clock gates count as logic.
+  under spares with their ties, though the tie area limit (Floorplan and
+  clocking, section Ties and spares) counts their ties too.
+- The clock tree is its buffers, inverters and delay cells. Clock gates count
+  as logic.
 
 Data flow
 ---------
