@@ -112,7 +112,8 @@ TOP_ROUTE_OPENROAD = $(subst -c $(TOP_CPUS) openroad -no_init -no_splash -thread
 
 $(eval $(call top_routing_stage,clock_tree,3_4_detail_place.odb,4_1_cts.odb,$(TOP_OPENROAD),$(TOP_FLOW_DIR)/check_clock_tree.tcl))
 $(eval $(call top_routing_stage,global_route,4_1_cts.odb,5_1_global_route.odb,$(TOP_ROUTE_OPENROAD),$(TOP_FLOW_DIR)/antenna_diodes.tcl \
-	$(TOP_FLOW_DIR)/partition_budgets.tcl $(TOP_ROOT)/flow/scripts/rows.tcl $(TOP_ROOT)/flow/scripts/ties.tcl))
+	$(TOP_FLOW_DIR)/partition_budgets.tcl $(TOP_ROOT)/flow/scripts/rows.tcl $(TOP_ROOT)/flow/scripts/ties.tcl \
+	$(TOP_ROOT)/flow/scripts/spares.tcl))
 $(eval $(call top_routing_stage,detail_route,5_1_global_route.odb,5_2_route.odb,$(TOP_ROUTE_OPENROAD)))
 $(eval $(call top_routing_stage,eco,5_2_route.odb,5_2_eco.odb,$(TOP_ROUTE_OPENROAD),$(TOP_FLOW_DIR)/extract.tcl \
 	$(TOP_FLOW_DIR)/partition_budgets.tcl))

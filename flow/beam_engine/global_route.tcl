@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 load_routing_stage 4_1_cts.odb
 source [file join [file dirname [info script]] .. scripts rows.tcl]
 source [file join [file dirname [info script]] .. scripts ties.tcl]
+source [file join [file dirname [info script]] .. scripts spares.tcl]
 source [file join [file dirname [info script]] partition_budgets.tcl]
 constrain_partition_budgets
 set block [ord::get_db_block]
@@ -133,6 +134,17 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   report_slack global_route "after repair round $round"
 }
+
+# LATE SPARES
+# The clock tree's leaves and the repair's repeaters land in the spine's east
+# end and in the channels beside the west SRAMs, out of reach of the groups
+# placed before them. Those cells get groups of their own, and the tie loads
+# that the legalisation moves are checked again.
+global_route -start_incremental
+cover_spares [ord::get_db_block] 140.0
+detailed_placement
+tie_reach_repair [ord::get_db_block] 32 56.0
+global_route -end_incremental -allow_congestion
 
 # ANTENNAS
 # Repair is left to detailed routing, on real wires. At this stage it took

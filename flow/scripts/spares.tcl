@@ -47,22 +47,39 @@ proc spare_group {block index x y} {
   }
 
   # ROWS
-  set layout {}
-  set cursor 0
-  set row 0
-  foreach cell $cells {
-    set width [[$cell getMaster] getWidth]
-    if {$cursor > 0 && $cursor + $width > $row_width} {
-      set cursor 0
-      incr row
+  # Rows of about 30 um, or narrower and taller where that stands nearer the
+  # point, as in the channels beside the macros.
+  set best {}
+  foreach microns {30.0 20.0 17.0} {
+    set row_width [ord::microns_to_dbu $microns]
+    set layout {}
+    set cursor 0
+    set row 0
+    foreach cell $cells {
+      set width [[$cell getMaster] getWidth]
+      if {$cursor > 0 && $cursor + $width > $row_width} {
+        set cursor 0
+        incr row
+      }
+      lappend layout [list $cell $cursor $row]
+      set cursor [expr {$cursor + $width}]
     }
-    lappend layout [list $cell $cursor $row]
-    set cursor [expr {$cursor + $width}]
+    set spot [rows_place $x $y $row_width [expr {$row + 1}] 40 0]
+    if {$spot eq {}} {
+      continue
+    }
+    set centre_x [expr {[lindex $spot 0] + $row_width / 2}]
+    set centre_y [expr {[lindex $spot 1] + ($row + 1) * $::row_height / 2}]
+    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0] - [ord::microns_to_dbu 10.0]} {
+      set best [list $distance $row_width $row $layout]
+    }
   }
-  set spot [rows_place $x $y $row_width [expr {$row + 1}] 40]
-  if {$spot eq {}} {
+  if {$best eq {}} {
     error "spares: no room for group $index near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
   }
+  lassign $best distance row_width row layout
+  set spot [rows_place $x $y $row_width [expr {$row + 1}] 40]
   lassign $spot x0 y0 orients
   foreach entry $layout {
     lassign $entry cell offset row
@@ -202,4 +219,77 @@ proc insert_spares {block pitch radius} {
   puts [format "spares: %d groups (%d on the lattice of %.0f um), farthest cell %.1f um from a group" \
     $index $on_lattice $pitch [ord::dbu_to_microns $worst]]
   return $index
+}
+
+# Groups for the cells that later stages add out of reach of every group (the
+# clock tree's leaves and the repeaters of the routing repair), nearest first,
+# on the legalised placement.
+proc cover_spares {block radius} {
+  rows_load $block fixed
+  set limit [ord::microns_to_dbu $radius]
+  set ::spare_held {}
+  set members [dict create]
+  set points {}
+  set next 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+      dict lappend members $index $centre
+      set next [expr {max($next, $index + 1)}]
+    } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+      lappend points $centre
+    }
+  }
+  set groups {}
+  dict for {index centres} $members {
+    set xs [lmap centre $centres {lindex $centre 0}]
+    set ys [lmap centre $centres {lindex $centre 1}]
+    lappend groups [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+
+  set nearest {}
+  foreach point $points {
+    lassign $point x y
+    set best -1
+    foreach group $groups {
+      set distance [expr {abs($x - [lindex $group 0]) + abs($y - [lindex $group 1])}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+      }
+    }
+    lappend nearest $best
+  }
+  set added 0
+  while 1 {
+    set worst [tcl::mathfunc::max {*}$nearest]
+    if {$worst <= $limit} {
+      break
+    }
+    set point [lindex $points [lsearch -exact -integer $nearest $worst]]
+    set group [spare_group $block $next {*}$point]
+    set reach [expr {abs([lindex $point 0] - [lindex $group 0]) + abs([lindex $point 1] - [lindex $group 1])}]
+    if {$reach > $limit} {
+      error [format "spares: group %d stands %.1f um from the cell at %.1f %.1f um that it was added for" $next \
+        [ord::dbu_to_microns $reach] [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]
+    }
+    incr next
+    incr added
+    lassign $group group_x group_y
+    set updated {}
+    foreach point $points best $nearest {
+      set distance [expr {abs([lindex $point 0] - $group_x) + abs([lindex $point 1] - $group_y)}]
+      lappend updated [expr {min($best, $distance)}]
+    }
+    set nearest $updated
+  }
+
+  # Supply pins first, since global_connect skips dont_touch cells.
+  global_connect
+  foreach object $::spare_held {
+    $object setDoNotTouch 1
+  }
+  puts [format "spares: %d groups added for cells out of reach, farthest cell %.1f um from a group" \
+    $added [ord::dbu_to_microns $worst]]
+  return $added
 }
