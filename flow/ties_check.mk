@@ -19,9 +19,15 @@ TIES_LIMITS_partition = CHECK_TIE_AREA=1362 CHECK_TIE_LOADS=32 CHECK_TIE_DISTANC
 TIES_LIMITS_top = CHECK_TIE_AREA=4188 CHECK_TIE_LOADS=32 CHECK_TIE_DISTANCE=60 \
 	CHECK_SPARE_SHARE_MIN=1.5 CHECK_SPARE_SHARE_MAX=3 CHECK_SPARE_REACH=150
 
+# Tie net capacitance in fF at slow, with the extracted wire times the slow
+# corner's scale.
+TIES_CAPACITANCE = CHECK_TIE_CAPACITANCE=225 CHECK_WIRE_SCALE=1.12
+
 TIES_ENV_partition = CHECK_LEVEL=partition CHECK_LEF=views/beam_partition.lef \
-	CHECK_PIN_MAP=views/beam_partition_pins.rst $(TIES_LIMITS_partition)
-TIES_ENV_top = CHECK_LEVEL=top CHECK_PORTS=views/beam_engine_ports.txt $(TIES_LIMITS_top)
+	CHECK_PIN_MAP=views/beam_partition_pins.rst $(TIES_LIMITS_partition) $(TIES_CAPACITANCE) \
+	CHECK_SPEF=$(PARTITION_RESULTS)/6_final.spef CHECK_LIBERTY="$(PARTITION_SLOW_LIBS)"
+TIES_ENV_top = CHECK_LEVEL=top CHECK_PORTS=views/beam_engine_ports.txt $(TIES_LIMITS_top) $(TIES_CAPACITANCE) \
+	CHECK_SPEF=$(TOP_RESULTS)/6_final.spef CHECK_LIBERTY="$(TOP_SLOW_LIBS)"
 
 # $(1) level
 define ties_check
@@ -36,12 +42,12 @@ $(1)-check-ties:
 
 # BAD LAYOUTS
 # Copies of the routed database with one spare output joined to a signal net,
-# and with 33 loads on one tie. The target passes only when the check fails on
+# with 33 loads on one tie, and with two full ties' loads on one. The target passes only when the check fails on
 # each copy, on the item that the copy breaks.
 .PHONY: $(1)-check-ties-bad
 $(1)-check-ties-bad:
 	@mkdir -p $(TIES_BUILD)/bad
-	@for case in spare-output:spare_outputs tie-overload:tie_loads; do \
+	@for case in spare-output:spare_outputs tie-overload:tie_loads tie-heavy:tie_capacitance; do \
 		mode=$$$${case%%:*}; item=$$$${case##*:}; copy=$(TIES_BUILD)/bad/$(1)_$$$$mode.odb; \
 		report=$(TIES_BUILD)/bad/$(1)_$$$$mode.txt; \
 		BREAK_INPUT=$(TIES_DB_$(1)) BREAK_OUTPUT=$$$$copy BREAK_MODE=$$$$mode \

@@ -122,6 +122,17 @@ set tie_distance_limit [need_number CHECK_TIE_DISTANCE]
 set spare_share_min [need_number CHECK_SPARE_SHARE_MIN]
 set spare_share_max [need_number CHECK_SPARE_SHARE_MAX]
 set spare_reach_limit [need_number CHECK_SPARE_REACH]
+set tie_capacitance_limit [need_number CHECK_TIE_CAPACITANCE]
+set wire_scale [need_number CHECK_WIRE_SCALE]
+set parasitics [need_file CHECK_SPEF]
+if {![info exists ::env(CHECK_LIBERTY)] || ![llength $::env(CHECK_LIBERTY)]} {
+  stop "CHECK_LIBERTY names no Liberty file"
+}
+foreach library $::env(CHECK_LIBERTY) {
+  if {![file readable $library] || [catch {read_liberty $library} message]} {
+    stop "$library cannot be read as Liberty"
+  }
+}
 
 if {[catch {read_db $database} message]} {
   stop "$database cannot be read: $message"
@@ -501,6 +512,43 @@ set far [lmap entry [lsort -real -decreasing -index 0 $far] {lindex $entry 1}]
 result [expr {![llength $far]}] tie_distance \
   [format "at most %.1f um from a tie to a load (%s), limit %g um, %d loads of %d ties over%s" \
     $distance_max $distance_worst $tie_distance_limit [llength $far] [dict size $far_ties] [first $far]]
+
+# TIE CAPACITANCE
+# Pin capacitance from the slow Liberty and the extracted wire scaled to the
+# slow corner, as the tie's reach and load count were derived.
+if {[catch {read_spef $parasitics} message]} {
+  stop "$parasitics cannot be read: $message"
+}
+set capacitance_max 0.0
+set capacitance_worst ""
+set heavy {}
+foreach tie $ties {
+  set net [[$tie findITerm [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 6 [$net getName]
+  set text [sta::redirect_string_end]
+  if {![regexp {Pin capacitance: ([0-9.e+-]+)} $text -> pins] || ![regexp {Wire capacitance: ([0-9.e+-]+)} $text -> wire]} {
+    stop "no capacitance reported for [$net getName]"
+  }
+  # A range (min-max over the library's pins) keeps its larger end.
+  set pins [lindex [split $pins -] end]
+  set wire [lindex [split $wire -] end]
+  set total [expr {1000.0 * ($pins + $wire_scale * $wire)}]
+  if {$total > $capacitance_max} {
+    set capacitance_max $total
+    set capacitance_worst [format "%s, %.1f fF of pins and %.1f fF of wire" [$net getName] [expr {1000.0 * $pins}] \
+      [expr {1000.0 * $wire_scale * $wire}]]
+  }
+  if {$total > $tie_capacitance_limit} {
+    lappend heavy [format "%s %.1f fF" [$net getName] $total]
+  }
+}
+result [expr {$capacitance_max > 0 && ![llength $heavy]}] tie_capacitance \
+  [format "at most %.1f fF on a tie net (%s), limit %g fF, %d over%s" $capacitance_max $capacitance_worst \
+    $tie_capacitance_limit [llength $heavy] [first $heavy]]
 result [expr {![llength $odd]}] tie_names \
   "[dict get $names shared] shared, [dict get $names lockup] lockup, [dict get $names spare] spare, [dict get $names port] on ports, [llength $odd] others[first $odd]"
 

@@ -125,8 +125,32 @@ switch $::env(BREAK_MODE) {
     }
     puts "break_layout: [$tie getName] drives [expr {[llength [$net getITerms]] - 1}] loads"
   }
+  tie-heavy {
+    # TWO FULL TIES ON ONE
+    # The loads of the shared tie-high with the most loads move onto the one
+    # with the next most, whose net then holds both sets of pins.
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^tie_high_[0-9]+$} [$inst getName]]} {
+        set net [[$inst findITerm L_HI] getNet]
+        lappend ties [list [llength [$net getITerms]] $inst $net]
+      }
+    }
+    if {[llength $ties] < 2} {
+      error "break_layout: fewer than two shared tie-high cells"
+    }
+    set ties [lsort -integer -decreasing -index 0 $ties]
+    lassign [lindex $ties 0] - donor donor_net
+    lassign [lindex $ties 1] - tie net
+    foreach iterm [$donor_net getITerms] {
+      if {[$iterm getInst] ne $donor} {
+        reconnect $iterm $net
+      }
+    }
+    puts "break_layout: [$tie getName] drives [expr {[llength [$net getITerms]] - 1}] loads"
+  }
   default {
-    error "break_layout: BREAK_MODE is $::env(BREAK_MODE), not spare-output or tie-overload"
+    error "break_layout: BREAK_MODE is $::env(BREAK_MODE), not spare-output, tie-overload or tie-heavy"
   }
 }
 
