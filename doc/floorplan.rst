@@ -212,11 +212,12 @@ site nearest to it. Detailed routing moved no tie load by more than 1.4 um,
 which the last 4 um cover. The partition then needs 126 ties, 38 of them for
 the SRAM pins, and 154 with the spares' (1,118 um2).
 
-A longer reach costs wire only. On the routed partition (OpenSTA on the final
-SPEF, wire times 1.12 for slow) the heaviest tie net is ``tie_high_87_net``
-with 32 ``RESET_B`` loads, 51.5 fF of wire (57.7 fF at slow) and 154.6 fF of
-pins, 212.3 fF in all, under the 225 fF kept for N. The heaviest net on SRAM
-pins is ``tie_low_23_net``, 108.3 fF with 18 pins.
+A longer reach costs wire only. The tie and spare check holds every tie net
+to the 225 fF kept for N, with the Liberty's pin capacitance and the
+extracted wire times 1.12 for slow. On the routed partition the heaviest is
+``tie_high_87_net`` with 32 ``RESET_B`` loads, 154.6 fF of pins and 57.7 fF of
+wire, 212.3 fF in all. The heaviest net on SRAM pins is ``tie_low_23_net``,
+108.3 fF with 18 pins.
 
 A glitch coupled onto a tie net reaches ``RESET_B`` directly, and a low pulse
 there clears the register. The tie holds the net only through its weak
