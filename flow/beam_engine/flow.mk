@@ -195,6 +195,20 @@ top-check-floorplan: $(TOP_RESULTS)/3_4_detail_place.odb
 		openroad -no_init -no_splash -exit $(TOP_FLOW_DIR)/check_floorplan_top.tcl > $(TOP_REPORTS)/check_floorplan_top.txt; \
 		status=$$?; grep -e "^PASS" -e "^FAIL" -e "^CHECK" $(TOP_REPORTS)/check_floorplan_top.txt; exit $$status
 
+# CONTINUOUS INTEGRATION
+# CI has no routed partition, so its top netlist takes the partition as a
+# black box from its RTL, in a build folder of its own, and the early sign-off
+# reads that netlist.
+TOP_CI_BUILD := $(TOP_ROOT)/build/beam_engine_ci
+
+top-early-synth:
+	@$(MAKE) --no-print-directory -C $(TOP_ROOT) TOP_BUILD=$(TOP_CI_BUILD) TOP_PARTITION_ABSTRACT= \
+		$(TOP_CI_BUILD)/results/1_2_yosys.v
+	cd $(TOP_ROOT) && signoff run signoff/beam_engine.toml --early $(TOP_CI_BUILD)/results/1_2_yosys.v \
+		--out $(TOP_CI_BUILD)/signoff_early
+
+ci: top-early-synth
+
 # Every check in both modes on the routed top. The levels check reads the
 # partition's own whole run (partition-signoff), named in the configuration.
 top-signoff: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/1_2_yosys.v
