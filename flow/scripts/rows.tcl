@@ -3,19 +3,19 @@
 # and the macros), and the placement blockages, so that cells placed by script
 # land on legal sites. Soft blockages only steer the placer and are left out.
 proc rows_load {block which} {
-  array unset ::row_free
-  array unset ::row_orient
+  array unset ::rows_free
+  array unset ::rows_orient
   set rows [$block getRows]
   set first [lindex $rows 0]
-  set ::row_height [[$first getSite] getHeight]
-  set ::row_site [[$first getSite] getWidth]
-  set ::row_base [[$first getBBox] yMin]
+  set ::rows_height [[$first getSite] getHeight]
+  set ::rows_site [[$first getSite] getWidth]
+  set ::rows_base [[$first getBBox] yMin]
   set segments [dict create]
   foreach row $rows {
     set box [$row getBBox]
-    set ::row_base [expr {min($::row_base, [$box yMin])}]
+    set ::rows_base [expr {min($::rows_base, [$box yMin])}]
     dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
-    set ::row_orient([$box yMin]) [$row getOrient]
+    set ::rows_orient([$box yMin]) [$row getOrient]
   }
 
   set taken [dict create]
@@ -36,8 +36,8 @@ proc rows_load {block which} {
   }
   foreach box $boxes {
     lassign $box x_min y_min x_max y_max
-    set y [expr {$::row_base + (($y_min - $::row_base) / $::row_height) * $::row_height}]
-    for {} {$y < $y_max} {incr y $::row_height} {
+    set y [expr {$::rows_base + (($y_min - $::rows_base) / $::rows_height) * $::rows_height}]
+    for {} {$y < $y_max} {incr y $::rows_height} {
       dict lappend taken $y [list $x_min $x_max]
     }
   }
@@ -62,7 +62,7 @@ proc rows_load {block which} {
         lappend free [list $cursor $end $start]
       }
     }
-    set ::row_free($y) $free
+    set ::rows_free($y) $free
   }
 }
 
@@ -70,32 +70,32 @@ proc rows_load {block which} {
 # from a row within reach rows of it. Returns x, y and the rows' orientations,
 # and takes the stretches unless take is 0.
 proc rows_place {x y width count reach {take 1}} {
-  set centre_row [expr {$::row_base + (($y - $::row_base) / $::row_height) * $::row_height}]
+  set centre_row [expr {$::rows_base + (($y - $::rows_base) / $::rows_height) * $::rows_height}]
   set best {}
   for {set k [expr {-$reach}]} {$k <= $reach} {incr k} {
-    set row_y [expr {$centre_row + $k * $::row_height}]
-    if {![info exists ::row_free($row_y)]} {
+    set row_y [expr {$centre_row + $k * $::rows_height}]
+    if {![info exists ::rows_free($row_y)]} {
       continue
     }
-    foreach gap $::row_free($row_y) {
+    foreach gap $::rows_free($row_y) {
       lassign $gap a b origin
       if {$b - $a < $width} {
         continue
       }
       set left [expr {min(max($x - $width / 2, $a), $b - $width)}]
-      set left [expr {$origin + (($left - $origin) / $::row_site) * $::row_site}]
+      set left [expr {$origin + (($left - $origin) / $::rows_site) * $::rows_site}]
       if {$left < $a} {
-        incr left $::row_site
+        incr left $::rows_site
       }
       if {$left + $width > $b} {
         continue
       }
       set stacked 1
       for {set j 1} {$j < $count} {incr j} {
-        set above [expr {$row_y + $j * $::row_height}]
+        set above [expr {$row_y + $j * $::rows_height}]
         set fits 0
-        if {[info exists ::row_free($above)]} {
-          foreach other $::row_free($above) {
+        if {[info exists ::rows_free($above)]} {
+          foreach other $::rows_free($above) {
             if {[lindex $other 0] <= $left && [lindex $other 1] >= $left + $width} {
               set fits 1
               break
@@ -110,7 +110,7 @@ proc rows_place {x y width count reach {take 1}} {
       if {!$stacked} {
         continue
       }
-      set cost [expr {abs($left + $width / 2 - $x) + abs($row_y + $count * $::row_height / 2 - $y)}]
+      set cost [expr {abs($left + $width / 2 - $x) + abs($row_y + $count * $::rows_height / 2 - $y)}]
       if {$best eq {} || $cost < [lindex $best 0]} {
         set best [list $cost $left $row_y]
       }
@@ -122,18 +122,18 @@ proc rows_place {x y width count reach {take 1}} {
   lassign $best cost left row_y
   set orients {}
   for {set j 0} {$j < $count} {incr j} {
-    set above [expr {$row_y + $j * $::row_height}]
+    set above [expr {$row_y + $j * $::rows_height}]
     if {$take} {
       rows_take $above $left [expr {$left + $width}]
     }
-    lappend orients $::row_orient($above)
+    lappend orients $::rows_orient($above)
   }
   return [list $left $row_y $orients]
 }
 
 proc rows_take {y start end} {
   set free {}
-  foreach gap $::row_free($y) {
+  foreach gap $::rows_free($y) {
     lassign $gap a b origin
     if {$b <= $start || $a >= $end} {
       lappend free $gap
@@ -146,5 +146,5 @@ proc rows_take {y start end} {
       lappend free [list $end $b $origin]
     }
   }
-  set ::row_free($y) $free
+  set ::rows_free($y) $free
 }

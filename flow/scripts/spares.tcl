@@ -69,7 +69,7 @@ proc spare_group {block index x y} {
       continue
     }
     set centre_x [expr {[lindex $spot 0] + $row_width / 2}]
-    set centre_y [expr {[lindex $spot 1] + ($row + 1) * $::row_height / 2}]
+    set centre_y [expr {[lindex $spot 1] + ($row + 1) * $::rows_height / 2}]
     set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
     if {$best eq {} || $distance < [lindex $best 0] - [ord::microns_to_dbu 10.0]} {
       set best [list $distance $row_width $row $layout]
@@ -84,14 +84,14 @@ proc spare_group {block index x y} {
   foreach entry $layout {
     lassign $entry cell offset row
     $cell setOrient [lindex $orients $row]
-    $cell setLocation [expr {$x0 + $offset}] [expr {$y0 + $row * $::row_height}]
+    $cell setLocation [expr {$x0 + $offset}] [expr {$y0 + $row * $::rows_height}]
     $cell setPlacementStatus FIRM
     if {![string match *sdfrbpq* [[$cell getMaster] getName]]} {
       lappend ::spare_held $cell
     }
   }
   lappend ::spare_held $net
-  return [list [expr {$x0 + $row_width / 2}] [expr {$y0 + ($row + 1) * $::row_height / 2}]]
+  return [list [expr {$x0 + $row_width / 2}] [expr {$y0 + ($row + 1) * $::rows_height / 2}]]
 }
 
 # A point is free when it lies in a row, with room for a group to its east,
