@@ -372,7 +372,8 @@ findings cause most of the moves in T4. Ties and spare groups are fixed in the
 rows that hold the SRAM output registers (T1), and the port buffers are added
 after the ties (T2). The five low findings are gaps in the documents and the
 check. Tie capacitance, spare reach, supply connections and the check's
-measures otherwise agree with the plan. None of the fixes below is made yet.
+measures otherwise agree with the plan. What was done with each finding is
+given after the table.
 
 .. list-table::
    :header-rows: 1
@@ -678,3 +679,48 @@ measures otherwise agree with the plan. None of the fixes below is made yet.
        clock tree row as the tree's buffers, inverters and delay cells.
      - ``cells`` lines of ``partition-check-ties`` and ``top-check-ties``
        (printed, no limit)
+
+Dispositions
+~~~~~~~~~~~~
+
+The rows were taken up before the final layouts of both levels were run.
+
+- T4 (made): a reach repair runs after the last legalisation of each level's
+  global route stage, after the antenna repair in the partition. It moves a
+  standard-cell load more than 56 um from its tie to the nearest tie of its
+  kind with room, or to a new tie named as the shared ones and joined to the
+  supplies before it is marked. SRAM pins are skipped. On the final partition
+  it moved one load and the largest reach is 59.5 um, on an SRAM pin. The plan
+  gives the moves and the repair in place of the 8 um argument.
+- T1 and T2 (not made as proposed): the reach repair of T4 covers the moves
+  that the output registers and the pin band bring, so the SRAM output
+  registers are not fixed during the insertion and the port buffers keep
+  their place in the stage. The output registers' distance from their pins
+  stays uncovered by a check.
+- T5 (made in the check, not in ``macro_ties``): the tie and spare check now
+  holds every tie net to 225 fF, with the Liberty's pin capacitance and the
+  extracted wire times 1.12, and its bad copy with two full ties on one fails
+  on it. On the final partition the heaviest net is 212.3 fF
+  (``tie_high_87_net``) and the heaviest net on SRAM pins 108.3 fF. The plan
+  quotes both.
+- T6 (made in the plan only): the coupling bound is stated. The check does
+  not measure coupled shares.
+- T8 (made): soft blockages are left free, the top legalises before its
+  spares go in, and an added group that misses its cell stops the stage. The
+  first routed top then still had 46 cells over 150 um, up to 313 um, all
+  added after the spares by the clock tree and the routing repair in the
+  spine's east end and the channels beside the west SRAMs. The top's global
+  route stage now adds groups for such cells, narrower where that stands
+  nearer, before its last incremental route.
+- T11 (finding withdrawn): the sign-off command's constrained check passed
+  with the 28 tied spare clocks, both in the partition's whole run (19 of 19
+  items) and in its early run on the placed partition. The spare flop stays
+  off the tree, as the plan wants, and the plan notes the unclocked pins.
+- T12 (made in the plan): ``RESET_B`` comes from the reset network or from
+  the group's own ``inv_1``, and a spare flop put to use is unscanned, with
+  the coverage loss given in the change's record.
+- T14 (made): the plan states the check's base for the spare share, and the
+  specification says that the tie area limit counts the spare ties.
+- T16 (made): the specification's table is filled from the check's ``cells``
+  lines of both final layouts, and the clock tree row is defined as the
+  check counts it.
