@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] stage_setup.tcl]
 set ::clock_tree_built 1
 load_routing_stage 5_2_route.odb
+source [file join [file dirname [info script]] .. scripts rows.tcl]
+source [file join [file dirname [info script]] .. scripts tie_capacitance.tcl]
 source [file join [file dirname [info script]] partition_budgets.tcl]
 constrain_partition_budgets
 set block [ord::get_db_block]
@@ -289,6 +291,11 @@ if {[catch {
   }
   set diodes [diodes_at_gates $pins]
 
+  # TIE NETS
+  # Held to 215 fF at slow here, 10 fF under the plan's limit for the
+  # reroute's change.
+  set tie_nets [tie_capacitance_repair $block 215.0 slow]
+
   # LEGALISATION
   # Cells that the repair left alone are locked, so that legalisation moves
   # only new and resized ones.
@@ -325,6 +332,9 @@ if {[catch {
         dict set changed [$net getName] $net
       }
     }
+  }
+  foreach net $tie_nets {
+    dict set changed [$net getName] $net
   }
   dict for {name net} $changed {
     set wire [$net getWire]

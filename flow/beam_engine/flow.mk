@@ -116,7 +116,7 @@ $(eval $(call top_routing_stage,global_route,4_1_cts.odb,5_1_global_route.odb,$(
 	$(TOP_ROOT)/flow/scripts/spares.tcl))
 $(eval $(call top_routing_stage,detail_route,5_1_global_route.odb,5_2_route.odb,$(TOP_ROUTE_OPENROAD)))
 $(eval $(call top_routing_stage,eco,5_2_route.odb,5_2_eco.odb,$(TOP_ROUTE_OPENROAD),$(TOP_FLOW_DIR)/extract.tcl \
-	$(TOP_FLOW_DIR)/partition_budgets.tcl))
+	$(TOP_FLOW_DIR)/partition_budgets.tcl $(TOP_ROOT)/flow/scripts/rows.tcl $(TOP_ROOT)/flow/scripts/tie_capacitance.tcl))
 $(eval $(call top_routing_stage,fill,5_2_eco.odb,5_3_fill.odb,$(TOP_ROUTE_OPENROAD)))
 $(eval $(call top_routing_stage,final,5_3_fill.odb,6_final.odb,$(TOP_ROUTE_OPENROAD)))
 
