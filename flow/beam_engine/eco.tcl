@@ -181,12 +181,25 @@ proc diodes_at_gates {pins} {
       if {$other eq $gate || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} {
         continue
       }
+      # Macros, partitions and fixed cells (ties, spares) end the stretch that
+      # may be pushed, as the row's end does.
+      set fixed [expr {[[$other getMaster] isBlock] || [$other getPlacementStatus] in {FIRM LOCKED COVER}}]
       if {[$other_box xMin] >= [$box xMax]} {
-        lappend east [list [$other_box xMin] $other]
+        if {$fixed} {
+          set row_x1 [expr {min($row_x1, [$other_box xMin])}]
+        } else {
+          lappend east [list [$other_box xMin] $other]
+        }
       } elseif {[$other_box xMax] <= [$box xMin]} {
-        lappend west [list [$other_box xMax] $other]
+        if {$fixed} {
+          set row_x0 [expr {max($row_x0, [$other_box xMax])}]
+        } else {
+          lappend west [list [$other_box xMax] $other]
+        }
       }
     }
+    set east [lmap entry $east {expr {[lindex $entry 0] < $row_x1 ? $entry : [continue]}}]
+    set west [lmap entry $west {expr {[lindex $entry 0] > $row_x0 ? $entry : [continue]}}]
     set east [lsort -integer -index 0 $east]
     set west [lsort -integer -decreasing -index 0 $west]
 
