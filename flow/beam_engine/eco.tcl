@@ -307,7 +307,7 @@ if {[catch {
   # TIE NETS
   # Held to 215 fF at slow here, 10 fF under the plan's limit for the
   # reroute's change.
-  set tie_nets [tie_capacitance_repair $block 215.0 slow]
+  set tie_nets [tie_capacitance_repair $block 215.0 56.0 slow]
 
   # LEGALISATION
   # Cells that the repair left alone are locked, so that legalisation moves
