@@ -137,9 +137,15 @@ lassign [dict get $geometry spine_y] spine_low spine_high
 set regions {west {} spine {} east {} channels {}}
 set srams {}
 set partitions {}
+set spares 0
 foreach pin $clock_pins {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set master [$inst getMaster]
+  # Spare flops have their clock pin tied and stand off the tree.
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {[$master getName] eq "beam_partition"} {
     lappend partitions $pin
     continue
@@ -303,6 +309,7 @@ foreach corner $corners {
   append row [format " %s %.3f to %.3f ns, skew %.3f ns;" $corner $low $high [expr {$high - $low}]]
 }
 lappend lines [string trimright $row ";"]
+lappend lines "Spare flops with their clock pin tied, off the tree and not counted: $spares"
 
 set lines [lmap line $lines {string trimright $line}]
 set handle [open $::env(CLOCK_REPORT) w]
