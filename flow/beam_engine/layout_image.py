@@ -52,7 +52,8 @@ for instance in top.each_inst():
     # Spare cells are widened to be seen, and drawn over the rest.
     if str(instance.property("name") or "").startswith("spare_"):
         canvas.shapes(spares).insert(instance.bbox().enlarged(int(10.0 / placed.dbu), int(10.0 / placed.dbu)))
-    if master.startswith("VIA_"):
+    # Vias, and fillers, which would cover the free rows.
+    if master.startswith("VIA_") or re.match(r"^sg13g2_(fill|decap)_", master):
         continue
     for name, pattern, _ in kinds:
         if re.match(pattern, master):
@@ -100,6 +101,8 @@ def add_layer(layer, colour, dither):
     view.insert_layer(view.end_layers(), node)
 
 
+# The first layer listed is drawn on top.
+add_layer(spares, 0x000000, 0)
 add_layer(blockages, 0xd08080, 5)
 for name, _, colour in kinds:
     add_layer(layers[name], colour, 0)

@@ -88,10 +88,11 @@ def add_layer(layer, colour, filled):
     node.dither_pattern = 0 if filled else 1
     view.insert_layer(view.end_layers(), node)
 
+# The first layer listed is drawn on top.
+add_layer(spares, 0x000000, True)
 for name, _, colour in kinds:
     add_layer(layers[name], colour, True)
 add_layer(straps, 0xc8a0e0, True)
-add_layer(spares, 0x000000, True)
 add_layer(outline, 0x000000, False)
 add_layer(pins, 0xd000d0, True)
 
