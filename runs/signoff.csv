@@ -2,19 +2,19 @@ name,figure,value
 beam_engine,bench_chain_cycles,5
 beam_engine,bench_frame_cycles,160
 beam_engine,bench_latency_cycles,193
-beam_engine,cell_area_um2,701995
+beam_engine,cell_area_um2,660786
 beam_engine,core_area_um2,4.87167e+06
 beam_engine,die_area_um2,4.91034e+06
-beam_engine,excepted_endpoints,892
+beam_engine,excepted_endpoints,888
 beam_engine,exceptions,8
-beam_engine,hold_slack_ns,0.065728
+beam_engine,hold_slack_ns,0.064271
 beam_engine,max_delays_ns,12
 beam_engine,period_ns,8.333
-beam_engine,power_mw,90.8613
-beam_engine,setup_slack_ns,0.248913
-beam_engine,synth_cells,20647
-beam_engine,timed_endpoints,26557
-beam_engine,wire_length_um,3.19781e+06
+beam_engine,power_mw,88.7384
+beam_engine,setup_slack_ns,0.813038
+beam_engine,synth_cells,20754
+beam_engine,timed_endpoints,26555
+beam_engine,wire_length_um,2.81692e+06
 beam_engine_eco1,bench_chain_cycles,5
 beam_engine_eco1,bench_frame_cycles,160
 beam_engine_eco1,bench_latency_cycles,193
