@@ -343,6 +343,38 @@ routed top of release 1.1 (``2026-12-25_eco1``). For the die:
   since the ECO's buffers add one load to the decoder's registers that also
   feed the configuration path.
 
+Release 1.3
+-----------
+
+Release 1.3 implements both levels anew on the release 1.2 function, with
+shared tie cells and spare cells (Floorplan and clocking, section Ties and
+spares). For the die:
+
+- The partition's GDS, netlist, parasitics and timing views change. Its LEF
+  keeps every pin's name, layer and shape, and only the antenna gate areas of
+  a few pins differ. The engine's GDS, netlist and parasitics change too.
+- Each partition holds 28 spare groups on a 120 um lattice, and the engine's
+  own area 91 (76 on a 140 um lattice, and 15 added where cells lay out of
+  reach of those, 6 of them for cells that the clock tree and the routing
+  repair placed in the spine's east end and beside the west SRAMs). A group is ``spare_K_*``: three
+  ``nand2_1``, two ``nor2_1``, ``a21oi_1``, ``o21ai_1``, two ``inv_1``,
+  ``buf_1``, ``buf_4``, ``mux2_1``, ``xor2_1`` and one ``sdfrbpq_1``, with
+  every input on the group's own ``sg13g2_tielo`` (``spare_K_tie``) and every
+  output open, in two rows of about 30 um. Every standard cell lies within
+  150 um of a complete group.
+- The spare flops are held in reset, with their clock tied, so they are
+  neither sinks of the clock tree nor on a scan chain. A metal-only change that
+  uses one joins its clock to a leaf of the tree, as the floorplan document
+  describes, and loses that flop's scan coverage.
+- Tie cells are shared, at most 32 loads each within 60 um: 154 in each
+  partition (1,118 um2, where release 1.2 had 2,245) and 356 at the top
+  (2,584 um2, where it had 6,166), spare ties included.
+- The outline, the pins and their order, the supply straps, the macro and
+  partition placement, the clock structure, the scan chain count, the
+  constraint files and the port budgets are unchanged. The tie and spare check
+  compares the partition's pins with the committed LEF and pin map and the
+  top's ports and straps with their list from the release 1.2 layout.
+
 What the engine leaves to the die
 ---------------------------------
 

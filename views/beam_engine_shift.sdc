@@ -20,8 +20,8 @@ set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
 # Port budgets count from the mean clock arrival at the registers. On the
-# routed layout that is the clock pin below (slow 2.781 ns, fast 1.203 ns).
-set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_chain_adder.chain_out_data[33]$_DFFE_PP_/CLK}]]
+# routed layout that is the clock pin below (slow 2.636 ns, fast 1.138 ns).
+set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_chain_adder.chain_out_data[45]$_DFFE_PP_/CLK}]]
 
 # scan chains
 set_input_delay {*}$outside -max 5.0 [get_ports {scan_in[*]}]

@@ -784,7 +784,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -795,7 +795,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.1092 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -927,7 +927,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.1092 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -938,7 +938,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -1114,7 +1114,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.1092 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -1125,7 +1125,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -1246,7 +1246,7 @@ MACRO beam_partition
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.3146 ;
+    ANTENNAGATEAREA 0.7254 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal4 ;
@@ -1884,15 +1884,15 @@ MACRO beam_partition
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  2.735 0 999.36 691.74 ;
+     RECT  4.655 0 999.36 691.74 ;
     LAYER Metal2 ;
-     RECT  2.735 0 999.36 691.74 ;
+     RECT  4.655 0 999.36 691.74 ;
     LAYER Metal3 ;
-     RECT  2.735 0 999.36 691.74 ;
+     RECT  4.655 0 999.36 691.74 ;
     LAYER Metal4 ;
-     RECT  2.735 0 999.36 691.74 ;
+     RECT  4.655 0 999.36 691.74 ;
     LAYER Metal5 ;
-     RECT  2.735 0 999.36 691.74 ;
+     RECT  4.655 0 999.36 691.74 ;
   END
 END beam_partition
 END LIBRARY
