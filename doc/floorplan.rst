@@ -279,9 +279,18 @@ pitch (um)  partition   top
 160         40, 2.85%   106, 3.12%
 ==========  ==========  ==========
 
-The top takes 140 um, the widest pitch that the coverage allows, with 78 groups
-on the lattice and 8 added. The partition would fall under 1.5% there and
-takes 120 um. Past 140 um the added groups outnumber those saved.
+The top takes 140 um, the widest pitch that the coverage allows. The
+partition would fall under 1.5% there and takes 120 um. Past 140 um the added
+groups outnumber those saved.
+
+The clock tree and the routing repair add cells after the groups are placed,
+and at the top some of them land out of reach: the first routed top had 46
+cells over 150 um, up to 313 um, in the spine's east end and in the channels
+beside the west SRAMs. The top's global route stage therefore adds groups for
+such cells before its last incremental route. The final top has 91 groups
+(76 on the lattice, 9 added at insertion and 6 after the repair), 2.62% of its
+standard-cell area, with no cell further than 140.0 um from one. The partition
+needed no such step (28 groups, 1.95%, 127.6 um).
 
 A group serves one register slice of the kind that ECO 1 changed. Its cone had
 96 cells over 16 slices, about 6 gates a slice: 41 two-input NAND and NOR

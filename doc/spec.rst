@@ -53,19 +53,22 @@ The engine is planned at about 79,000 cells, four partitions of 16,500 and
 set against it is the engine column below, the top's placed cells plus four
 times the partition's, with fill and decap cells left out. That total also
 holds the cells that the layout adds to the synthesised netlist (every row
-after logic), and it lies above the plan by about their sum. The logic row is
-close to what the plan counted.
+after logic), and it lies above the plan by about their sum. The engine's
+logic row (81,123) is close to what the plan counted, while the top's own
+logic is well above its planned 13,000 and the partition's a little under its
+16,500. The figures are the tie and spare check's counts on the release 1.3
+layouts (run ``2026-12-25_release_1.3_signoff``).
 
 ==================  ==============  ==============  ==============
 kind                partition       top (own)       engine
 ==================  ==============  ==============  ==============
-logic               ...             ...             ...
-buffers and repair  ...             ...             ...
-ties                ...             ...             ...
-spares              ...             ...             ...
-clock tree          ...             ...             ...
-antenna diodes      ...             ...             ...
-placed cells        ...             ...             ...
+logic               15,493          19,151          81,123
+buffers and repair  1,438           6,038           11,790
+ties                126             265             769
+spares              420             1,365           3,045
+clock tree          514             1,930           3,986
+antenna diodes      147             1,742           2,330
+placed cells        18,138          30,491          103,043
 ==================  ==============  ==============  ==============
 
 - Logic is every synthesised gate and register, with the scan flops, clock
