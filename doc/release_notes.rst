@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 implements both levels anew, from synthesis to GDS, on the release
+1.2 function, which is now the RTL of main. Every tied pin had a tie cell of its
+own, and neither level had spare cells. Both levels now share tie cells, at
+most 32 loads each within 60 um, and carry groups of spare cells for
+metal-only changes (Floorplan and clocking, section Ties and spares). The
+outline, the pins, the supply straps, the clock structure, the scan chain
+count, the constraint set and the port budgets are unchanged.
+
+Changes
+~~~~~~~
+
+- The release 1.2 delay clear is applied to ``rtl/``, the testbench, the
+  model, the case generator and the cases. The ECO 1 configuration, its stage
+  and its targets have left main. Its patches and stage scripts stay in
+  release 1.2 (``87474f4``) under ``eco/`` and ``flow/eco1/``.
+- ``repair_tie_fanout`` is replaced by ``flow/scripts/ties.tcl``: loads are
+  clustered after placement and each tie is fixed on a free site near the
+  centre of its loads, SRAM pins are tied along their pin rows, a reach repair
+  follows the last legalisation, and the top's ECO stage splits a tie net over
+  215 fF.
+- ``flow/scripts/spares.tcl`` places groups of 15 cells (3 ``nand2_1``,
+  2 ``nor2_1``, ``a21oi_1``, ``o21ai_1``, 2 ``inv_1``, ``buf_1``, ``buf_4``,
+  ``mux2_1``, ``xor2_1``, ``sdfrbpq_1`` and their ``tielo``) on a lattice of
+  120 um in the partition and 140 um at the top, and the top adds groups for
+  cells that the clock tree and the routing repair place out of reach.
+- ``make partition-check-ties`` and ``make top-check-ties`` judge ties, spares,
+  tie capacitance and the release 1.2 pins, outline and straps on the final
+  layouts, and their ``-bad`` targets show each item failing on a broken copy.
+- CI again synthesises the top with the partition as a black box and runs its
+  early sign-off.
+
+Figures
+~~~~~~~
+
+Sign-off runs of the working build on ``83eabc4`` (run
+``2026-12-25_release_1.3``), against release 1.2.
+
+=======================================  ==============  ==============
+figure                                   release 1.2     release 1.3
+=======================================  ==============  ==============
+partition setup at slow, hold at fast    +0.164, +0.023  +0.255, +0.042
+partition power, cell area               14.95 mW,       14.93 mW,
+                                         284,142 um2     274,031 um2
+partition placed cells, tie cells        19,838, 2,245   18,138, 154
+engine setup at slow, hold at fast       +0.261, +0.065  +0.813, +0.064
+engine shift setup, hold                 +2.707, +0.065  +2.647, +0.064
+engine power, cell area                  90.95 mW,       88.74 mW,
+                                         703,102 um2     660,786 um2
+engine placed cells, tie cells           36,325, 6,166   30,491, 356
+register insertion, skew at slow         2.878, 0.744    2.716, 0.738
+flat timing, least port margin           +0.041          +0.157
+=======================================  ==============  ==============
+
 Release 1.2
 -----------
 

@@ -57,7 +57,7 @@ after logic), and it lies above the plan by about their sum. The engine's
 logic row (81,123) is close to what the plan counted, while the top's own
 logic is well above its planned 13,000 and the partition's a little under its
 16,500. The figures are the tie and spare check's counts on the release 1.3
-layouts (run ``2026-12-25_release_1.3_signoff``).
+layouts (run ``2026-12-25_release_1.3``).
 
 ==================  ==============  ==============  ==============
 kind                partition       top (own)       engine

@@ -90,3 +90,51 @@ placed cells               19,838       18,138
 
 The heaviest tie net (OpenSTA on the final SPEF, wire times 1.12) is
 ``tie_high_87_net``, 212.3 fF with 32 ``RESET_B`` loads.
+
+Top
+---
+
+The top was run from its synthesis with the same scripts. Its lockup latches
+keep their own four ties, since the clock tree stage moves them beside the
+partitions' scan inputs. Release 1.2's top had 6,166 ties.
+
+Three top runs decided the last steps:
+
+- With the spares inserted after the repair, 46 cells (clock leaf buffers,
+  routing repair repeaters and two diodes) still ended over 150 um from a
+  group, up to 313 um, in the spine's east end and in the channels beside the
+  west SRAMs. The global route stage now adds 6 groups for them.
+- ``top-check-ties`` then found three tie nets over 225 fF (up to 230.3 fF,
+  with 67 fF of wire on sparser rows). The ECO stage now splits every tie net
+  over 215 fF at slow on the extracted database, which split 13 nets. Its
+  first version put one new tie 68.5 um from a load, so the new tie now stands
+  at the centre of its half's diamond and must reach it within 56 um.
+- The ECO's diode placement pushed a partition aside (ODB-0359) once a gate
+  stood beside ``u_partition0``. Macros and fixed cells now bound the stretch
+  of a row that it pushes.
+
+==================================  ===========  ===========
+top, final layout                   release 1.2  release 1.3
+==================================  ===========  ===========
+placed cells                        36,325       30,491
+tie cells (area, um2)               6,166        356 (2,584)
+spare groups (cells)                0            91 (1,365)
+cell area (um2)                     703,102      660,786
+global route usage, overflow        24.58%, 57   21.42%, 0
+setup at slow, func (ns)            +0.261       +0.813
+hold at fast (ns)                   +0.065       +0.064
+power, workload (mW)                90.955       88.738
+==================================  ===========  ===========
+
+``make top-check-ties`` on the final top of ``83eabc4``:
+
+::
+
+   PASS  tie_area: 2583.7 um2 in 356 tie cells, limit 4188 um2
+   PASS  tie_distance: at most 59.5 um from a tie to a load (tie_low_15 to u_coarse_delay.g_buffer\[1\].u_buffer.u_macro/B_DIN[18]), limit 60 um, 0 loads of 0 ties over
+   PASS  tie_capacitance: at most 214.7 fF on a tie net (tie_high_51_net, 154.6 fF of pins and 60.2 fF of wire), limit 225 fF, 0 over
+   PASS  spare_share: 2.62% (17336.6 of 660786.3 um2 of standard cells, fill and decap not counted), limits 1.5% to 3%
+   PASS  spare_reach: 30491 cells, at most 140.0 um from a complete group's centre (_17091_), limit 150 um, 0 beyond
+
+The global route usage of release 1.2 is from its top's log after the second
+repair round; its overflow was cleared in detailed routing.

@@ -13,92 +13,75 @@ sums of the engine to the west. The specification is
 
 ## Status
 
-Release 1.2 is commit 87474f4. It adds a delay-clear control operation
-by an ECO on the routed top of release 1.1, and `make signoff` from a clean
-checkout rebuilt the partition, the release 1.1 top (routed DEF equal to 1.1's)
-and the ECO, and passed every step. `signoff run --release` then passed for
-`beam_partition`, `beam_engine` and `beam_engine_eco1` (record
-`runs/2026-12-25_release_1.2.rst`). Release 1.1 is commit 786769d and release
-1.0 is commit cdd5987. Changes and earlier figures are in the
-[release notes](doc/release_notes.rst).
+Main holds release 1.3: both levels implemented anew on the release 1.2
+function, with shared tie cells and spare cells for metal-only changes. Both
+levels give SIGNOFF PASS with every goal met in the working build of commit
+83eabc4 (record `runs/2026-12-25_release_1.3.rst`), and the project's own
+checks pass. The clean-checkout `make signoff` and `signoff run --release` of
+release 1.3 are given in that record. Release 1.2 is commit 87474f4, release
+1.1 is 786769d and release 1.0 is cdd5987. Changes and earlier figures are in
+the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-In the run column, "eco" is the ECO level's whole sign-off run
-(`make eco1-signoff`, 87474f4, record `runs/2026-12-25_eco1.rst`) and
-"partition" the partition's on e3b956e. The clean checkout of 87474f4
-repeated both, with the release 1.1 top's own run. Release 1.1's figures are in
-the release notes. Runs are listed in
-`runs/runs.csv` and sign-off figures in `runs/signoff.csv`.
+The run column names the whole sign-off run of a level ("top" is
+`make top-signoff`, "partition" is `make partition-signoff`) or the make
+target, all on the layouts of 83eabc4 (record `runs/2026-12-25_release_1.3.rst`,
+and `runs/2026-12-25_ties_spares.rst` for the ties and spares). Runs are listed
+in `runs/runs.csv` and sign-off figures in `runs/signoff.csv`.
 
-| target | limit | release 1.2 | run |
+| target | limit | release 1.3 | run |
 | --- | --- | --- | --- |
-| frame interval, latency after the last sample, chain pass-through (`bench_*_cycles`) | at most 160, 200, 6 cycles | 160, 193, 5 | eco |
-| coverage of the patched RTL, lines and branches | 90% each | 100%, 99.6% | eco |
-| mutants caught in the patched RTL, all and control | 85%, 70% | 93.3%, 100% | eco |
-| new bench phases on the frozen 1.1 RTL | fail where 1.2 differs | 20 of 22 fail (588 mismatches, none elsewhere); the 2 others give the same outcome before 1.2 | `make eco1-bench-frozen` |
-| engine power, workload at typical (`power_mw`) | at most 98.0 mW | 90.95 mW (own clock network 7.56 mW) | eco |
-| engine setup at slow, hold at fast, `func` | at least +0.229, +0.046 ns (1.1 less 20 ps) | +0.261 ns, +0.065 ns | eco |
-| engine setup and hold, `shift` | at least +2.685, +0.046 ns | +2.707 ns, +0.065 ns | eco |
-| ports, pins, pin order, outline, placement, clock tree (`[frozen]`) | unchanged, no release cell moved | unchanged, `cells_moved` 0 | eco |
-| cells added, removed, resized | reported | 164, 11, 0 | eco |
-| nets rerouted | at most 2% of 32,530 | 385 (1.2%) | eco |
-| equivalence and RTL check, routed netlist against patched RTL | pass | pass | eco |
-| engine DRC, LVS, routing, antennas | clean | clean, 0 antenna nets | eco |
-| engine slew, capacitance, fanout | Liberty and sign-off limits | 0 pins over, clock pins 101 ps at typical | eco |
-| static IR drop, top share, fed at the straps' ends | at most 1.5% | 0.23% (VDD) | eco |
-| engine register insertion (mean), skew at slow | at most 3.0, 0.75 ns | 2.878 ns, 0.744 ns | eco |
-| flat timing, both levels, unchanged partition set | passes, every port inside its budget | setup +0.261 ns, hold +0.024 ns, least port margin +0.041 ns | `make eco1-flat-timing` |
-| scan shift through every chain, four-state reset, ECO netlist | pass | pass (4 chains of 3,287 to 3,292 flops) | `make eco1-scan-sim`, `make eco1-reset-x-gates` |
-| strict antenna deck, ECO GDS (own check) | no net over 220 | 0 nets, no gate at or over 200 | `make eco1-antenna-strict` |
-| ECO stage time, routed 1.1 top to ECO GDS | at most half of `top-gds` | 512 s, against 2,387 s for `top-gds` (limit 1,193 s) | `make eco1-time-check` in the clean checkout |
-| die width over height | about 2 | 2.01 (3137.76 x 1564.92 um) | eco |
-| cells, both levels (`all_levels_cells`) | about 79,000 | 81,000 | eco |
-| partition power, workload at typical (`power_mw`) | at most 16.0 mW | 14.95 mW (clock network 3.57 mW) | partition |
-| partition setup at slow, hold at fast, `func` | at least 0 | +0.164 ns, +0.023 ns | partition |
-| partition DRC, LVS, antennas, routing | clean | clean | partition |
-| static IR drop, partition share, ideal pins | at most 1.5% | 0.17% (VDD), 0.08% (VSS) | partition |
-| `make signoff`, clean checkout | well inside 180 min | 140 min (8,374 s), 42 steps passed | clean checkout (87474f4) |
+| frame interval, latency after the last sample, chain pass-through (`bench_*_cycles`) | at most 160, 200, 6 cycles | 160, 193, 5 | top |
+| coverage, lines and branches | 90% each | 100%, 99.6% | top |
+| mutants caught, all and control | 85%, 70% | 93.3%, 100% | top |
+| engine setup at slow, `func` | at least +0.20 ns | +0.813 ns | top |
+| engine hold at fast, both modes; shift setup | at least 0 | +0.064 ns; +2.647 ns | top |
+| engine power, workload at typical (`power_mw`) | at most 98.0 mW | 88.74 mW | top |
+| engine cell area (`cell_area_um2`) | at most 685,000 um2 | 660,786 um2 | top |
+| partition setup at slow, `func` | at least +0.11 ns | +0.255 ns | partition |
+| partition hold at fast, both modes | at least 0 | +0.042 ns | partition |
+| partition power, workload at typical | at most 16.0 mW | 14.93 mW | partition |
+| partition cell area | at most 280,000 um2 | 274,031 um2 | partition |
+| tie cell area, top and partition | at most 4,188 and 1,362 um2 | 2,584 um2 (356 ties), 1,118 um2 (154 ties) | `make top-check-ties`, `make partition-check-ties` |
+| loads on a tie, tie to load | at most 32, at most 60 um | 32, 59.5 um at both levels | same |
+| tie net capacitance at slow | at most 225 fF | 214.7 fF top, 212.3 fF partition | same |
+| spare cells, share of standard-cell area | 1.5% to 3% | 2.62% (91 groups), 1.95% (28 groups) | same |
+| every cell within reach of a complete spare group | 150 um | 140.0 um, 127.6 um | same |
+| spare inputs tied, outputs open, off the chains and the clock tree | every spare | every spare | same |
+| pins, outline and straps against release 1.2 | equal | equal (partition against the committed LEF and pin map, top against `views/beam_engine_ports.txt`) | same |
+| flat timing, both levels, unchanged partition set | passes, every port inside its budget | setup +0.761 ns, hold +0.044 ns, least port margin +0.157 ns (1.2: +0.041 ns) | `make flat-timing` |
+| top register insertion (mean), skew at slow | at most 3.0, 0.75 ns | 2.716 ns, 0.738 ns | `make top-clock-report` |
+| static IR drop, top and partition share | at most 1.5% each | 0.24% (VDD) and 0.22% (VSS); 0.08% and 0.07% | top, partition |
+| DRC, LVS, routing, antennas, slew, capacitance, fanout | clean | clean at both levels, clock-pin slew 106 ps | top, partition |
+| strict antenna deck on both GDS (own check) | no net over 220 | 0 nets, no gate at or over 200 | `make top-antenna-strict`, `make partition-antenna-strict` |
+| scan shift through every chain, four-state reset, routed netlists | pass | pass | `make top-scan-sim`, `make partition-scan-sim`, `make reset-x-gates` |
+| placed cells, engine (top and four partitions) | about 79,000 planned at synthesis | 103,043, of which 81,123 logic (specification, section Sizes) | `make top-check-ties`, `make partition-check-ties` |
 
 ## Closed and open
 
-These are closed by release 1.2, and the release notes give the details:
+Closed by release 1.3:
 
-- The delay clear, specified in the specification and interface document,
-  reviewed (design review, rows E1 to E19), covered by 22 bench phases and
-  made as an ECO that keeps every release cell in place.
-- The specification, interface, floorplan and clocking, design review and
-  integration notes. The frozen RTL and constraints of release 1.1 are locked.
-- The single rebudget, after which flat timing passes on the one partition
-  constraint set.
-- The scan shift and four-state reset simulations on the routed netlists.
-- Antenna checks across the partition edge in both directions.
-- Both power goals, met by clock trees sized for their loads.
+- Shared tie cells at both levels, by rules derived in the floorplan
+  document and reviewed (design review, rows T1 to T16).
+- Spare groups at both levels for metal-only changes, with their reach
+  checked on the final layouts.
+- The release 1.2 function as main's RTL, with the bench, model and cases.
 
 These stay open:
 
-- The ECO stage patches changed cones only. A change that adds or removes a
-  register, or changes an output port's cone, stops it with a message, and
-  would need the stage extended.
-- The ECO's buffers on the decoder registers bring the least port margin in
-  flat timing from +0.052 to +0.041 ns (`u_partition2/cfg_data[39]`), still
-  inside the budget.
-
 - Two mutants change no port. Each is a `bench-weak` row in `signoff/pending`
   with its argument.
-- The top ECO's diode rule estimates a gate's ratio from its distance to the
-  net's nearest diode, so a gate whose diode joins it only above Metal3 would
-  pass. The strict deck in `make signoff` catches such a gate.
-- Every flop's reset pin has its own tie cell (41,875 um2 in the top and
-  13,615 um2 in each partition). Shared tie cells would recover most of it.
+- The reach repair and the top's tie capacitance repair move loads between
+  ties after placement; a tie load that a later stage moves beyond 60 um, or
+  a new cell out of reach of a spare group after the global route stage,
+  is caught only by the tie and spare check in `make signoff`.
 - The SRAMs and the partition are black boxes to the top's DRC and LVS, as the
   sign-off command treats macros. Each partition passes its own.
-- The sign-off DRC runs without the kit's density rules, and before fill
-  Activ, Metal1 to Metal5 and TopMetal1 are under their global minimums
-  (`runs/2026-12-25_density_before_fill.rst`). Density on a filled GDS,
-  current density on the supply grid, IR drop at the slow corner, scan capture
-  and pattern generation are left to the die (integration notes, section Not
-  run).
+- Not run: the kit's density rules on a filled GDS, current density on the
+  supply grid, IR drop at the slow corner, scan capture and pattern
+  generation (integration notes, section Not run). The sign-off DRC does not
+  run the kit's extra rules on a release of over 10,000 cells.
 
 ## Using it
 
@@ -110,12 +93,11 @@ folder outside the checkout on a disk with room.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the CI test command that `.ci/run` calls (lock, design, bench, coverage, mutants, reset simulation, the partition through placement with its floorplan check, the top's synthesis, early sign-off of both, and the ECO configuration's lock, design, bench, coverage, mutants and early sign-off on the patched netlist) |
+| `make ci` | the CI test command that `.ci/run` calls (lock, design, bench, coverage, mutants, reset simulation, the partition through placement with its floorplan check and early sign-off, and the top's synthesis with the partition as a black box and its early sign-off) |
 | `make partition-final`, `make top-place` | one level through its stages, rerunning those whose inputs changed |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level and the project's own checks (scan shift, reset, flat timing, floorplan), logged in `build/signoff_steps.txt` |
-| `make eco1-gds`, `make eco1-signoff` | the ECO on the rebuilt release 1.1 top, to GDS, and its whole sign-off run (`signoff/beam_engine_eco1.toml`) |
-| `make eco1-bench`, `make eco1-bench-frozen` | the ECO configuration's lock, design, bench, coverage and mutants, and the new phases on the frozen RTL |
-| `make handoff` | hand-off views and a checksum manifest in `build/handoff` and, for the 1.2 engine, `build/handoff_eco1` (`make handoff-commit-views` and `make eco1-handoff-commit-views` refresh `views/`) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level and the project's own checks (scan shift, reset, flat timing, floorplan, ties and spares), logged in `build/signoff_steps.txt` |
+| `make partition-check-ties`, `make top-check-ties` | ties, spares, tie capacitance, pins, outline and straps on each level's final layout, and the placed cells by kind (`-bad` targets break a copy on purpose) |
+| `make handoff` | hand-off views and a checksum manifest in `build/handoff` (`make handoff-commit-views` refreshes `views/`) |
 | `make power-breakdown` | power by group, and clock power by tree cell and gated net |
 | `make top-clock-report`, `make top-check-clock-buffers` | the top's clock insertion and skew per strip and partition, and its tree cell distances |
 | `make top-antenna-strict`, `make top-density-report` | the kit's antenna deck made strict at the partition edge, and its density deck before fill, on the top's GDS |
@@ -123,12 +105,11 @@ folder outside the checkout on a disk with room.
 
 A release is rebuilt from a clean clone at its commit:
 
-    git checkout 87474f4 && make signoff    # release 1.2
+    git checkout 87474f4 && make signoff    # release 1.2 (its ECO scripts are in eco/ and flow/eco1/ there)
     git checkout 786769d && make signoff    # release 1.1
     git checkout cdd5987 && make signoff    # release 1.0
 
-The ECO's patches and design file are in `eco/`, its stage scripts in
-`flow/eco1/`. The folders are `rtl/` (`beam_pkg.sv` holds `TAPS` and the schedule),
+The folders are `rtl/` (`beam_pkg.sv` holds `TAPS` and the schedule),
 `model/`, `tb/` and `tests/` (locked, with the reset and scan shift
 simulations), `constraints/` (SDC by level and mode), `flow/`, `signoff/`
 (configurations, locked limits, pending list), `views/` (committed hand-off
