@@ -47,6 +47,6 @@ eco1_signoff,2026-12-25,beam_engine_eco1,signoff (SIGNOFF PASS; goals met; flat 
 release_1.2_make_signoff_87474f4,2026-12-25,all three,signoff (clean checkout; 42 steps passed; --release PASS at three configurations),0.261,0.000,0.065,0,0,703102,87474f4
 ties_spares_partition_ties_only,2026-12-25,beam_partition,global route (trial without spares),0.144,0.000,0.095,0,,268849,51b0b22
 ties_spares_partition,2026-12-25,beam_partition,signoff (SIGNOFF PASS; tie and spare check PASS),0.255,0.000,0.042,0,0,274031,51b0b22
-ties_spares_top_first_route,2026-12-25,beam_engine,final (46 cells out of spare reach; spare_reach FAIL),0.624,0.000,0.026,0,0,659576,dfad95b
-ties_spares_top_tie_capacitance,2026-12-25,beam_engine,final (3 tie nets over 225 fF; then one new tie 68.5 um from a load),0.625,0.000,0.028,0,0,660786,f166bae
+ties_spares_top_first_route,2026-12-25,beam_engine,final (46 cells out of spare reach; spare_reach FAIL),0.624,0.000,0.026,0,0,659576,6d41ba7
+ties_spares_top_tie_capacitance,2026-12-25,beam_engine,final (3 tie nets over 225 fF; then one new tie 68.5 um from a load),0.625,0.000,0.028,0,0,660786,c184b8d
 release_1.3_signoff,2026-12-25,beam_engine,signoff (SIGNOFF PASS; tie and spare check PASS; flat PASS),0.813,0.000,0.064,0,0,660786,83eabc4
