@@ -374,6 +374,16 @@ spares). For the die:
   constraint files and the port budgets are unchanged. The tie and spare check
   compares the partition's pins with the committed LEF and pin map and the
   top's ports and straps with their list from the release 1.2 layout.
+- The SDC views keep their budgets. Only the register named as the clock
+  reference of the port budgets changes, with its arrival (partition 1.365 ns
+  at slow, 0.579 ns at fast; top 2.636 and 1.138 ns).
+- At the typical corner the workload power is 88.74 mW for the engine and
+  14.93 mW for each partition. The top's registers have 2.716 ns of mean
+  clock insertion at slow and 0.738 ns of skew, and its clock pin treats the
+  die's tree as before. Flat timing passes, with the least port margin
+  +0.157 ns (``u_partition0/sum_data[13]``, earliest at fast). Static IR drop
+  is 0.24% at the top and 0.08% in the partition (run
+  ``2026-12-25_release_1.3``).
 
 What the engine leaves to the die
 ---------------------------------
