@@ -379,8 +379,9 @@ spares). For the die:
   at slow, 0.579 ns at fast; top 2.636 and 1.138 ns).
 - At the typical corner the workload power is 88.74 mW for the engine and
   14.93 mW for each partition. The top's registers have 2.716 ns of mean
-  clock insertion at slow and 0.738 ns of skew, and its clock pin treats the
-  die's tree as before. Flat timing passes, with the least port margin
+  clock insertion at slow and 0.738 ns of skew, so the die's tree should
+  treat ``clk`` as a sink with 2.72 ns of insertion at slow and 1.13 ns at
+  fast. Flat timing passes, with the least port margin
   +0.157 ns (``u_partition0/sum_data[13]``, earliest at fast). Static IR drop
   is 0.24% at the top and 0.08% in the partition (run
   ``2026-12-25_release_1.3``).
