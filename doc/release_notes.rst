@@ -4,13 +4,17 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 implements both levels anew, from synthesis to GDS, on the release
-1.2 function, which is now the RTL of main. Every tied pin had a tie cell of its
+Release 1.3 of the beam synthesis engine is commit ``83eabc4``. It implements
+both levels anew, from synthesis to GDS, on the release 1.2 function, which is
+now the RTL of main. Every tied pin had a tie cell of its
 own, and neither level had spare cells. Both levels now share tie cells, at
 most 32 loads each within 60 um, and carry groups of spare cells for
 metal-only changes (Floorplan and clocking, section Ties and spares). The
 outline, the pins, the supply straps, the clock structure, the scan chain
-count, the constraint set and the port budgets are unchanged.
+count, the constraint set and the port budgets are unchanged. ``make signoff``
+from a clean checkout passed all 33 steps in 90 minutes with routed DEFs
+identical to the working build's, and ``signoff run --release`` passed at both
+levels (run ``2026-12-25_release_1.3``).
 
 Changes
 ~~~~~~~
@@ -38,8 +42,8 @@ Changes
 Figures
 ~~~~~~~
 
-Sign-off runs of the working build on ``83eabc4`` (run
-``2026-12-25_release_1.3``), against release 1.2.
+Sign-off runs of ``83eabc4`` (run ``2026-12-25_release_1.3``), against
+release 1.2.
 
 =======================================  ==============  ==============
 figure                                   release 1.2     release 1.3

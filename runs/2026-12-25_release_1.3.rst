@@ -55,3 +55,23 @@ reset-x-gates                      PASS, 918 cycles
 
 Not run here: the kit's density rules on a filled GDS, current density, IR at
 the slow corner, scan capture and pattern generation.
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean clone of ``83eabc4``, with ``build/`` linked to an
+empty folder, an empty ``HOME`` and ``env -i``, on 8 cores: all 33 steps
+passed in 5,412 s (90 minutes). The routed DEFs of both levels are identical
+to the working build's, and the ``--record`` runs left ``runs/signoff.csv``
+unchanged. The longest steps were ``top-gds`` (1,862 s), ``top-signoff``
+(1,098 s), ``top-antenna-strict``, ``top-scan-sim`` (521 s) and ``partition-final`` (501 s).
+
+``signoff run --release`` on that checkout, each with its own ``--out``:
+
+::
+
+   SIGNOFF PASS beam_partition: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS beam_engine: 32 passed; not applicable: frozen, faults
+
+Both DRC checks note that the kit's extra rules are not run for a release of
+over 10,000 cells.

@@ -13,14 +13,14 @@ sums of the engine to the west. The specification is
 
 ## Status
 
-Main holds release 1.3: both levels implemented anew on the release 1.2
-function, with shared tie cells and spare cells for metal-only changes. Both
-levels give SIGNOFF PASS with every goal met in the working build of commit
-83eabc4 (record `runs/2026-12-25_release_1.3.rst`), and the project's own
-checks pass. The clean-checkout `make signoff` and `signoff run --release` of
-release 1.3 are given in that record. Release 1.2 is commit 87474f4, release
-1.1 is 786769d and release 1.0 is cdd5987. Changes and earlier figures are in
-the [release notes](doc/release_notes.rst).
+Release 1.3 is commit 83eabc4: both levels implemented anew on the release
+1.2 function, with shared tie cells and spare cells for metal-only changes.
+`make signoff` from a clean checkout rebuilt both levels with routed DEFs
+identical to the working build's and passed all 33 steps in 90 minutes, and
+`signoff run --release` then passed for `beam_partition` and `beam_engine`
+(record `runs/2026-12-25_release_1.3.rst`). Every goal is met. Release 1.2 is
+commit 87474f4, release 1.1 is 786769d and release 1.0 is cdd5987. Changes
+and earlier figures are in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
@@ -56,6 +56,7 @@ in `runs/runs.csv` and sign-off figures in `runs/signoff.csv`.
 | DRC, LVS, routing, antennas, slew, capacitance, fanout | clean | clean at both levels, clock-pin slew 106 ps | top, partition |
 | strict antenna deck on both GDS (own check) | no net over 220 | 0 nets, no gate at or over 200 | `make top-antenna-strict`, `make partition-antenna-strict` |
 | scan shift through every chain, four-state reset, routed netlists | pass | pass | `make top-scan-sim`, `make partition-scan-sim`, `make reset-x-gates` |
+| `make signoff`, clean checkout | well inside 180 min | 90 min (5,412 s), 33 steps passed; `--release` PASS at both levels | clean checkout (83eabc4) |
 | placed cells, engine (top and four partitions) | about 79,000 planned at synthesis | 103,043, of which 81,123 logic (specification, section Sizes) | `make top-check-ties`, `make partition-check-ties` |
 
 ## Closed and open
@@ -105,6 +106,7 @@ folder outside the checkout on a disk with room.
 
 A release is rebuilt from a clean clone at its commit:
 
+    git checkout 83eabc4 && make signoff    # release 1.3
     git checkout 87474f4 && make signoff    # release 1.2 (its ECO scripts are in eco/ and flow/eco1/ there)
     git checkout 786769d && make signoff    # release 1.1
     git checkout cdd5987 && make signoff    # release 1.0
