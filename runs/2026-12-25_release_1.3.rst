@@ -64,7 +64,7 @@ empty folder, an empty ``HOME`` and ``env -i``, on 8 cores: all 33 steps
 passed in 5,412 s (90 minutes). The routed DEFs of both levels are identical
 to the working build's, and the ``--record`` runs left ``runs/signoff.csv``
 unchanged. The longest steps were ``top-gds`` (1,862 s), ``top-signoff``
-(1,098 s), ``top-antenna-strict``, ``top-scan-sim`` (521 s) and ``partition-final`` (501 s).
+(1,098 s), ``top-antenna-strict`` (650 s), ``top-scan-sim`` (521 s) and ``partition-final`` (501 s).
 
 ``signoff run --release`` on that checkout, each with its own ``--out``:
 
