@@ -56,7 +56,9 @@ Chain ports
 - A word in cycle t on ``chain_in`` that passes east leaves on ``chain_out`` in
   cycle t + 5, with the same data unless the chain adder adds a local sum to it.
 - At the head, the frame block of frame n leaves in cycles F(n) + 281 to
-  F(n) + 313 (marker first, then beams 0 to 31).
+  F(n) + 313 (marker first, then beams 0 to 31). From release 1.4 this holds
+  also at an engine given a head override in cycle t, for every frame with
+  F(n) + 276 >= t (specification, section Head override).
 - ``chain_out_valid`` is low in every other cycle. ``chain_out_data`` holds its
   last value when ``chain_out_valid`` is low, and is not defined before the first
   word.
@@ -236,6 +238,36 @@ two packets and samples                               independent: the order bet
 clear and a flag event in one cycle                   the flag stays set. The bench's frames run clears
                                                       ``frame_error`` while extra samples set it in every cycle, and
                                                       reads it as 1 throughout
+head override header in t, release of frame n         frame n gets the engine's own block if F(n) + P >= t, so a
+                                                      header in the release cycle itself is in time. A header in F(n)
+                                                      + P + 1 or later is too late for frame n, which gets no block
+                                                      and no ``unclaimed``, and frame n + 1 is the first with a block
+head override and an open claim window                a window that a block claimed before the header stays claimed,
+                                                      and that block leaves with the local sums added. An unclaimed
+                                                      window can no longer be claimed, since upstream markers from t +
+                                                      1 on are dropped. Its sums are discarded and ``unclaimed`` is
+                                                      not set, unless t > F(n) + P + 96
+head override and an upstream block in flight         the block entered whole before the header and passes by the
+                                                      usual rules (claimed, or passed with ``stray_block``). A block
+                                                      whose marker enters in t + 1 or later is dropped and sets
+                                                      ``stray_block``
+head override and a forwarded word due in the new     the word is dropped and ``dropped_word`` is set, as at chip 0.
+head's block cycles                                   The first block cycles that count are those of the first frame
+                                                      with F(n) + P >= t
+head override with bits 0 to 2 in one header          each operation takes effect by its own rule
+head override for chip 7                              bit 3 is ignored. The rest of the header is applied and passed
+                                                      east
+head override for another chip                        passes east unchanged and changes nothing here
+head override at an engine strapped to 0 or 7         no effect: chip 0 is the head anyway, and chip 7 can only be
+                                                      named by an all-chip header
+head override inside a packet                         the packet ends there and ``config_error`` is set, as at any
+                                                      control word, and the override is taken
+second head override                                  no effect
+head override and reset                               reset clears the override. Words in flight are lost and
+                                                      ``chain_out_valid`` falls at once. After the memory clear the
+                                                      engine follows its strap, so the first frame after reset gets no
+                                                      block from a non-zero strap until a new override header enters
+head override during the memory clear                 lost, as every chain word before ``status[0]`` rises
 ====================================================  ================================================================
 
 Timing

@@ -8,7 +8,8 @@ Each partition interpolates every delayed sample to a fractional delay, applies
 a complex weight and accumulates 8 beams. An east-edge chain adder adds the 32
 local sums to the partial sums that arrive from the engine to the west and sends
 the result east. A site chains up to seven engines, numbered 0 to 6 by the strap
-``chip_id``. Chip 0 is the head of the chain.
+``chip_id``. Chip 0 is the head of the chain, unless a head override makes
+another engine the head (section Head override).
 
 The design is one clock (``clk``, 120 MHz) in IHP SG13G2, in two levels: the
 top ``beam_engine`` and the hardened partition ``beam_partition``, placed four
@@ -230,6 +231,46 @@ each engine's strobe comes later than its west neighbour's by the hop delay, so
 every engine sees its upstream block at its own release cycle (integration
 notes).
 
+Head override
+~~~~~~~~~~~~~
+
+From release 1.4, a control header that names this engine by its own chip
+number and has operation bit 3 set (head override) makes the engine the head
+of its chain until its next reset. A site whose head engine has lost its
+subarray link, and so sends no frame blocks but still forwards the chain, uses
+it to hand the head's role to the next engine and keep the other engines'
+beams. The header is consumed like any header for this chip, and the engine
+keeps its chip number for packets.
+
+For an override header that enters in cycle t:
+
+- Every chain word that enters in cycle t + 1 or later is handled as at the
+  head. An upstream frame block is dropped and sets ``stray_block``. Packets
+  for other chips pass east as before.
+- The engine sends its own frame block for every frame n with F(n) + P >= t,
+  on the head's schedule: the marker in F(n) + P + 5 and beam k in
+  F(n) + P + 6 + k. The head's rule for forwarded words applies in those
+  cycles, so a forwarded word due to leave in one of them is dropped and sets
+  ``dropped_word``.
+- A frame with F(n) + P < t gets no block from this engine. If an upstream
+  block claimed it before the header, that block leaves east with the local
+  sums added. Otherwise no later block can claim it and its sums are
+  discarded. ``unclaimed`` is set for it only if its window closed before the
+  override took effect, that is for t > F(n) + P + 96.
+- Words that entered before cycle t pass as at any other engine. An upstream
+  block ends before the header, since blocks and packets are never
+  interleaved, so it is claimed or passed with ``stray_block`` by the usual
+  rules and never meets the engine's own block.
+
+The other operation bits of the header take effect by their own rules. Bit 3 in
+a header for all chips (chip 7) is ignored, while the rest of that header is
+applied and passed east as before, so one header can never make every engine a
+head. An engine strapped to 0 is the head anyway, and one strapped to 7 cannot
+be named alone, so the bit changes nothing at either. A second override
+header changes nothing. Reset clears the override, and from then on the engine
+follows its strap again, until another override header is taken after
+``status[0]`` rises. Before release 1.4 bit 3 is ignored.
+
 Link format
 -----------
 
@@ -277,13 +318,14 @@ target            address               payload
 coefficients      {beam[4:0], s[3:0]}   two words an entry, bits 31:0 of the entry first
 coarse delays     s (low 4 bits)        one word a delay, delay in bits 5:0
 control           operation bits        none: bit 0 bank swap, bit 1 clear status,
-                                        bit 2 clear all coarse delays (from release 1.2)
+                                        bit 2 clear all coarse delays (from release 1.2),
+                                        bit 3 head override (from release 1.4)
 ================  ====================  ================================================
 
 The address increments by one for each entry, modulo 512 for coefficients and
 16 for delays. A control header has no payload whatever its count field, and
-its operation bits above bit 2 are ignored (before release 1.2, every bit other
-than 0 and 1). The operations of one header all take effect, each by its own
+its operation bits above bit 3 are ignored (before release 1.4, every bit above
+bit 2, and before release 1.2, every bit other than 0 and 1). The operations of one header all take effect, each by its own
 rule, and the delay clear sets no status flag. A header with target 3 is
 followed by count + 1 payload words, which are ignored. A reserved control type
 is handled like a header of target 3, with its chip field deciding whether it
