@@ -294,6 +294,8 @@ include flow/clock_report.mk
 include flow/antenna.mk
 include flow/power.mk
 include flow/ties_check.mk
+include flow/eco2.mk
+-include tests/eco2.mk
 
 # ==============================================================================
 # SCAN
