@@ -54,8 +54,7 @@
       "+test=delays +cases=build/beam_engine_eco2/src/tests/cases",
       "+test=swap +cases=build/beam_engine_eco2/src/tests/cases",
       "+test=arrival +cases=build/beam_engine_eco2/src/tests/cases",
-      "+test=random +cases=build/beam_engine_eco2/src/tests/cases",
-      "+test=override +cases=build/beam_engine_eco2/src/tests/cases"
+      "+test=random +cases=build/beam_engine_eco2/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

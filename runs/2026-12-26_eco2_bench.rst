@@ -6,7 +6,8 @@ operation bit 3, which makes the engine the head of its chain until reset
 (specification, sections Head override and Packets; interface document,
 sections Chain ports and Where requests meet). The released bench and cases
 stay as they are. The bench change is ``eco/02_bench.patch``, applied by
-``make eco2-src``, and ``eco/design.json`` adds the run ``test=override``.
+``make eco2-src``. The new phases run at the end of run ``test=head``, since
+the design allows at most 12 runs.
 
 What changed
 ------------
@@ -20,7 +21,8 @@ What changed
   ``unclaimed`` only for t > F(n) + P + 96. Each phase starts from a reset and
   the model sees no chain word before ``status[0]``, so reset and the memory
   clear needed no change.
-- The case generator has the new run ``override`` with 30 phases. Upstream
+- The case generator appends 30 phases to run ``head``, after its phase
+  "head traffic". Upstream
   markers in it carry low bits 0xA5xxx, so that an own marker (low bits 0) and
   a passed one differ on ``chain_out``. A new intent, ``expect_block``, makes
   the generator fail when the model gives an own block to a frame that the
@@ -136,19 +138,19 @@ Release 1.3 RTL
 ---------------
 
 ``make eco2-bench-frozen`` builds the patched bench on main's ``rtl/`` and
-runs ``test=override``. It passes only when the run fails, every mismatch lies
+runs ``test=head``. It passes only when the run fails, every mismatch lies
 in a "head override ..." phase, and the six phases whose outcome bit 3 does
 not change (chip 7, another chip, straps 0 and 7, the next engine, the memory
 clear) pass::
 
-    MISMATCH test=override phase 1 (head override at release -3) cycle 1821: chain_out_valid is 0, expected a word 800000_100000
-    BENCH FAIL test=override: 3537 mismatches
+    MISMATCH test=head phase 2 (head override at release -3) cycle 1821: chain_out_valid is 0, expected a word 800000_100000
+    BENCH FAIL test=head: 3537 mismatches
     eco2-bench-frozen: the 1.3 RTL fails 24 of 30 head override phases, 3537 mismatches, as it must
 
 At +96 the release 1.3 RTL sets ``unclaimed``, which is what the boundary
 phase is for::
 
-    MISMATCH test=override phase 9 (head override at release +96) cycle 1960: status is 00100001, expected 00000001 under mask 11111111
+    MISMATCH test=head phase 10 (head override at release +96) cycle 1960: status is 00100001, expected 00000001 under mask 11111111
 
 The target was seen to fail with the trial decoder in place of main's RTL (0
 mismatches), and with a phase that fails named among the unchanged ones. ``make
@@ -166,8 +168,8 @@ bench pass on it, with no change to the chain adder. Its ``head_mode`` rises
 in t + 2, which gives both the release rule F(n) + P >= t and the
 ``unclaimed`` boundary t <= F(n) + P + 96.
 
-We then built seven faulty copies of the trial decoder and ran ``override``,
-``config`` and ``delays``. Each one fails ``override``:
+We then built seven faulty copies of the trial decoder and ran ``head``,
+``config`` and ``delays``. Each one fails ``head``:
 
 ==================================  ==========  ===================================================
 fault                               mismatches  failing phases
@@ -207,7 +209,7 @@ Readings of the specification
 Bench times
 -----------
 
-The ``override`` run takes 0.9 to 1.1 s of Verilator wall time on this shared
+The override phases take 0.9 to 1.1 s of Verilator wall time on this shared
 machine (release 1.3 RTL and trial decoder), against 0.8 s for ``delays``. Its
 stimulus file has 20,601 records, within the bench's 32,768, and 8,374
 expected words. With all 13 runs the bench stays far inside its 40 s.

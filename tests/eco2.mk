@@ -2,7 +2,7 @@
 # ECO 2 BENCH ON THE RELEASE 1.3 RTL
 # ==============================================================================
 # The patched bench and cases are built on main's rtl/, which ignores operation
-# bit 3. The target passes only when the override run fails, every mismatch lies
+# bit 3. The target passes only when the head run fails, every mismatch lies
 # in a phase labelled "head override ...", and the phases whose outcome bit 3
 # does not change pass. The run prints every mismatch, so that none outside
 # those phases goes unseen.
@@ -25,14 +25,14 @@ eco2-bench-frozen: eco2-src
 		$(BENCH_CELL_MODELS)/sg13g2_udp.v $(BENCH_CELL_MODELS)/sg13g2_stdcell.v \
 		$(ECO2_FROZEN_RTL) $(ECO2_SRC)/tb/beam_engine_tb.sv \
 		> $(ECO2_FROZEN)/build.log 2>&1 || { tail -20 $(ECO2_FROZEN)/build.log; exit 1; }
-	@$(ECO2_FROZEN)/obj/bench +test=override +cases=$(ECO2_SRC)/tests/cases +report_limit=1000000 \
+	@$(ECO2_FROZEN)/obj/bench +test=head +cases=$(ECO2_SRC)/tests/cases +report_limit=1000000 \
 		> $(ECO2_FROZEN)/result.txt 2>&1; \
 	grep -m1 "^MISMATCH" $(ECO2_FROZEN)/result.txt; \
 	grep "^BENCH" $(ECO2_FROZEN)/result.txt; \
 	reported=$$(grep -c "^MISMATCH" $(ECO2_FROZEN)/result.txt); \
-	override=$$(grep -cE "^MISMATCH test=override phase [0-9]+ \(head override [^)]*\) cycle " $(ECO2_FROZEN)/result.txt); \
-	unchanged=$$(grep -cE "^MISMATCH test=override phase [0-9]+ \(head override ($(ECO2_UNCHANGED))\) cycle " $(ECO2_FROZEN)/result.txt); \
-	counted=$$(sed -nE 's/^BENCH FAIL test=override: ([0-9]+) mismatches$$/\1/p' $(ECO2_FROZEN)/result.txt); \
+	override=$$(grep -cE "^MISMATCH test=head phase [0-9]+ \(head override [^)]*\) cycle " $(ECO2_FROZEN)/result.txt); \
+	unchanged=$$(grep -cE "^MISMATCH test=head phase [0-9]+ \(head override ($(ECO2_UNCHANGED))\) cycle " $(ECO2_FROZEN)/result.txt); \
+	counted=$$(sed -nE 's/^BENCH FAIL test=head: ([0-9]+) mismatches$$/\1/p' $(ECO2_FROZEN)/result.txt); \
 	phases=$$(grep -cE "^phase [0-9]+ \(head override [^)]*\): [0-9]+ cycles" $(ECO2_FROZEN)/result.txt); \
 	failed=$$(grep "^MISMATCH" $(ECO2_FROZEN)/result.txt | grep -oE "phase [0-9]+ " | sort -u | wc -l); \
 	if [ -z "$$counted" ] || [ $$reported -eq 0 ] || [ $$reported -ne $$override ] || [ $$reported -ne $$counted ] \
