@@ -334,6 +334,56 @@ register slacks from OpenSTA on the routed netlists with extracted parasitics::
        $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib
 
+Head override on spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds the head override (specification, section Head override) to
+the routed release 1.3 top as a metal-only change. In the release netlist
+``head_mode`` is one net, ``_03689_``, the ``nor3_2`` of the three
+``chip_number`` registers, and it has two loads: the inverter ``_19891_`` whose
+output feeds the pass-through decision and, through the spine repeaters, the
+chain adder, and the ``a21oi`` ``_25330_`` of the ``stray_block`` flag. The
+decoder's header logic already has the terms that the set condition needs.
+
+==========================  =========================================================
+net                         function in the release netlist
+==========================  =========================================================
+``_07752_``                 not (control header, target control, for this chip or chip 7)
+``_07748_``                 not (chip field = 7), a ``nand3`` of ``link_word[19:17]``
+``entry_data[41]``          ``link_word[9]``, operation bit 3
+``_03689_``                 ``head_mode`` from the strap
+==========================  =========================================================
+
+The change takes six cells of spare group 7, at (129, 699) um, which lies
+10 um from the leaf buffer of ``clknet_leaf_12_clk_west_regs``, 45 um from the
+``link_word[9]`` register and 100 to 200 um from the other drivers that it
+joins:
+
+==========================  ================================================
+spare                       output
+==========================  ================================================
+``nand2_1`` A, B            set_n = not (``_07748_`` and ``entry_data[41]``)
+``inv_1``                   override_n = not override
+``o21ai_1`` A1, A2, B1      D = not ((``_07752_`` or set_n) and override_n)
+``sdfrbpq_1``               override, D as above, reset by ``net9815``
+``nor2_1``                  head_n = not (``_03689_`` or override)
+``inv_1``                   new ``head_mode``, to ``_19891_`` and ``_25330_``
+==========================  ================================================
+
+D is override or (header for this chip and chip field not 7 and bit 3), which
+the patched RTL's register has as its next state. The flop is clocked from
+the leaf, which has 4 sinks and so room for a fifth under the fanout limit of
+8. ``RESET_B`` joins ``net9815``, the decoder's own reset buffer, which then
+drives 8 pins. ``SCD`` and ``SCE`` stay on the group tie, so the flop stays
+off the chains. The two loads of ``_03689_`` move to the new ``head_mode``
+net, which leaves the strap decode in place and puts one ``nor2`` and one
+inverter behind it. The unused seven cells of group 7 stay tied.
+
+Every pin that changes lies on a spare, on group 7's tie net, on one of the
+four nets in the first table, on the clock leaf or on the reset net. No cell is added, moved or
+resized. Only the touched nets are rerouted, on Metal2 and Metal3 with
+Metal1 at the pins.
+
 Power
 -----
 
