@@ -125,6 +125,24 @@ set spare_reach_limit [need_number CHECK_SPARE_REACH]
 set tie_capacitance_limit [need_number CHECK_TIE_CAPACITANCE]
 set wire_scale [need_number CHECK_WIRE_SCALE]
 set parasitics [need_file CHECK_SPEF]
+
+# SPARES IN USE
+# After a metal-only ECO, the spares that it rewired are listed, one a line
+# with the instance first. Every other spare must stay as placed.
+set used [dict create]
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  set handle [open [need_file CHECK_SPARES_USED]]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    dict set used [lindex [split $line "\t"] 0] 0
+  }
+  close $handle
+  if {![dict size $used]} {
+    stop "CHECK_SPARES_USED lists no spare"
+  }
+}
 if {![info exists ::env(CHECK_LIBERTY)] || ![llength $::env(CHECK_LIBERTY)]} {
   stop "CHECK_LIBERTY names no Liberty file"
 }
@@ -568,6 +586,8 @@ set mix {
 set spare_flop sg13g2_sdfrbpq_1
 set complete {}
 set incomplete {}
+set in_use_groups {}
+set used_wrong {}
 set touch_wrong {}
 set inputs_wrong {}
 set outputs_wrong {}
@@ -589,8 +609,17 @@ foreach index [lsort -integer [dict keys $groups]] {
       set counts_match 0
     }
   }
+  set in_use 0
+  foreach inst $members {
+    if {[dict exists $used [$inst getName]]} {
+      dict set used [$inst getName] 1
+      set in_use 1
+    }
+  }
   if {$tie eq "NULL" || [[$tie getMaster] getName] ne "sg13g2_tielo" || !$counts_match} {
     lappend incomplete spare_$index
+  } elseif {$in_use} {
+    lappend in_use_groups spare_$index
   } else {
     lappend complete $index
   }
@@ -629,6 +658,29 @@ foreach index [lsort -integer [dict keys $groups]] {
       }
     } elseif {![$inst isDoNotTouch]} {
       lappend touch_wrong "[$inst getName] not dont_touch"
+    }
+    # A spare in use drives a net of the ECO from inputs off the tie, and a
+    # flop in use is clocked from the tree.
+    if {[dict exists $used [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT" && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+          lappend used_wrong "[$inst getName]/[[$iterm getMTerm] getName] drives nothing"
+        }
+      }
+      if {$master eq $spare_flop} {
+        foreach pin {SCD SCE} {
+          set net [[$inst findITerm $pin] getNet]
+          if {$net eq "NULL" || $net ne $tie_net} {
+            lappend scan_wrong "[$inst getName]/$pin"
+          }
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+          lappend clock_wrong "[$inst getName]/CLK in use off the clock tree"
+        }
+      }
+      continue
     }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -670,7 +722,16 @@ if {![dict size $groups]} {
   }
 } else {
   result [expr {![llength $incomplete]}] spare_groups \
-    "[llength $complete] complete groups, [llength $incomplete] incomplete[first $incomplete]"
+    "[llength $complete] complete groups, [llength $in_use_groups] in use[first $in_use_groups], [llength $incomplete] incomplete[first $incomplete]"
+  if {[dict size $used]} {
+    dict for {name found} $used {
+      if {!$found} {
+        lappend used_wrong "$name is not a spare"
+      }
+    }
+    result [expr {![llength $used_wrong]}] spare_used \
+      "[dict size $used] spares listed in use, [llength $used_wrong] wrong[first $used_wrong]"
+  }
   result [expr {![llength $touch_wrong]}] spare_dont_touch \
     "gates and ties dont_touch, flops free, [llength $touch_wrong] otherwise[first $touch_wrong]"
   result [expr {![llength $inputs_wrong]}] spare_inputs \

@@ -138,13 +138,19 @@ set regions {west {} spine {} east {} channels {}}
 set srams {}
 set partitions {}
 set spares 0
+set spares_in_use 0
 foreach pin $clock_pins {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set master [$inst getMaster]
-  # Spare flops have their clock pin tied and stand off the tree.
+  # Spare flops have their clock pin tied and stand off the tree, until an
+  # ECO clocks one from a leaf, which then counts as any register.
   if {[string match spare_* [$inst getName]]} {
-    incr spares
-    continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [string match spare_*_tie_net [$net getName]]} {
+      incr spares
+      continue
+    }
+    incr spares_in_use
   }
   if {[$master getName] eq "beam_partition"} {
     lappend partitions $pin
@@ -310,6 +316,7 @@ foreach corner $corners {
 }
 lappend lines [string trimright $row ";"]
 lappend lines "Spare flops with their clock pin tied, off the tree and not counted: $spares"
+lappend lines "Spare flops in use, on the tree and counted: $spares_in_use"
 
 set lines [lmap line $lines {string trimright $line}]
 set handle [open $::env(CLOCK_REPORT) w]
