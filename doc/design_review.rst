@@ -724,3 +724,583 @@ The rows were taken up before the final layouts of both levels were run.
 - T16 (made): the specification's table is filled from the check's ``cells``
   lines of both final layouts, and the clock tree row is defined as the
   check counts it.
+
+ECO 2: head override
+--------------------
+
+Release 1.4 adds the head override (control operation bit 3) as a second
+metal-only change on the routed release 1.3 top. We reviewed the
+specification's section Head override and its packets table, the interface
+rows on the override, the RTL patch to the configuration decoder, the layout
+plan in the floorplan document (section Head override on spares) with its
+connection plan ``eco/connections.tsv``, and the bench change, in the same way
+as ECO 1.
+
+Cycles are port cycles. A header that enters ``chain_in`` in cycle t is in the
+decoder's link register in t + 1, the override register is set at the edge
+that ends t + 1, and ``head_mode`` is 1 from t + 2. The frame start of frame n
+reaches the chain adder in F(n) + 2, and its release timer fires in
+F(n) + P + 2. That cycle reads ``head_mode`` to start the engine's own block,
+whose marker leaves in F(n) + P + 5, and it opens the claim window. The
+window's last cycle is F(n) + P + 98, the station cycle of a marker that
+entered in F(n) + P + 95, and ``unclaimed`` is loaded there with
+``head_mode``. The release rule is therefore F(n) + P >= t, and the flag is
+cancelled for t <= F(n) + P + 96.
+
+We traced the four nets that the plan joins in the routed release 1.3
+netlist, and evaluated the plan's gates against the patched RTL's next state
+and ``head_mode`` for all 65,536 values of their inputs (link valid, control
+word, type, target, chip field, chip number, bit 3 and the override), with no
+difference. We applied the connection plan to the release 1.3 database in
+memory and ran OpenSTA with parasitics estimated from placement, at the slow
+corner for setup and recovery and at the fast corner for hold and removal.
+These figures are estimates, since the change has been neither routed nor
+extracted. We built the patched bench on the patched RTL and ran its 12 runs,
+which all pass, and ``make eco2-cases-check`` passes. No sign-off run of the
+change was made.
+
+No fault was found in the RTL change. It agrees with the specification in
+every case below, and the layout plan's gate equations, clock leaf and reset
+net agree with the RTL. Two faults lie in the layout plan. With group 7 in
+use, 822 cells lie beyond the plan's 150 um spare reach (H38), and the
+unscanned flop leaves ``head_mode`` unknown in scan capture, a loss that the
+plan neither states nor avoids (H36). Eight wording faults in the three
+documents are fixed (H6, H7, H11, H13, H15, H19, H26, H40). Four points stay
+open, for the connection plan, the configuration software, the integration
+notes and the bench record (H39, H41, H42, H43).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 16 20 18 13 17
+
+   * - id
+     - case
+     - documents
+     - RTL
+     - layout plan
+     - finding
+     - covered by
+   * - H1
+     - Which header sets the override.
+     - A control header that names this engine by its own chip number, with
+       operation bit 3.
+     - The register is set at the end of t + 1 when the link register holds a
+       valid header with target control, a chip field equal to the held chip
+       number and not 7, and ``link_word[9]``. The count and bits 4 to 8 are
+       not read.
+     - D is override or (not ``_07752_`` and ``_07748_`` and
+       ``entry_data[41]``), through the ``nand2`` and the ``o21ai`` (H27 to
+       H30).
+     - agree
+     - ``head``: "head override at release -3" to "+3", "head override twice"
+       (bits 3 to 8, count 13). Sign-off ``rtl`` and ``equiv`` of the change
+       (not run)
+   * - H2
+     - Packets table and paragraph, control operation bit 3.
+     - Bit 3 is the head override from release 1.4. A control header has no
+       payload, and its bits above 3 are ignored.
+     - The decoder reads address bits 0 to 3 of a control header and never its
+       count. Two released phases that send bit 3 to their own chip now make
+       that engine the head, as the bench record says.
+     - No change.
+     - agree
+     - ``config``: "configuration errors" and ``delays``: "delay clear op bits
+       above 2" (regenerated), "head override twice"
+   * - H3
+     - Upstream words that enter in t + 1 and later (first bullet).
+     - Handled as at the head. An upstream frame block is dropped with
+       ``stray_block``, and packets for other chips pass as before.
+     - The word from t + 1 is decoded in t + 2 with ``head_mode`` at 1, so a
+       marker or sum is not passed and sets ``stray_block`` 3 cycles after it
+       entered, once for each word. Packets follow ``for_other_chips`` as
+       before.
+     - The override reaches ``_19891_`` and ``_25330_`` through two gates and
+       no register, so the cycle is the same.
+     - agree
+     - "head override after a claimed block", "head override after a stray
+       block" (a block at t + 1)
+   * - H4
+     - Words that entered before t (fourth bullet).
+     - They pass as at any other engine. An upstream block ends before the
+       header and never meets the own block.
+     - A word from t - 1 was decided in t with the strap's ``head_mode`` and
+       leaves by t + 4. The earliest own marker leaves in t + 5, for a header
+       in the release cycle itself, so no earlier word shares an output cycle
+       with an own word.
+     - No change.
+     - agree
+     - "head override after a claimed block", "head override after a stray
+       block", "head override at release +0"
+   * - H5
+     - Header at F(n) + P against F(n) + P + 1, and the Chain ports bullet.
+     - An own block for every frame with F(n) + P >= t, the marker in
+       F(n) + P + 5 and beam k in F(n) + P + 6 + k, that is F(n) + 281 to
+       F(n) + 313.
+     - The release in F(n) + P + 2 reads ``head_mode``, which is 1 from t + 2.
+       At t = F(n) + P the marker is injected in F(n) + P + 3 and leaves in
+       F(n) + P + 5. At t = F(n) + P + 1 ``head_mode`` rises a cycle after the
+       release, frame n gets no block, and frame n + 1 gets the first.
+     - No register is added on the path, so the cycles are the RTL's.
+     - agree
+     - "head override at release -3" to "+3" (chips 1, 4 and 6)
+   * - H6
+     - Unclaimed window, header at F(n) + P + 96 against F(n) + P + 97.
+     - The specification gave the rule as "its window closed before the
+       override took effect, that is for t > F(n) + P + 96".
+     - ``unclaimed`` is loaded in F(n) + P + 98 with ``head_mode``. A header up
+       to F(n) + P + 96 cancels it, one in F(n) + P + 97 does not, and
+       ``status[5]`` then rises in F(n) + P + 100.
+     - As the RTL.
+     - wording, low (made). The figure agrees. The window's last marker cycle
+       is F(n) + P + 95, so the clause alone puts the boundary after
+       F(n) + P + 94. The specification now keeps the figure and says why a
+       header in F(n) + P + 95 or F(n) + P + 96 still cancels the flag
+     - "head override at release +95", "+96", "+97"
+   * - H7
+     - Interface row "head override header in t, release of frame n".
+     - The row said that a header in F(n) + P + 1 or later leaves frame n with
+       no block "and no ``unclaimed``".
+     - For t > F(n) + P + 96 an unclaimed frame n has already set ``unclaimed``
+       (H6).
+     - As the RTL.
+     - wording, low (made). The row now refers the flag to the next row
+     - "head override at release +97"
+   * - H8
+     - Window claimed before the header.
+     - The window stays claimed, and the block leaves with the local sums
+       added.
+     - ``claim`` and ``block_claimed`` do not read ``head_mode``. The block's
+       last sum entered before t and leaves by t + 4 with its local sum added.
+     - No change.
+     - agree
+     - "head override after a claimed block"
+   * - H9
+     - Window still open and unclaimed at the header.
+     - It can no longer be claimed, its sums are discarded, and ``unclaimed``
+       is set only for t > F(n) + P + 96.
+     - Markers from t + 1 are dropped in the decoder, so none reaches the
+       window. It closes unclaimed, and the flag is masked by ``head_mode``.
+     - As the RTL.
+     - agree
+     - "head override before a claim" (t = F(n) + P + 20)
+   * - H10
+     - Upstream block in flight.
+     - A block that entered whole before the header passes by the usual rules.
+       A block whose marker enters in t + 1 or later is dropped with
+       ``stray_block``.
+     - A block that ended before t was decided in the decoder with the strap's
+       ``head_mode``, and the chain adder claims it or passes it with
+       ``stray_block``. Later blocks go as in H3.
+     - As the RTL.
+     - agree
+     - "head override after a stray block", "head override after a claimed
+       block"
+   * - H11
+     - Header inside an upstream frame block.
+     - Blocks and packets are never interleaved, and a control word before a
+       block's 32nd sum sets ``stray_block``. The interface had no override row
+       for this case.
+     - ``block_cut`` ends the block and sets ``stray_block``. A claim made
+       before the header stands, and its sums before the header leave with the
+       local sums added. Sums after the header are stray payload words
+       (``after_block`` is 0 after a header), dropped with ``config_error`` and
+       not ``stray_block``.
+     - As the RTL.
+     - wording, low (made). The interface has a row "head override inside an
+       upstream frame block" with this outcome
+     - "head override inside a frame block" (no sums after the header). Sums
+       after the header are not covered
+   * - H12
+     - Forwarded word due in the new head's block cycles.
+     - Dropped with ``dropped_word``, from the first frame with F(n) + P >= t.
+     - ``dropped_word`` is set when an own word meets a station word, and the
+       operand stage takes the own word. A word that entered before t leaves by
+       t + 4, so no word from before the header is dropped.
+     - As the RTL.
+     - agree
+     - "head override and forwarded words" (first own block), "head override in
+       mid traffic" (later ones)
+   * - H13
+     - Is the dropped-word rule now a rule for the configuration source at a
+       non-zero engine?
+     - The source's rules named only the head. The section Head override gave
+       the outcome, and the integration notes give the rule at chip 0.
+     - Yes. The new head drops such words as chip 0 does. Its block cycles are
+       chip 0's shifted by the hop delays, so a schedule that keeps the rule at
+       chip 0 keeps it at every later engine, also when chip 0 has lost its
+       strobes and drops nothing itself.
+     - No change.
+     - wording, low (made in the specification). The rule now names an engine
+       with a head override, in its own frame timing. The integration notes
+       stay open (H42)
+     - "head override and forwarded words"
+   * - H14
+     - Override with bits 0 to 2 in one header.
+     - Each operation takes effect by its own rule.
+     - ``swap_push``, ``status_clear`` and ``delay_clear`` read the same header
+       term with their own bits. A status clear does not clear the override.
+     - ``_07752_`` keeps its three loads.
+     - agree
+     - "head override with swap, status and delay clear"
+   * - H15
+     - Override for all chips (chip 7).
+     - Bit 3 is ignored, and the rest of the header is applied and passed east.
+     - The set term needs a chip field other than 7. An engine strapped to 7
+       takes a chip 7 header as its own and does not pass it, by the existing
+       rule.
+     - ``_07748_`` is not (chip field = 7), so the same.
+     - wording, low (made). The interface row now says "except at an engine
+       strapped to 7", as the delay clear's row does
+     - "head override for all chips", "head override at an engine strapped to
+       7"
+   * - H16
+     - Override for another chip.
+     - Passes east unchanged and changes nothing here.
+     - The header passes by ``for_other_chips``, and the set term needs the
+       chip field to equal the chip number.
+     - As the RTL.
+     - agree
+     - "head override for another chip"
+   * - H17
+     - Override at an engine strapped to 0.
+     - No effect, since chip 0 is the head anyway.
+     - The register is set while ``head_mode`` is already 1. The header is
+       consumed and its other bits apply.
+     - As the RTL.
+     - agree
+     - "head override at an engine strapped to 0"
+   * - H18
+     - Override at an engine strapped to 7.
+     - No effect, since a chip 7 header cannot name it alone.
+     - A chip field of 7 equals the chip number but fails the chip 7 term, so
+       the register never sets.
+     - As the RTL.
+     - agree
+     - "head override at an engine strapped to 7"
+   * - H19
+     - Override header inside a packet.
+     - The interface said that the packet ends, ``config_error`` is set and the
+       override is taken.
+     - ``packet_cut`` counts only a packet for this chip or for all chips. A
+       forwarded packet that the header cuts sets nothing here, and any of its
+       words after the header are stray payload words, dropped with
+       ``config_error``. The override is taken in both cases.
+     - As the RTL.
+     - wording, low (made). The row now tells the two apart. The bench's phase
+       for chip 1 already expects no flag
+     - "head override inside a packet", "head override inside a packet for chip
+       1"
+   * - H20
+     - Second override.
+     - No effect.
+     - The register stays 1.
+     - The ``o21ai`` holds D at 1 while override_n is 0.
+     - agree
+     - "head override twice"
+   * - H21
+     - Reset in mid-traffic, its domain and its length.
+     - Reset clears the override, words in flight are lost and
+       ``chain_out_valid`` falls at once. The engine then follows its strap
+       until an override after ``status[0]`` rises.
+     - The register is cleared asynchronously by the decoder's ``reset_n``, the
+       synchroniser's output, which falls as ``rst_n`` falls, so any reset
+       length clears it. In test mode ``rst_n`` reaches it directly, as it
+       reaches every register.
+     - ``RESET_B`` goes to ``net9815``, which we traced from
+       ``u_reset_sync.stage[1]`` through the test-mode select ``_25399_`` and
+       ``place9884``. The net also resets ``link_valid`` and ``pass_valid``,
+       and it is not the ``rst_n`` port.
+     - agree
+     - "head override before a reset" (inside an own block), "head override
+       after a reset". Sign-off ``equiv`` compares register resets (not run). A
+       header in the last cycle before a reset is not covered
+   * - H22
+     - Override during the memory clear.
+     - Lost, as every chain word before ``status[0]`` rises.
+     - ``link_valid`` is ``chain_in_valid`` and ``ready``, so no header is
+       decoded before ``status[0]`` rises.
+     - As the RTL.
+     - agree
+     - "head override during the memory clear"
+   * - H23
+     - Does ``ready`` matter?
+     - Inputs are taken from the first cycle with ``status[0]`` at 1, and
+       ``chip_id`` is held from then on.
+     - The register does not read ``ready``, which acts through ``link_valid``
+       alone. ``chip_number`` is sampled while ``ready`` is 0, so a header in
+       the first ready cycle is compared with the held strap. ``ready`` falls
+       only with a reset.
+     - As the RTL.
+     - agree
+     - "head override in the first ready cycle"
+   * - H24
+     - Effect on the flags.
+     - The status table is unchanged, and the section Head override gives
+       ``stray_block``, ``dropped_word`` and ``unclaimed``.
+     - The override header sets no flag. ``config_error`` comes only from a cut
+       packet or stray words (H11, H19). ``stray_block`` is set by every
+       upstream marker and sum after t, ``dropped_word`` by forwarded words in
+       own block cycles, and ``unclaimed`` is masked from t + 2. ``late_sums``,
+       ``frame_error`` and ``queue_overflow`` do not read ``head_mode``.
+     - As the RTL.
+     - agree
+     - Full status checks before and after every header of the override phases
+   * - H25
+     - The engine east of the new head.
+     - The own block leaves on the head's schedule.
+     - The own marker leaves in F(n) + P + 5, the cycle in which an on-time
+       upstream marker would have left, so the next engine sees it at its own
+       release cycle.
+     - No change.
+     - agree
+     - "head override ahead of the next engine", "head override seen by the
+       next engine"
+   * - H26
+     - Which engines are heads.
+     - The opening of the specification said that chip 0 is the head "unless a
+       head override makes another engine the head", and its section Chain
+       adder defined the head as ``chip_id`` = 0.
+     - ``head_mode`` is the strap decode or the override, so chip 0 stays a
+       head and an engine with an override is one as well.
+     - As the RTL.
+     - wording, low (made). Both places now say so
+     - not a test case
+   * - H27
+     - Is ``_07752_`` not (header for this chip, target control)?
+     - The plan's first table gives not (control header, target control, for
+       this chip or chip 7).
+     - The RTL term is ``header_control & for_this_chip``.
+     - ``_24097_`` inverts ``_24096_``, a ``nor3`` of type not 2
+       (``link_word[23:20]``), target not 2 (``link_word[16:15]``) and not
+       (``link_valid`` and the 24-bit control compare ``_02110_`` and for this
+       chip or chip 7). ``_07752_`` is therefore the RTL term inverted. Its
+       loads are three ``nor2`` (swap, status clear, delay clear), and the
+       ``o21ai`` adds a fourth.
+     - agree
+     - Trace and exhaustive evaluation here. Sign-off ``equiv`` (not run)
+   * - H28
+     - ``_07748_`` and operation bit 3.
+     - Not (chip field = 7), and ``entry_data[41]`` is ``link_word[9]``.
+     - The set term reads ``word_chip`` and ``word_address[3]``.
+     - ``_07748_`` is the ``nand3`` ``_24093_`` of ``link_word[17]`` (through
+       ``fanout14529``), ``link_word[18]`` and ``link_word[19]``, with one
+       load, ``_24094_``. ``entry_data[41]`` is the output of the
+       ``link_word[9]`` register.
+     - agree
+     - Trace and exhaustive evaluation here
+   * - H29
+     - ``_03689_`` and its loads.
+     - The plan says that ``head_mode`` is the one net ``_03689_``, with the
+       loads ``_19891_`` and ``_25330_``.
+     - ``head_mode`` feeds the pass decision and ``stray_block`` in the
+       decoder, and ``inject_next``, ``inject_marker`` and ``unclaimed`` in the
+       chain adder.
+     - ``_03689_`` is the ``nor3_2`` ``_19890_`` of ``chip_number[2:0]``.
+       ``_19891_`` feeds ``_25336_`` (pass decision) and five repeaters
+       (``place9736`` to ``wire13579``) to ``_19913_`` (``inject_marker``,
+       ``inject_next``) and ``_25130_`` (``unclaimed``). ``_25330_`` feeds the
+       decoder's ``stray_block``. No other gate decodes the chip number to 0,
+       so the two moved loads cover every use.
+     - agree
+     - Trace here
+   * - H30
+     - Do the plan's gates equal the RTL's next state and ``head_mode``?
+     - D = not ((``_07752_`` or set_n) and override_n), and the new
+       ``head_mode`` = not (not (``_03689_`` or override)).
+     - Next state override or (``header_control`` and chip field = chip number,
+       not 7, and bit 3), and ``head_mode`` = (chip number = 0) or override.
+     - Over all 65,536 values of the inputs the plan's gates give the RTL's
+       next state and ``head_mode``. The flop keeps the spare's name, and the
+       sign-off checks pair renamed registers.
+     - agree
+     - Exhaustive evaluation here. Sign-off ``rtl`` and ``equiv`` of the change
+       (not run)
+   * - H31
+     - Clock leaf of the new flop.
+     - Leaf 12 has 4 sinks and room for a fifth under the limit of 8.
+     - The register is on the ungated clock.
+     - We traced ``clknet_leaf_12_clk_west_regs`` back to ``clk`` through the
+       west register tree, the tap delays and the trunk, with buffers only, so
+       it is not gated. Its sinks are ``link_word[20]``, ``pass_word[13]``,
+       ``pass_word[14]`` and the load cell ``clkload142``, so 5 with the flop,
+       10 um from the leaf buffer. The flop then counts as a sink of the tree
+       and no longer as a tied spare.
+     - agree
+     - Sign-off timing (fanout, skew) and the clock report of the change (not
+       run)
+   * - H32
+     - Recovery and removal at the new flop.
+     - The floorplan asks for timing to be rechecked after a change.
+     - Asynchronous reset with synchronous release from the synchroniser.
+     - Estimated recovery slack 6.35 ns (slow) and removal slack 0.53 ns
+       (fast). ``link_valid`` on the same net has 6.30 ns and 1.51 ns at slow
+       in the release, with extracted parasitics.
+     - agree
+     - Sign-off timing of the change (not run)
+   * - H33
+     - Hold at the new flop and on the new ``head_mode``.
+     - Hold is rechecked at both corners after a change (floorplan).
+     - One register, fed from the link register.
+     - Estimated at fast, the flop's own loop through the ``inv_1`` and the
+       ``o21ai`` has 0.236 ns of hold slack, the path from ``link_word[9]``
+       0.411 ns and the path from ``_07748_`` 0.461 ns. ``head_mode`` to
+       ``pass_valid`` has 0.601 ns. Leaf 12 arrives within 5 ps of leaves 10
+       and 11, which clock the link register.
+     - agree
+     - Sign-off hold at both corners (not run)
+   * - H34
+     - ``head_mode`` to the chain adder at 120 MHz, through the spine
+       repeaters.
+     - One clock of 8.333 ns, with the constraints' uncertainty and derates.
+     - ``head_mode`` reaches ``inject_next``, which selects the sum buffer read
+       address in the cycle of a release.
+     - With extracted parasitics the release's worst path through ``_03689_``,
+       ``chip_number[0]`` to ``g_read[3].read_beam[2]``, has 2.217 ns of setup
+       slack at slow. Estimated from placement, the strap path goes from 2.526
+       to 2.391 ns with the ``nor2`` and inverter added, and the new flop's
+       path to the same registers has 2.837 ns.
+     - agree
+     - Sign-off timing of the change (not run)
+   * - H35
+     - Extra load on ``_07752_``.
+     - A spare may spend at most 0.68 ns of a register's slack (floorplan).
+     - No change.
+     - ``_24097_`` (``inv_1``) gains about 190 um of wire. The status clear
+       path to ``status_flags[6]``, 1.231 ns of slack at slow in the release,
+       loses about 0.19 ns (estimated 1.683 to 1.490 ns). Paths through
+       ``_07748_`` keep over 2.3 ns.
+     - agree
+     - Sign-off timing of the change (not run)
+   * - H36
+     - The new flop is not on a scan chain. What is lost for test?
+     - The specification's section Clocking and test says full scan. The
+       floorplan says that a spare flop put to use stays unscanned and that the
+       change's record must give the coverage lost.
+     - In the RTL flow the register would be a scan flop on a chain.
+     - ``SCD`` and ``SCE`` stay on the tie, so in shift the flop takes D at
+       every edge and afterwards holds whatever the set term saw while the link
+       register shifted. For capture its value is unknown. ``head_mode`` is
+       then known only where the chip number decodes 0, and a capture that
+       needs it at 0 needs a ``rst_n`` pulse in test mode, which also clears
+       every scan flop with a reset. The 18 pins of the six cells (36 stuck-at
+       faults) are not tested by shift and capture alone.
+     - fault, low. The plan should state this loss, or gate the override with
+       ``test_mode`` through the spare ``nor2_1_1`` (inputs ``test_mode`` and
+       override_n), so that in test ``head_mode`` follows the scanned chip
+       number alone and the functional mode is unchanged. The specification
+       should name the unscanned flop
+     - Scan shift simulation of the change (chain lengths unchanged, not run).
+       Coverage is not measured
+   * - H37
+     - Control outputs after reset in four-state simulation.
+     - No control output may be unknown after reset.
+     - The register resets to 0, so ``head_mode`` is known after every reset.
+     - ``RESET_B`` on the reset net, with ``SCD`` and ``SCE`` tied low.
+     - agree
+     - Four-state simulation of the change (not run)
+   * - H38
+     - Spare reach after the change.
+     - Every cell lies at most 150 um from the centre of the nearest complete
+       spare group on the final layout (floorplan, section Ties and spares).
+       The plan does not say how a group in use counts.
+     - No change.
+     - Group 7 keeps 8 of its 14 gates, with no flop, inverter or ``o21ai``
+       left. Counted as no longer complete, it leaves 822 other cells of the
+       release 1.3 top beyond 150 um, up to 262.1 um (``gate_diode_352``),
+       against 140.0 um with it.
+     - fault, medium. The plan must say how the reach is judged after a change,
+       either counting a group in use with the gates that it has left or giving
+       the reduced reach as the change's figure with a pending row
+     - Tie and spare check of the change (not run)
+   * - H39
+     - Connection plan against the release netlist.
+     - One row a pin, with the driver that an existing net must have.
+     - Not applicable.
+     - All 20 rows name existing instances and pins, and the drivers given
+       (``_24093_``, ``_24097_``, ``_19890_``,
+       ``clkbuf_leaf_12_clk_west_regs``, ``place9815``) are those of the
+       release netlist. The row of ``entry_data\[41\]`` gives no driver, so the
+       layout stage does not check that this net is still driven by the
+       ``link_word[9]`` register.
+     - open, low. The row should name
+       ``u_config_decoder.link_word\[9\]$_DFF_P_`` as its driver
+     - The layout stage's own checks
+   * - H40
+     - The plan's distances and the count of unused spares.
+     - The plan gave 45 um to the ``link_word[9]`` register, 100 to 200 um to
+       the other drivers, and seven unused cells.
+     - Not applicable.
+     - Between cell origins the group lies 69 um from the ``link_word[9]``
+       register, 83 um from ``_24093_``, 118 um from ``place9815``, 147 um from
+       ``_19890_``, 166 and 169 um from the two loads and 189 um from
+       ``_24097_``. Group 7 has 14 gates, so 8 stay unused.
+     - wording, low (made). The floorplan gives the measured distances and
+       eight unused gates, and says that ``net9815`` carries the synchronised
+       reset
+     - not a test case
+   * - H41
+     - What can the configuration software see and undo?
+     - The documents do not say.
+     - ``status`` has no bit for the override, and all 8 bits are in use. Only
+       a reset clears it, and a reset also clears both coefficient banks and
+       the delays. An engine that is reset follows its strap again without a
+       sign, except that with no upstream blocks each of its frames sets
+       ``unclaimed``.
+     - As the RTL.
+     - open. The documents should say how the software finds a lost override
+       and that undoing one costs a reset and a full reload
+     - "head override after a reset" shows the ``unclaimed`` frame
+   * - H42
+     - What an integrator needs.
+     - The integration notes do not mention the override. They call chip 0 the
+       head and give the forwarded-word rule at chip 0 only.
+     - The named engine drops every upstream block, so the beams of every
+       engine west of it are lost, and the blocks of an old head that still
+       takes strobes are dropped with ``stray_block`` in every frame. The
+       header must reach the engine after ``status[0]`` rises, by F(n) + P of
+       the first frame wanted, between blocks, and again after every reset of
+       that engine.
+     - No change.
+     - open. The integration notes need a short section on the override and its
+       rules
+     - not a test case
+   * - H43
+     - The bench change's run record.
+     - The record says that the patched bench ran only on the release 1.3 RTL
+       and a trial decoder, since the RTL patch was not yet available, and it
+       counts 13 runs in two places, where the change keeps 12.
+     - We ran the 12 runs of the patched bench on the patched RTL, and all
+       pass.
+     - Not applicable.
+     - open. The record should be brought up to date
+     - All 12 runs of the patched bench
+
+Dispositions
+~~~~~~~~~~~~
+
+The wording faults H6, H7, H11, H13, H15, H19, H26 and H40 are fixed in the
+specification, the interface document and the floorplan document with this
+review. The other rows need changes to the layout plan, the integration
+notes or the bench record:
+
+- H38 (fault, medium): the layout plan should state how the spare reach is
+  judged once group 7 is in use. Either the check counts a group in use with
+  the gates that it has left, or the change's record gives the reduced reach
+  (822 cells beyond 150 um, up to 262.1 um) with a pending row.
+- H36 (fault, low): the plan should give the test loss of the unscanned flop,
+  or gate the override with ``test_mode`` through the spare ``nor2_1_1`` so
+  that ``head_mode`` follows the scanned chip number in test. The
+  specification's test section should name the flop.
+- H39 (open): the connection plan's row for ``entry_data\[41\]`` should name
+  the ``link_word[9]`` register as its driver, so that the layout stage checks
+  it.
+- H41 and H42 (open): the integration notes need a section on the override
+  (when to send it, again after every reset, the forwarded-word rule in the
+  new head's frame timing, the beams lost west of it, the old head's blocks),
+  and the configuration software needs to know that the override cannot be
+  read back and is undone only by a reset and a full reload.
+- H43 (open): the bench record should say that the patched bench passes all
+  12 runs on the ECO's RTL patch, and count 12 runs.
+
+The timing rows (H32 to H35) rest on placement estimates and must be
+confirmed by the change's sign-off at both corners.

@@ -354,9 +354,11 @@ net                         function in the release netlist
 ``_03689_``                 ``head_mode`` from the strap
 ==========================  =========================================================
 
-The change takes six cells of spare group 7, at (129, 699) um, which lies
-10 um from the leaf buffer of ``clknet_leaf_12_clk_west_regs``, 45 um from the
-``link_word[9]`` register and 100 to 200 um from the other drivers that it
+The change takes six cells of spare group 7, at (129, 699) um. Measured
+between cell origins (Manhattan), the group lies 10 um from the leaf buffer of
+``clknet_leaf_12_clk_west_regs``, 69 um from the ``link_word[9]`` register,
+83 um from the ``nand3`` of ``_07748_``, and 118 to 189 um from the reset
+buffer, the strap decode, the driver of ``_07752_`` and the two loads that it
 joins:
 
 ==========================  ================================================
@@ -374,10 +376,12 @@ D is override or (header for this chip and chip field not 7 and bit 3), which
 the patched RTL's register has as its next state. The flop is clocked from
 the leaf, which has 4 sinks and so room for a fifth under the fanout limit of
 8. ``RESET_B`` joins ``net9815``, the decoder's own reset buffer, which then
-drives 8 pins. ``SCD`` and ``SCE`` stay on the group tie, so the flop stays
-off the chains. The two loads of ``_03689_`` move to the new ``head_mode``
-net, which leaves the strap decode in place and puts one ``nor2`` and one
-inverter behind it. The unused seven cells of group 7 stay tied.
+drives 8 pins. It carries the synchronised reset after the test-mode select,
+as the decoder's other registers do, and not the ``rst_n`` port. ``SCD`` and
+``SCE`` stay on the group tie, so the flop stays off the chains. The two loads
+of ``_03689_`` move to the new ``head_mode`` net, which leaves the strap
+decode in place and puts one ``nor2`` and one inverter behind it. The eight
+unused gates of group 7 stay on its tie.
 
 Every pin that changes lies on a spare, on group 7's tie net, on one of the
 four nets in the first table, on the clock leaf or on the reset net. No cell is added, moved or

@@ -240,8 +240,9 @@ clear and a flag event in one cycle                   the flag stays set. The be
                                                       reads it as 1 throughout
 head override header in t, release of frame n         frame n gets the engine's own block if F(n) + P >= t, so a
                                                       header in the release cycle itself is in time. A header in F(n)
-                                                      + P + 1 or later is too late for frame n, which gets no block
-                                                      and no ``unclaimed``, and frame n + 1 is the first with a block
+                                                      + P + 1 or later is too late for frame n, which gets no block,
+                                                      and frame n + 1 is the first with a block. Whether frame n sets
+                                                      ``unclaimed`` follows the next row
 head override and an open claim window                a window that a block claimed before the header stays claimed,
                                                       and that block leaves with the local sums added. An unclaimed
                                                       window can no longer be claimed, since upstream markers from t +
@@ -256,12 +257,20 @@ head's block cycles                                   The first block cycles tha
                                                       with F(n) + P >= t
 head override with bits 0 to 2 in one header          each operation takes effect by its own rule
 head override for chip 7                              bit 3 is ignored. The rest of the header is applied and passed
-                                                      east
+                                                      east, except at an engine strapped to 7
 head override for another chip                        passes east unchanged and changes nothing here
 head override at an engine strapped to 0 or 7         no effect: chip 0 is the head anyway, and chip 7 can only be
                                                       named by an all-chip header
-head override inside a packet                         the packet ends there and ``config_error`` is set, as at any
-                                                      control word, and the override is taken
+head override inside a packet                         the override is taken. A packet for this chip or for all chips
+                                                      ends there and ``config_error`` is set, as at any control word.
+                                                      A packet for another chip has passed east as it came and sets
+                                                      nothing here, but any of its words after the header are stray
+                                                      payload words, dropped with ``config_error``
+head override inside an upstream frame block          the block ends there and ``stray_block`` is set, as at any
+                                                      control word, and the override is taken. If the block claimed a
+                                                      frame, the claim stands and its sums before the header leave
+                                                      with the local sums added. Sums of that block after the header
+                                                      are stray payload words, dropped with ``config_error``
 second head override                                  no effect
 head override and reset                               reset clears the override. Words in flight are lost and
                                                       ``chain_out_valid`` falls at once. After the memory clear the

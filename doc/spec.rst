@@ -8,8 +8,8 @@ Each partition interpolates every delayed sample to a fractional delay, applies
 a complex weight and accumulates 8 beams. An east-edge chain adder adds the 32
 local sums to the partial sums that arrive from the engine to the west and sends
 the result east. A site chains up to seven engines, numbered 0 to 6 by the strap
-``chip_id``. Chip 0 is the head of the chain, unless a head override makes
-another engine the head (section Head override).
+``chip_id``. Chip 0 is the head of the chain. From release 1.4 a head override
+makes another engine a head as well (section Head override).
 
 The design is one clock (``clk``, 120 MHz) in IHP SG13G2, in two levels: the
 top ``beam_engine`` and the hardened partition ``beam_partition``, placed four
@@ -208,9 +208,9 @@ Chain adder
 The chain adder keeps the local sums of two frames, one bank for each frame
 parity (2 x 32 x 48 bits). Local frame n is released at F(n) + P.
 
-- At the head (``chip_id`` = 0), the frame block of frame n leaves east
-  back to back: the marker in cycle F(n) + P + 5 and the sum of beam k in cycle
-  F(n) + P + 6 + k.
+- At the head (``chip_id`` = 0, or an engine with a head override), the
+  frame block of frame n leaves east back to back: the marker in cycle
+  F(n) + P + 5 and the sum of beam k in cycle F(n) + P + 6 + k.
 - At any other chip, an upstream frame block claims local frame n when its
   marker enters in one of the cycles F(n) + P to F(n) + P + 95. Each of its sums
   is added to the local sum of the same beam, saturated to +-(2^23 - 1) in I
@@ -255,8 +255,10 @@ For an override header that enters in cycle t:
 - A frame with F(n) + P < t gets no block from this engine. If an upstream
   block claimed it before the header, that block leaves east with the local
   sums added. Otherwise no later block can claim it and its sums are
-  discarded. ``unclaimed`` is set for it only if its window closed before the
-  override took effect, that is for t > F(n) + P + 96.
+  discarded. ``unclaimed`` is set for it only for t > F(n) + P + 96. The
+  window's last marker cycle is F(n) + P + 95, but the chain adder decides
+  the flag after a header in that cycle or the next has taken effect, so a
+  header in F(n) + P + 95 or F(n) + P + 96 still cancels the flag.
 - Words that entered before cycle t pass as at any other engine. An upstream
   block ends before the header, since blocks and packets are never
   interleaved, so it is claimed or passed with ``stray_block`` by the usual
@@ -356,8 +358,9 @@ Rules for the configuration source:
 - At most 16 queue items (entries and swaps) for one chip in any 640 cycles.
 - A swap comes at least 640 cycles after the last entry for the bank that it
   makes active.
-- At the head, no forwarded word may be due to leave in the head's own frame
-  block cycles, F(n) + P + 5 to F(n) + P + 37.
+- At the head, and from release 1.4 at an engine with a head override, no
+  forwarded word may be due to leave in that engine's own frame block cycles,
+  F(n) + P + 5 to F(n) + P + 37 with F(n) from that engine's strobes.
 
 Errors in configuration
 ~~~~~~~~~~~~~~~~~~~~~~~
