@@ -178,6 +178,30 @@ A swap or, from release 1.2, a delay clear sent to all chips takes effect in
 the same frame at every engine, because each engine binds it to the first
 strobe after the packet, and packets and strobes have the same hop delay.
 
+Head override
+~~~~~~~~~~~~~
+
+From release 1.4, a control header with operation bit 3, addressed to one
+engine by its own chip number, makes that engine a head until its next reset
+(specification, section Head override). A site uses it when its head has lost
+its subarray link but still forwards the chain. The source then:
+
+- sends the override to the next engine east once its ``status[0]`` has risen,
+  in or before the release cycle F(n) + 276 of the first frame that the new
+  head is to send. That frame and every later one leave the new head on the
+  head's schedule, and downstream engines claim them as usual.
+- sends it again after every reset of that engine, since reset clears it and
+  the engine then follows its strap.
+- keeps the head's rule for forwarded words at the new head too: no word may
+  pass it in its own block cycles, F(n) + 281 to F(n) + 313 at its output, or
+  the word is dropped with ``dropped_word``.
+
+The beams of the engines west of the new head are lost, since their blocks
+are dropped there with ``stray_block``. A frame whose release came before the
+header gets no block and sets no ``unclaimed``. The override cannot be read
+back, because ``status`` has no free bit, and a header for all chips
+(chip 7) never sets it.
+
 Supply
 ------
 

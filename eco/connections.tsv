@@ -1,6 +1,6 @@
 # instance	pin	net	driver of an existing net
 spare_7_nand2_1_0	A	_07748_	_24093_
-spare_7_nand2_1_0	B	entry_data\[41\]	-
+spare_7_nand2_1_0	B	entry_data\[41\]	u_config_decoder.link_word\[9\]$_DFF_P_
 spare_7_nand2_1_0	Y	eco2_set_n	new
 spare_7_inv_1_0	A	eco2_head_override	-
 spare_7_inv_1_0	Y	eco2_head_override_n	new

@@ -44,6 +44,8 @@ eco2-early: eco2-src
 		TOP_RTL_FILES="$(abspath $(ECO2_DESIGN_FILES))" $(abspath $(ECO2_CI_BUILD))/results/1_2_yosys.v
 	signoff run signoff/beam_engine_eco2.toml --early $(ECO2_CI_BUILD)/results/1_2_yosys.v --out $(ECO2_BUILD)/signoff_early
 
+ci: eco2-bench eco2-early
+
 # SYNTHESIS
 # The patched RTL through the release's synthesis rule and settings, in the
 # ECO's build folder. Its netlist is the ECO configuration's files.synth, which
@@ -293,9 +295,9 @@ eco2-handoff-flat-check: $(ECO2_HANDOFF)/beam_engine_flat_timing.txt
 
 # The changed region of the routed top: spares in use red, the nets that the
 # ECO rerouted blue.
-$(ECO2_REPORTS)/eco2_region.png: $(ECO2_RESULTS)/6_final.def $(ECO2_BASE_RESULTS)/6_final.def flow/eco2/region_image.py
+$(ECO2_REPORTS)/eco2_region.png: $(ECO2_RESULTS)/6_final.def $(ECO2_BASE_RESULTS)/6_final.def flow/eco2/region_image.py eco/spares.tsv
 	$$PYTHON_EXE flow/eco2/region_image.py $(ECO2_RESULTS)/6_final.def $(ECO2_BASE_RESULTS)/6_final.def $@ \
-		--spares eco/spares.tsv --width 900 \
+		--spares eco/spares.tsv --plan $(ECO2_PLAN) --width 900 \
 		$(foreach lef,$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_MACRO_LEFS),--lef $(abspath $(lef)))
 
 .PHONY: eco2-image

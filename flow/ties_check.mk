@@ -36,7 +36,7 @@ $(1)-check-ties:
 	@mkdir -p $(TIES_BUILD)
 	@echo "$(1)-check-ties: $(TIES_DB_$(1))"
 	@$(TIES_ENV_$(1)) CHECK_DB=$(TIES_DB_$(1)) $(TIES_OPENROAD) $(TIES_CHECK) > $(TIES_BUILD)/$(1).txt 2>&1; \
-	status=$$$$?; grep -E "^(PASS|FAIL|cells|CHECK)" $(TIES_BUILD)/$(1).txt; \
+	status=$$$$?; grep -E "^(PASS|FAIL|FIGURE|cells|CHECK)" $(TIES_BUILD)/$(1).txt; \
 	grep -q "^CHECK" $(TIES_BUILD)/$(1).txt || tail -n 5 $(TIES_BUILD)/$(1).txt; \
 	[ $$$$status -eq 0 ] && grep -q "^CHECK PASS" $(TIES_BUILD)/$(1).txt
 

@@ -163,7 +163,7 @@ Trial decoder and faults
 To show that the cases can be met, we added the override to a copy of the
 decoder: a register set by a control header with bit 3 for the engine's own
 number (not 7), cleared by reset, and ORed into ``head_mode``. This copy is
-not the ECO's RTL change and is not committed. All 13 runs of the patched
+not the ECO's RTL change and is not committed. All runs of the patched
 bench pass on it, with no change to the chain adder. Its ``head_mode`` rises
 in t + 2, which gives both the release rule F(n) + P >= t and the
 ``unclaimed`` boundary t <= F(n) + P + 96.
@@ -210,17 +210,21 @@ Bench times
 -----------
 
 The override phases take 0.9 to 1.1 s of Verilator wall time on this shared
-machine (release 1.3 RTL and trial decoder), against 0.8 s for ``delays``. Its
-stimulus file has 20,601 records, within the bench's 32,768, and 8,374
-expected words. With all 13 runs the bench stays far inside its 40 s.
+machine (release 1.3 RTL and trial decoder), against 0.8 s for ``delays``.
+With them, run ``head`` has 21,174 stimulus records, within the bench's
+32,768. The whole bench of 12 runs stays far inside its 40 s.
+
+Patched RTL
+-----------
+
+With ``eco/01_rtl.patch`` applied, the ECO configuration's bench passes all
+12 runs (15 of 15 items, ``make eco2-bench``), with coverage and mutants at
+their bars (3 of 3 and 2 of 2 items). The gate-level runs on the synthesised
+and routed ECO netlists are part of the ECO's sign-off run.
 
 Not run
 -------
 
-- The ECO's own RTL patch was not yet available, so the patched bench has run
-  only on the release 1.3 RTL and the trial decoder.
-- Coverage, mutants and gate-level runs need the ECO's sign-off configuration,
-  which does not exist yet.
 - Not covered by a phase: a chip 7 header with bit 3 dropped at the head in
   its block cycles, an override header in the last cycle before a reset, and
   forwarded words due in own blocks after the first one, except in the random

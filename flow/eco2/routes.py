@@ -88,12 +88,19 @@ def main():
         length, layers = wire_length(eco[name][1], units)
         before = wire_length(base[name][1], units)[0] if name in base else 0.0
         layers_used |= layers
-        mark = "" if name.replace("\\", "") in planned else "  (neighbour)"
+        if re.match(r"spare_\d+_tie_net$", name):
+            mark = "  (group tie)"
+        elif name.replace("\\", "") in planned:
+            mark = ""
+        else:
+            mark = "  (neighbour)"
         report.append(f"{name:36s} {before:8.1f} {length:8.1f} {len(eco[name][0]):5d}  "
                       f"{' '.join(sorted(layers))}{mark}")
     report.append(f"routes: layers of the rerouted nets: {' '.join(sorted(layers_used))}")
-    neighbours = [name for name in rerouted if name.replace("\\", "") not in planned]
-    report.append(f"routes: {len(rerouted) - len(neighbours)} planned nets, {len(neighbours)} neighbours rerouted")
+    ties = [name for name in rerouted if re.match(r"spare_\d+_tie_net$", name)]
+    neighbours = [name for name in rerouted if name.replace("\\", "") not in planned and name not in ties]
+    report.append(f"routes: {len(rerouted) - len(neighbours) - len(ties)} planned nets, {len(ties)} group ties, "
+                  f"{len(neighbours)} neighbours rerouted")
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
 
