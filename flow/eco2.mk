@@ -303,3 +303,12 @@ $(ECO2_REPORTS)/eco2_region.png: $(ECO2_RESULTS)/6_final.def $(ECO2_BASE_RESULTS
 .PHONY: eco2-image
 eco2-image: $(ECO2_REPORTS)/eco2_region.png
 endif
+
+# New paths of the ECO's routed top, extracted, for its run record.
+ifeq ($(ECO2_INNER),)
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_RESULTS)/6_final.odb
+	@$(ECO2_OPENROAD) flow/eco2/paths.tcl > $(ECO2_REPORTS)/paths.txt 2>&1 \
+		|| { tail -n 20 $(ECO2_REPORTS)/paths.txt; exit 1; }
+	@grep "^paths: " $(ECO2_REPORTS)/paths.txt
+endif

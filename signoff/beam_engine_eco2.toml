@@ -22,6 +22,8 @@ sdc = ["constraints/beam_engine_shift.sdc"]
 [frozen]
 start = "build/beam_engine/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_7_sdfrbpq_1_0"]
+reason = "the spare flop that holds the head override; the ECO moves its clock pin from its group's tie to the leaf net clknet_leaf_12_clk_west_regs, so the tree gains this one sink and no cell"
 
 # ECO GOALS
 # Metal only: no cell added, removed, moved or resized. At most 1% of the
@@ -62,3 +64,11 @@ min = 0.0
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
 min = 0.0
+
+# HAND-OFF VIEWS
+# The ECO's SDC views, written by make eco2-handoff-views from its layout.
+# They equal release 1.3's in views/, since the constraints are unchanged and
+# the reference register is the same.
+[[rebuilt]]
+committed = "views/eco2/beam_engine_*.sdc"
+built = "build/handoff_eco2/beam_engine_*.sdc"
