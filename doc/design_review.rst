@@ -1304,3 +1304,22 @@ notes or the bench record:
 
 The timing rows (H32 to H35) rest on placement estimates and must be
 confirmed by the change's sign-off at both corners.
+
+Closure
+~~~~~~~
+
+- H38: the tie and spare check judges the reach only on a released layout.
+  On the ECO it leaves the group in use out and prints the reach of the 90
+  complete groups as a figure (266.4 um, 893 cells beyond 150 um, run
+  ``2026-12-26_eco2``). The floorplan document states the rule.
+- H36: the specification's test section names the flop, and the run record
+  counts the 36 stuck-at faults on the six cells' pins that scan does not
+  test. The override is not gated with ``test_mode``, since that would give
+  the layout a function that the RTL does not have.
+- H39: the connection plan names ``u_config_decoder.link_word[9]`` as the
+  driver of ``entry_data[41]``, and the connect stage checks it.
+- H41 and H42: the integration notes have a section Head override under
+  Configuration source.
+- H43: the bench record gives the 12 runs and the patched RTL's results.
+- H32 to H35: the ECO's sign-off run and the new-path report give the
+  extracted slacks at both corners (run ``2026-12-26_eco2``).

@@ -383,10 +383,17 @@ of ``_03689_`` move to the new ``head_mode`` net, which leaves the strap
 decode in place and puts one ``nor2`` and one inverter behind it. The eight
 unused gates of group 7 stay on its tie.
 
+The reach of every cell to a complete group holds for a released layout.
+After a metal-only change, a group in use is no longer complete, and the
+reach of the groups left is recorded as a figure of the change, not judged.
+
 Every pin that changes lies on a spare, on group 7's tie net, on one of the
 four nets in the first table, on the clock leaf or on the reset net. No cell is added, moved or
-resized. Only the touched nets are rerouted, on Metal2 and Metal3 with
-Metal1 at the pins.
+resized. The touched nets are rerouted on Metal2 and Metal3, with Metal1 at
+the pins, in a session that holds every other net as special wiring, so that
+the router cannot rip up a neighbour. The nets whose wires cross a used
+spare on Metal1 or Metal2 are released and rerouted too, since a held wire
+there leaves the spare's pins no access.
 
 Power
 -----

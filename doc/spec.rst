@@ -555,7 +555,11 @@ low and ``test_mode`` high. To leave test, both fall with the clock at the shift
 rate, and ``rst_n`` is then held low for at least 4 cycles at the functional
 rate. The state after test is not defined until that reset.
 
-Test uses full scan with four chains in each partition and four at the top. Top
+Test uses full scan with four chains in each partition and four at the top,
+with one exception from release 1.4: the head override register is a spare
+flop added after layout and is on no chain. It takes its D input in every
+shift cycle, so ``head_mode`` is undefined in capture unless the chip number
+decodes to 0, and the reset that must follow test clears it. Top
 chain k runs through the top's own segment k and then chain k of partitions 0
 to 3. A lockup latch ends every segment that leaves a level. Shift runs at
 50 MHz (mode ``shift``).
