@@ -410,6 +410,31 @@ spares). For the die:
   is 0.24% at the top and 0.08% in the partition (run
   ``2026-12-25_release_1.3``).
 
+Release 1.4
+-----------
+
+Release 1.4 adds the head override (control operation bit 3) by a metal-only
+ECO on the routed top of release 1.3 (``2026-12-26_eco2``). For the die:
+
+- The engine's metal and via masks change on seven layers: Metal1, Via1,
+  Metal2, Via2, Metal3, Via3 and Metal4. Via3 and Metal4 only lose shapes.
+  Every layer below Metal1, contact included, and Via4 to TopMetal2 are
+  release 1.3's. The partition changes nothing, so its masks and views are
+  release 1.3's.
+- The engine's GDS, netlist and parasitics change: six spare cells of group 7
+  are in use, and 23 nets are rerouted. No cell is added, removed, moved or
+  resized, and the outline, pins, straps, placement and scan chains are
+  unchanged. The clock tree gains one sink on an existing leaf.
+- The SDC views are byte for byte release 1.3's. The 1.4 views, the
+  partition's unchanged ones and their manifest come from ``make handoff``,
+  in ``build/handoff_eco2``.
+- The configuration software gains operation bit 3 (section Head override
+  above). Before release 1.4 the bit is ignored, so software that sets it for
+  its own chip changes that engine's role only from 1.4 on.
+- At the typical corner the workload power is 88.75 mW (release 1.3 88.74).
+  The registers' insertion and skew at slow stay 2.717 and 0.738 ns. Flat
+  timing FLAT_SENTENCE
+
 What the engine leaves to the die
 ---------------------------------
 

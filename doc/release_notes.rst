@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds the head override (control operation bit 3) by a metal-only
+ECO on the routed top of release 1.3, with six spare cells of one group and
+the metal and via layers alone (run ``2026-12-26_eco2``). A control header
+that names an engine by its own chip number with bit 3 set makes that engine
+a head until reset, so that a site whose head has lost its subarray link keeps
+the other engines' beams. The partition, main's RTL, bench, cases,
+constraints and flow scripts are those of release 1.3, which ``make``
+rebuilds. The change is the patches and the connection plan in ``eco/``.
+
+Changes
+~~~~~~~
+
+- ``eco/01_rtl.patch`` adds the override register to the decoder and ORs it
+  into ``head_mode``. ``eco/02_bench.patch`` adds the model's rule and 30
+  phases to run ``head``. On the release 1.3 RTL 24 of them fail, and the 6
+  whose outcome bit 3 does not change pass.
+- ``eco/connections.tsv`` rewires spare group 7 (``nand2_1``, two ``inv_1``,
+  ``o21ai_1``, ``nor2_1`` and the ``sdfrbpq_1``) into the decoder's header
+  terms, the strap decode, a clock leaf and the decoder's reset buffer.
+  ``flow/eco2/`` connects them, routes the touched nets on Metal2 and Metal3
+  with every other net held, and splices the wires into the routed top.
+- ``signoff/beam_engine_eco2.toml`` judges the ECO's layout: no cell added,
+  removed, moved or resized, the release's ports, pins, outline, placement,
+  base layers and clock tree kept (the override flop is the tree's one new
+  sink), and at most 276 nets rerouted.
+- ``make eco2-masks`` XORs the two top GDS layer by layer and fails on any
+  change below Metal1. ``make eco2-check-ties`` reads the list of spares in use
+  (``eco/spares.tsv``).
+- ``make signoff`` rebuilds release 1.3, applies ECO 2 and runs its sign-off
+  and checks. ``make handoff`` gives the 1.4 views in ``build/handoff_eco2``.
+  CI runs the patched bench and the ECO configuration's early sign-off.
+
+Figures
+~~~~~~~
+
+==========================================  ================  ================
+figure                                      release 1.3       release 1.4
+==========================================  ================  ================
+engine setup at slow, hold at fast (ns)     +0.813, +0.064    +0.813, +0.064
+engine shift setup, hold (ns)               +2.647, +0.064    +2.647, +0.064
+engine power, cell area                     88.74 mW,         88.75 mW,
+                                            660,786 um2       660,786 um2
+cells added, removed, moved, resized        -                 0
+nets rerouted                               -                 23 of 27,660
+changed masks                               -                 7: Metal1 to Metal4,
+                                                              Via1 to Via3
+register insertion, skew at slow (ns)       2.716, 0.738      2.717, 0.738
+flat timing, least port margin (ns)         +0.157            FLAT_MARGIN
+new paths, worst setup at slow (ns)         -                 +2.056
+==========================================  ================  ================
+
 Release 1.3
 -----------
 

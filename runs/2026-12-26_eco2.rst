@@ -148,7 +148,29 @@ Before and after
 Sign-off figures of the whole runs, ``make top-signoff`` on the rebuilt 1.3
 top and ``make eco2-signoff`` on the ECO:
 
-SIGNOFF_TABLE
+======================================  =============  =============
+figure                                  release 1.3    ECO 2
+======================================  =============  =============
+func setup at slow, hold at fast (ns)   +0.813, +0.064 +0.813, +0.064
+shift setup at slow, hold at fast (ns)  +2.647, +0.064 +2.647, +0.064
+power, typical workload (mW)            88.738         88.747
+cell area (um2), placed cells           660,786,       660,786,
+                                        30,491         30,491
+registers                               6,063          6,064
+register insertion, skew at slow (ns)   2.717, 0.738   2.717, 0.738
+static IR drop, VDD and VSS             0.24%, 0.22%   0.24%, 0.22%
+cells added, removed, moved, resized    -              0, 0, 0, 0
+nets rerouted (goal at most 276)        -              23
+DRC, LVS, routing, antennas             clean          clean
+equivalence, RTL check                  pass           pass (patched RTL)
+coverage lines, branches; mutants       100%, 99.6%;   100%, 99.6%;
+                                        93.3%, 100%    93.3%, 100%
+======================================  =============  =============
+
+The ECO run gives SIGNOFF PASS with 32 checks passed, every goal met and
+the frozen items (ports, pins, pin order, outline, placement, base layers,
+clock tree with the one new sink) kept. The worst paths of the release are
+untouched, so its slacks move by less than 0.01 ps.
 
 Scan
 ----

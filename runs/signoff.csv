@@ -31,6 +31,22 @@ beam_engine_eco1,setup_slack_ns,0.261202
 beam_engine_eco1,synth_cells,20754
 beam_engine_eco1,timed_endpoints,26557
 beam_engine_eco1,wire_length_um,3.20966e+06
+beam_engine_eco2,bench_chain_cycles,5
+beam_engine_eco2,bench_frame_cycles,160
+beam_engine_eco2,bench_latency_cycles,193
+beam_engine_eco2,cell_area_um2,660786
+beam_engine_eco2,core_area_um2,4.87167e+06
+beam_engine_eco2,die_area_um2,4.91034e+06
+beam_engine_eco2,excepted_endpoints,890
+beam_engine_eco2,exceptions,8
+beam_engine_eco2,hold_slack_ns,0.064263
+beam_engine_eco2,max_delays_ns,12
+beam_engine_eco2,period_ns,8.333
+beam_engine_eco2,power_mw,88.7467
+beam_engine_eco2,setup_slack_ns,0.813035
+beam_engine_eco2,synth_cells,20718
+beam_engine_eco2,timed_endpoints,26559
+beam_engine_eco2,wire_length_um,2.81759e+06
 beam_partition,bench_chain_cycles,5
 beam_partition,bench_frame_cycles,160
 beam_partition,bench_latency_cycles,193
