@@ -432,8 +432,10 @@ ECO on the routed top of release 1.3 (``2026-12-26_eco2``). For the die:
   above). Before release 1.4 the bit is ignored, so software that sets it for
   its own chip changes that engine's role only from 1.4 on.
 - At the typical corner the workload power is 88.75 mW (release 1.3 88.74).
-  The registers' insertion and skew at slow stay 2.717 and 0.738 ns. Flat
-  timing FLAT_SENTENCE
+  The registers' insertion and skew at slow stay 2.717 and 0.738 ns, with the
+  override flop counted. Flat timing with the unchanged partition passes, and
+  the least port margin stays +0.157 ns (``u_partition0/sum_data[13]``,
+  earliest at fast).
 
 What the engine leaves to the die
 ---------------------------------

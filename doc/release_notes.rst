@@ -51,7 +51,7 @@ nets rerouted                               -                 23 of 27,660
 changed masks                               -                 7: Metal1 to Metal4,
                                                               Via1 to Via3
 register insertion, skew at slow (ns)       2.716, 0.738      2.717, 0.738
-flat timing, least port margin (ns)         +0.157            FLAT_MARGIN
+flat timing, least port margin (ns)         +0.157            +0.157
 new paths, worst setup at slow (ns)         -                 +2.056
 ==========================================  ================  ================
 

@@ -187,10 +187,22 @@ expose are not counted.
 Stage time
 ----------
 
-The ECO from the rebuilt routed top to its GDS took 121 s (connect 5, route
-72, splice 7, final 27, GDS 5, plus 5 s for the held shapes) on 8 threads,
-against 1,862 s for ``top-gds`` in the release 1.3 clean checkout. The clean
-checkout's own times are in ``build/signoff_steps.txt`` (``make eco2-time``).
+In the clean checkout of ``221cd14`` the ECO's make step from the rebuilt
+routed top to its GDS (``eco2-gds``) took 131 s on 8 threads (connect 6,
+route 75, splice 7, final 28, GDS 5, and the held shapes), against 1,787 s
+for the release top's own ``top-gds``, 7% of it (``make eco2-time``).
+
+Flat timing
+-----------
+
+With the unchanged partition, flat timing passes in both modes and corners
+(func setup +0.761 ns at slow, hold +0.044 ns at fast), and the least port
+margin stays +0.157 ns (``u_partition0/sum_data[13]``, earliest at fast), as
+in release 1.3 (``make eco2-flat-timing``). The top's registers have 2.717 ns
+of mean insertion and 0.738 ns of skew at slow with the new sink counted
+(``make eco2-clock-report``, 6,068 pins, one spare flop in use). The strict
+antenna deck finds no gate at or over 200 on the ECO's GDS, with no diode
+added (``make eco2-antenna-strict``).
 
 Not checked
 -----------

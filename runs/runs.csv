@@ -51,3 +51,4 @@ ties_spares_top_first_route,2026-12-25,beam_engine,final (46 cells out of spare 
 ties_spares_top_tie_capacitance,2026-12-25,beam_engine,final (3 tie nets over 225 fF; then one new tie 68.5 um from a load),0.625,0.000,0.028,0,0,660786,c184b8d
 release_1.3_signoff,2026-12-25,beam_engine,signoff (SIGNOFF PASS; tie and spare check PASS; flat PASS),0.813,0.000,0.064,0,0,660786,83eabc4
 release_1.3_make_signoff_83eabc4,2026-12-25,both,signoff (clean checkout; 33 steps passed; --release PASS both levels),0.813,0.000,0.064,0,0,660786,83eabc4
+eco2_head_override,2026-12-26,beam_engine_eco2,signoff (SIGNOFF PASS; metal only on spare group 7; 23 nets rerouted; 7 masks; flat PASS),0.813,0.000,0.064,0,0,660786,221cd14

@@ -13,7 +13,7 @@ sums of the engine to the west. The specification is
 
 ## Status
 
-Release 1.4 is commit RELEASE_COMMIT: the head override (control operation
+Release 1.4 is commit 221cd14: the head override (control operation
 bit 3) added to the routed release 1.3 top by a metal-only ECO on six spare
 cells, with 7 changed masks (Metal1 to Metal4, Via1 to Via3) and no change
 below Metal1 (record `runs/2026-12-26_eco2.rst`). The partition is release
@@ -25,7 +25,7 @@ earlier figures are in the [release notes](doc/release_notes.rst).
 
 The run column names a whole sign-off run ("eco" is `make eco2-signoff` on the
 ECO's layout, "top" and "partition" the release 1.3 levels' own runs) or the
-make target, on the layouts of RELEASE_COMMIT. Runs are listed in
+make target, on the layouts of 221cd14. Runs are listed in
 `runs/runs.csv` and sign-off figures in `runs/signoff.csv`.
 
 | target | limit | release 1.4 | run |
@@ -38,7 +38,7 @@ make target, on the layouts of RELEASE_COMMIT. Runs are listed in
 | engine setup at slow, `func` | at least +0.20 ns | +0.813 ns; new paths at least +2.056 ns | eco, `make eco2-paths` |
 | engine hold at fast, both modes; shift setup | at least 0 | +0.064 ns; +2.647 ns | eco |
 | new register: leaf with room, reset, recovery and removal | leaf at most 8 sinks | `clknet_leaf_12_clk_west_regs` 5 sinks, `net9815`, +6.218 and +0.535 ns | `make eco2-paths` |
-| flat timing, unchanged partition | passes | FLAT_RESULT | `make eco2-flat-timing` |
+| flat timing, unchanged partition | passes, every port inside its budget | setup +0.761 ns, hold +0.044 ns, least port margin +0.157 ns (1.3: +0.157 ns) | `make eco2-flat-timing` |
 | top register insertion (mean), skew at slow, new sink counted | at most 3.0, 0.75 ns | 2.717 ns, 0.738 ns (6,068 pins) | `make eco2-clock-report` |
 | antennas, strict deck, no diode added | clean, no gate at or over 200 | clean, 0 gates | eco, `make eco2-antenna-strict` |
 | power, IR share | at most 98.0 mW, 1.5% | 88.75 mW, 0.24% (VDD) and 0.22% (VSS) | eco |
@@ -46,7 +46,7 @@ make target, on the layouts of RELEASE_COMMIT. Runs are listed in
 | patched bench; coverage; mutants | all runs; 90% each; 85%, 70% | 12 runs pass; 100%, 99.6%; 93.3%, 100% | eco |
 | new phases on the release 1.3 RTL | most fail | 24 of 30 fail (3,537 mismatches) | `make eco2-bench-frozen` |
 | scan shift every chain, four-state reset, ECO's routed netlist | pass | pass | `make eco2-scan-sim`, `make eco2-reset-x-gates` |
-| ECO stage time, against `top-gds` | reported | ECO_TIME | `make eco2-time` |
+| ECO stage time, against `top-gds` | reported | 131 s against 1,787 s (7%), clean checkout | `make eco2-time` |
 
 The release 1.3 levels' own figures stand (partition setup +0.255 ns, hold
 +0.042 ns, 14.93 mW, 274,031 um2; top ties and spares, record
@@ -107,7 +107,7 @@ folder outside the checkout on a disk with room.
 
 A release is rebuilt from a clean clone at its commit:
 
-    git checkout RELEASE_COMMIT && make signoff    # release 1.4 (rebuilds 1.3, then applies ECO 2)
+    git checkout 221cd14 && make signoff    # release 1.4 (rebuilds 1.3, then applies ECO 2)
     git checkout 83eabc4 && make signoff    # release 1.3
     git checkout 87474f4 && make signoff    # release 1.2 (its ECO scripts are in eco/ and flow/eco1/ there)
     git checkout 786769d && make signoff    # release 1.1
