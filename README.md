@@ -17,7 +17,11 @@ Release 1.4 is commit 221cd14: the head override (control operation
 bit 3) added to the routed release 1.3 top by a metal-only ECO on six spare
 cells, with 7 changed masks (Metal1 to Metal4, Via1 to Via3) and no change
 below Metal1 (record `runs/2026-12-26_eco2.rst`). The partition is release
-1.3's. CLEAN_CHECKOUT_SENTENCE Release 1.3 is commit 83eabc4, release 1.2 is
+1.3's. `make signoff` from a clean checkout rebuilt release 1.3, applied ECO 2
+and passed all 52 steps in 127 minutes with routed DEFs identical to the
+working build's, and `signoff run --release` then passed for `beam_partition`,
+`beam_engine` and `beam_engine_eco2` (record `runs/2026-12-26_release_1.4.rst`).
+Every goal is met. Release 1.3 is commit 83eabc4, release 1.2 is
 87474f4, release 1.1 is 786769d and release 1.0 is cdd5987. Changes and
 earlier figures are in the [release notes](doc/release_notes.rst).
 
@@ -46,7 +50,8 @@ make target, on the layouts of 221cd14. Runs are listed in
 | patched bench; coverage; mutants | all runs; 90% each; 85%, 70% | 12 runs pass; 100%, 99.6%; 93.3%, 100% | eco |
 | new phases on the release 1.3 RTL | most fail | 24 of 30 fail (3,537 mismatches) | `make eco2-bench-frozen` |
 | scan shift every chain, four-state reset, ECO's routed netlist | pass | pass | `make eco2-scan-sim`, `make eco2-reset-x-gates` |
-| ECO stage time, against `top-gds` | reported | 131 s against 1,787 s (7%), clean checkout | `make eco2-time` |
+| ECO stage time, against `top-gds` | reported | 131 s against 1,787 s (7%), clean checkout |
+| `make signoff`, clean checkout; `--release` | well inside 180 min; PASS | 127 min (7,614 s), 52 steps passed; SIGNOFF PASS for `beam_partition`, `beam_engine`, `beam_engine_eco2` | clean checkout (221cd14) | `make eco2-time` |
 
 The release 1.3 levels' own figures stand (partition setup +0.255 ns, hold
 +0.042 ns, 14.93 mW, 274,031 um2; top ties and spares, record
