@@ -366,10 +366,13 @@ Errors in configuration
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A packet sets flags only where it applies, that is for this chip or for all
-chips. A malformed packet for another chip passes east as it came and sets
-nothing here. A word that is neither a control word nor expected by the packet
-or block before it counts as a stray payload word after a packet and as a stray
-sum after a frame block or before any control word since reset.
+chips. A malformed packet is one cut short by a control word, one with target 3
+or one of a reserved control type. For another chip it passes east as it came
+and sets nothing here. A word that is neither a control word nor expected by
+the packet or block before it counts as a stray payload word after a packet and
+as a stray sum after a frame block or before any control word since reset.
+After a complete packet for any chip, a word that is not a control word is
+therefore a stray payload word, dropped here with ``config_error``.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +398,9 @@ sum after a frame block or before any control word since reset.
    * - control word before a packet's last payload word
      - the packet ends there, a half entry is dropped, the control word is taken
      - ``config_error``
-   * - payload word with no open packet
-     - dropped
+   * - payload word with no open packet, such as a non-control word after a
+       complete packet for any chip
+     - dropped here, not passed east
      - ``config_error``
    * - control word before a frame block's 32nd sum
      - the block ends there, the control word is taken
