@@ -66,17 +66,21 @@ Chain ports
 Status port
 ~~~~~~~~~~~
 
-``status`` is a register. A flag is set at most 8 cycles after the word, sample,
-release or end of a claim window that sets it, and stays set until a reset or
-a clear. For a clear header that enters in cycle t, ``status`` reads the
-cleared flags from cycle t + 2. An event whose flag falls due in the cycle of
-the clear sets it again, so that flag reads 1 in cycle t + 2.
+``status`` is a register. A flag is set at most 8 cycles after the event that
+sets it, which is a word, a sample, a release, the end of a claim window, or
+the issue of the first slot of a swap's frame with an entry still queued ahead
+of the swap (specification, section Errors in configuration). It stays set
+until a reset or a clear. For a clear header that enters in cycle t,
+``status`` reads the cleared flags from cycle t + 2. An event whose flag falls
+due in the cycle of the clear sets it again, so that flag reads 1 in cycle
+t + 2.
 
 In the RTL a flag rises 3 cycles after the sample or chain word that sets it
 at the sample ingress, the decoder or the write queue, and 5 cycles after the
 chain word at the chain adder (stray marker, dropped word). ``late_sums`` rises
-3 cycles after the release, and ``unclaimed`` 5 cycles after the last cycle of
-the claim window.
+3 cycles after the release, ``unclaimed`` 5 cycles after the last cycle of the
+claim window, and ``config_error`` for an entry ahead of a swap 2 cycles after
+the slot issue, which is the cycle before the slot starts at the partitions.
 
 Reset timing
 ~~~~~~~~~~~~
@@ -177,9 +181,11 @@ coefficient write and lane read, same table           never in one cycle: writes
                                                       slot, or idle cycles
 entry for bank X while a slot reads bank X            never while the swap rule is kept: entries go to the loading
                                                       bank, and entries behind a swap wait until no slot of an earlier
-                                                      frame reads the table. An entry still ahead of a swap when the
-                                                      swap's frame starts is written into the bank that frame reads,
-                                                      and ``config_error`` is set
+                                                      frame reads the table. An entry still queued ahead of a swap
+                                                      when the first slot of the swap's frame is issued (three cycles
+                                                      before it starts at the partitions) is written into the bank
+                                                      that frame reads, and ``config_error`` reads 1 from the cycle
+                                                      before that slot starts
 coefficient write and the partition's clear           never: the top issues no write before ``status[0]`` rises, and
                                                       the partition ignores ``cfg_write`` while it clears
 bank swap and entries queued behind it                entries wait, then go to the new loading bank, in order

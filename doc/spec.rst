@@ -386,8 +386,10 @@ therefore a stray payload word, dropped here with ``config_error``.
    * - second swap while one is in the queue
      - dropped
      - ``queue_overflow``
-   * - entry ahead of a swap still queued when the swap's frame starts
-     - written to its bank, in a cycle not defined here
+   * - entry ahead of a swap still queued when the first slot of the swap's
+       frame is issued (three cycles before it starts at the partitions)
+     - written to its bank, in a cycle not defined here. ``config_error`` reads
+       1 from the cycle before that slot starts
      - ``config_error``
    * - delay of 63
      - ignored, the old delay stays
