@@ -189,8 +189,9 @@ entry for bank X while a slot reads bank X            never while the swap rule 
 coefficient write and the partition's clear           never: the top issues no write before ``status[0]`` rises, and
                                                       the partition ignores ``cfg_write`` while it clears
 bank swap and entries queued behind it                entries wait, then go to the new loading bank, in order
-entry and a full queue whose oldest entry is written  the entry is dropped and ``queue_overflow`` is set, since the
-in the same cycle                                     queue counts as full until the cycle after the write
+entry and 16 queued entries, the oldest written       the entry is dropped and ``queue_overflow`` is set, since the
+in the same cycle                                     written entry counts until the cycle after the write
+bank swap and 16 queued entries, no swap queued       the swap is taken, because it has its own place in the queue
 second swap while the first is in the queue           dropped, ``queue_overflow`` is set. A swap stays in the queue
                                                       until the entries behind it can drain
 bank swap and a strobe in the same cycle t            the swap applies from the first strobe in t + 1 or later, so the

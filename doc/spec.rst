@@ -380,7 +380,7 @@ therefore a stray payload word, dropped here with ``config_error``.
    * - case
      - outcome
      - flag
-   * - entry or swap that finds the queue full
+   * - entry that finds 16 entries queued
      - dropped
      - ``queue_overflow``
    * - second swap while one is in the queue
