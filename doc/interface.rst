@@ -167,9 +167,11 @@ read can never meet on one address.
 Resets
 ~~~~~~
 
-The partition registers ``rst_n`` once and clears both memories in the 256
-cycles that follow, ignoring its inputs. The top sends no slot and no write
-before its own clear ends, which takes longer.
+``rst_n`` must be low for at least one rising edge of ``clk``. The partition
+registers it once and clears both memories in the 256 cycles that follow,
+ignoring its inputs. A reset of that length clears the partition fully in any
+cycle, also in the middle of a frame or a sum push. The top sends no slot and
+no write before its own clear ends, which takes longer.
 
 Where requests meet
 -------------------
