@@ -457,6 +457,12 @@ What the engine leaves to the die
   strobe of each engine set from the hop delay.
 - The ``chip_id`` strap, the configuration source's rules and the test
   sequence above.
+- The arrival rule for the link receivers' samples (specification, section
+  Arrival rule). The k-th sample of a frame (k = 0 to 15) must enter no
+  earlier than 8k and no later than min(8k + 100, 144 + k) cycles after the
+  frame's strobe. Outside the rule the latency bound is not kept, and a frame
+  with a sample past the upper bound may get undefined sums with
+  ``late_sums``.
 - Pads, protection and the seal ring. The engine contains none.
 
 Not run

@@ -422,7 +422,10 @@ Arrival rule
 
 The k-th sample of a frame (k = 0 to 15) enters no earlier than 8k and no later
 than min(8k + 100, 144 + k) cycles after the frame's strobe. Frames are 160
-cycles apart. The latency bound is promised for traffic that keeps this rule.
+cycles apart. The link receivers must keep this rule, and the latency bound is
+promised for traffic that keeps it. Outside it a frame may leave later than the
+latency bound, and past the upper bound its block may carry undefined sums with
+``late_sums``.
 
 The lower bound keeps the lane from running ahead of the samples. The upper
 bound is what makes a fixed release cycle possible. Without it, a frame whose
