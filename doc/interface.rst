@@ -195,7 +195,9 @@ entry and 16 queued entries, the oldest written       the entry is dropped and `
 in the same cycle                                     written entry counts until the cycle after the write
 bank swap and 16 queued entries, no swap queued       the swap is taken, because it has its own place in the queue
 second swap while the first is in the queue           dropped, ``queue_overflow`` is set. A swap stays in the queue
-                                                      until the entries behind it can drain
+                                                      until the entries behind it can drain. With no frame open, a
+                                                      second header is taken from the cycle in which the first swap
+                                                      leaves the queue (specification, section Packets)
 bank swap and a strobe in the same cycle t            the swap applies from the first strobe in t + 1 or later, so the
                                                       frame of that strobe keeps the old bank
 bank swap and status clear in one header              both take effect

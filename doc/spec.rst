@@ -348,7 +348,12 @@ The queue holds 16 entries and one swap.
 - When no frame follows (before the first strobe, or when the strobes stop),
   the swap takes effect once the lane is idle and no frame is open, so entries
   behind it still drain. A frame with fewer than 16 samples stays open until
-  the next strobe, and a swap behind it waits for that strobe.
+  the next strobe, and a swap behind it waits for that strobe. With no frame
+  open, a swap whose header enters in cycle t leaves the queue in t + 3, and
+  not before the last table read of the lane's last slot (17 cycles after that
+  slot starts at the partitions) and the writes of the entries ahead of it. A
+  second swap whose header enters before that cycle is dropped with
+  ``queue_overflow``.
 - A swap stays in the queue until the entries behind it can drain. An entry
   that arrives while 16 are queued is dropped, even in the cycle in which the
   oldest of them is written.
