@@ -98,11 +98,45 @@ delay of the partition's timing view, so that the boundary registers on both
 sides see the same clock. The 512x32 SRAM read path leaves about 0.8 ns, so its
 clock must not arrive later than that of its capture registers.
 
-Port budgets count from the mean register clock arrival. The partition has one
-constraint set for all four instances: 4.0 ns for inputs (at least 0.2 ns) and
-4.0 ns for outputs. After the outside delay and the uncertainty, the top's
-sample inputs keep 4.8 ns and its chain inputs 3.9 ns for the path to their
-input registers, and the chain output register keeps 4.3 ns.
+Port budgets count from the mean register clock arrival. After the outside
+delay and the uncertainty, the top's sample inputs keep 4.8 ns and its chain
+inputs 3.9 ns for the path to their input registers, and the chain output
+register keeps 4.3 ns.
+
+The partition has one constraint set for all four instances, with the same
+budgets in ``func`` and ``shift``. A budget is the latest (max) and earliest
+(min) time that the top takes outside the partition, counted from the mean
+register clock arrival. Every input is driven by ``sg13g2_buf_4`` and every
+output is loaded with 10 fF, and the clock has 0.25 ns of setup and 0.05 ns of
+hold uncertainty and a 5% derate, as at the top.
+
+=================================  ===  ==============  =========================================
+ports                              dir  max / min (ns)  worst in the first routed flat run (ns)
+=================================  ===  ==============  =========================================
+``rst_n``, ``bcast_*``, ``cfg_*``  in   3.0 / 0.0       2.48 late at slow, 0.04 early at fast
+``sum_*``                          out  3.0 / -0.1      the top takes 2.31 at slow, 0.04 at fast
+``scan_in``                        in   3.0 / 0.0       2.43 / 0.15 after the falling edge
+``scan_out``                       out  6.0 / 0.0       5.27, the top's 5.0 ns budget included
+=================================  ===  ==============  =========================================
+
+Each budget is the worst arrival over the four instances at its corner, with
+0.1 ns or more kept for the next layout where the partition can pay for it.
+The partition pays for the early arrivals. It repairs hold against the 0.0 ns
+minimum on its inputs and the -0.1 ns minimum on ``sum_*``, so that the top
+needs no delay cells on its nets. A minimum of -0.1 ns on the inputs took 196
+hold buffers into the pin corner, which then overflowed at global route.
+
+- The chains enter through falling-edge lockup latches, at the top or in the
+  partition ahead, so ``scan_in`` counts from the falling edge. ``scan_out``
+  leaves the partition's last lockup latch on the falling edge.
+- ``test_mode`` is held at 0 in ``func`` and at 1 in ``shift``. ``scan_enable``
+  is held the same way in sign-off. Its ``func`` budget of 3.0 / 0.0 ns serves
+  the flow, which leaves it free so that the shift paths get hold repair too.
+- The functional ports keep their budgets in ``shift``, so their paths stay
+  timed there as well.
+
+Source: the partition's two constraint files, functional and shift, and the
+rebudget run (``2026-12-24_beam_partition_rebudget``).
 
 Ties and spares
 ---------------
