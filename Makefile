@@ -118,7 +118,7 @@ $(eval $(call partition_stage,clock_tree,3_4_placed.odb,4_1_cts.odb))
 $(eval $(call partition_stage,global_route,4_1_cts.odb,5_1_global_route.odb,flow/scripts/rows.tcl flow/scripts/ties.tcl))
 $(eval $(call partition_stage,detail_route,5_1_global_route.odb,5_2_route.odb))
 $(eval $(call partition_stage,fill,5_2_route.odb,5_3_fill.odb))
-$(eval $(call partition_stage,final,5_3_fill.odb,6_final.odb))
+$(eval $(call partition_stage,final,5_3_fill.odb,6_final.odb,flow/scripts/corner_spef.tcl))
 
 # The final stage writes its DEF, netlist and SPEF beside the database.
 $(PARTITION_RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.v $(PARTITION_RESULTS)/6_final.spef: \
@@ -155,6 +155,7 @@ partition-gds: $(PARTITION_RESULTS)/6_final.gds
 define partition_timing
 $$(PARTITION_STAMPS)/timing_$(1).hash: $$(PARTITION_RESULTS)/$(1).odb $(4) FORCE
 	@$$(HASH) $$@ $$(PARTITION_RESULTS)/$(1).odb $(4) $$(PARTITION_FLOW)/report_timing.tcl $$(PARTITION_FLOW)/settings.tcl \
+		flow/scripts/corner_spef.tcl \
 		constraints/beam_partition_func.sdc constraints/beam_partition_shift.sdc
 
 $$(PARTITION_REPORTS)/$(1)_figures.txt: $$(PARTITION_STAMPS)/timing_$(1).hash
@@ -215,7 +216,8 @@ partition-early: $(PARTITION_RESULTS)/3_4_placed.odb
 
 # ABSTRACT
 # The LEF and the timing views come from the routed partition. Each view is
-# written in a session with its corner alone and the routed layout's SPEF.
+# written in a session with its corner alone and the routed layout's SPEF
+# scaled to that corner.
 PARTITION_ABSTRACT := $(PARTITION_BUILD)/abstract
 
 $(PARTITION_STAMPS)/abstract_lef.hash: $(PARTITION_RESULTS)/6_final.odb FORCE
@@ -244,11 +246,11 @@ define partition_model
 $$(PARTITION_STAMPS)/model_$(1).hash: $$(PARTITION_RESULTS)/6_final.odb $$(PARTITION_RESULTS)/6_final.spef \
 		$$(PARTITION_ABSTRACT)/beam_partition_model.sdc FORCE
 	@$$(HASH) $$@ $$(PARTITION_RESULTS)/6_final.odb $$(PARTITION_RESULTS)/6_final.spef \
-		$$(PARTITION_ABSTRACT)/beam_partition_model.sdc $$(PARTITION_FLOW)/timing_model.tcl
+		$$(PARTITION_ABSTRACT)/beam_partition_model.sdc $$(PARTITION_FLOW)/timing_model.tcl flow/scripts/corner_spef.tcl
 
 $$(PARTITION_ABSTRACT)/beam_partition_$(1).lib: $$(PARTITION_STAMPS)/model_$(1).hash
 	@echo "timing model $(1): $$@"
-	@CORNER=$(1) CORNER_LIBS="$$(PARTITION_LIBS_$(1))" INPUT=$$(PARTITION_RESULTS)/6_final.odb \
+	@PROJECT_SCRIPTS=flow/scripts CORNER=$(1) CORNER_LIBS="$$(PARTITION_LIBS_$(1))" INPUT=$$(PARTITION_RESULTS)/6_final.odb \
 		SPEF=$$(PARTITION_RESULTS)/6_final.spef MODEL_SDC=$$(PARTITION_ABSTRACT)/beam_partition_model.sdc OUTPUT=$$@ \
 		$$(OPENROAD) $$(PARTITION_FLOW)/timing_model.tcl > $$(PARTITION_LOGS)/timing_model_$(1).log 2>&1 \
 		|| (tail -20 $$(PARTITION_LOGS)/timing_model_$(1).log; exit 1)

@@ -16,7 +16,7 @@ CLOCK_OPENROAD = env TOP_PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_SLOW_LIBS="$(TOP_S
 	taskset -c $(CLOCK_CPUS) openroad -no_init -no_splash -threads 1 -exit
 
 $(CLOCK_BUILD)/stamps/report.hash: FORCE
-	@$(HASH) $@ flow/scripts/clock_report.tcl flow/beam_engine/common.tcl $(CLOCK_SDC) \
+	@$(HASH) $@ flow/scripts/clock_report.tcl flow/beam_engine/common.tcl flow/scripts/corner_spef.tcl $(CLOCK_SDC) \
 		$(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF)
 
 $(CLOCK_BUILD)/report/clock_report.txt: $(CLOCK_BUILD)/stamps/report.hash

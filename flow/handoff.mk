@@ -49,7 +49,7 @@ HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 define handoff_sdc
 $$(HANDOFF_REFERENCE)/stamps/$(1)_$(2).hash: $(4)/6_final.odb $(4)/6_final.spef FORCE
 	@$$(HASH) $$@ $(4)/6_final.odb $(4)/6_final.spef constraints/$(1)_$(2).sdc $(5) $(6) \
-		$$(HANDOFF_REFERENCE_SCRIPT) $$(HANDOFF_SDC_HELPER)
+		$$(HANDOFF_REFERENCE_SCRIPT) flow/scripts/corner_spef.tcl $$(HANDOFF_SDC_HELPER)
 
 $$(HANDOFF_REFERENCE)/$(1)_$(2).txt: $$(HANDOFF_REFERENCE)/stamps/$(1)_$(2).hash
 	@mkdir -p $$(@D)

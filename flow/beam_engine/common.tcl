@@ -15,10 +15,8 @@ proc load_stage {odb} {
 }
 
 # WIRE PARASITICS BY CORNER
-# Sign-off times the slow corner with the maximum wire capacitance and the fast
-# one with the minimum, 12% either side of the kit's nominal figures, and
-# leaves the resistance as it is. The platform's figures are scaled the same way.
-set ::corner_capacitance {slow 1.12 fast 0.88}
+# The platform's figures are scaled as sign-off scales the extracted SPEF.
+source [file join [file dirname [info script]] ../scripts/corner_spef.tcl]
 
 proc set_corner_rc {} {
   set handle [open $::env(TOP_PLATFORM_DIR)/setRC.tcl]
@@ -45,19 +43,7 @@ proc set_corner_rc {} {
 
 # A nominal SPEF read for each corner, with its capacitance scaled as above.
 proc read_corner_spef {spef} {
-  set handle [open $spef]
-  set text [read $handle]
-  close $handle
-  dict for {corner scale} $::corner_capacitance {
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
-      error "read_corner_spef: no *C_UNIT 1 PF in $spef"
-    }
-    set copy [file rootname $spef]_$corner.spef
-    set handle [open $copy w]
-    puts -nonewline $handle $scaled
-    close $handle
-    read_spef -corner $corner $copy
-  }
+  read_corner_spefs $spef [dict keys $::corner_capacitance] [file dirname $spef]
 }
 
 proc save_stage {odb} {

@@ -52,7 +52,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v
 # OWN STAGES
 # $(1) stage script, $(2) input database, $(3) output database, $(4) further inputs
 define top_stage
-$(call top_stamp,$(1),$(TOP_FLOW_DIR)/$(1).tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_RESULTS)/$(2) $(TOP_SDC_FILES) \
+$(call top_stamp,$(1),$(TOP_FLOW_DIR)/$(1).tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_ROOT)/flow/scripts/corner_spef.tcl $(TOP_RESULTS)/$(2) $(TOP_SDC_FILES) \
 	$(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(4),)
 $(TOP_RESULTS)/$(3): $(TOP_STAMPS)/$(1).sha
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
@@ -96,7 +96,7 @@ TOP_ROUTE_THREADS ?= 8
 # $(1) stage script, $(2) input database, $(3) output database, $(4) openroad
 # command, $(5) further scripts that the stage runs
 define top_routing_stage
-$(call top_stamp,$(1),$(TOP_FLOW_DIR)/$(1).tcl $(TOP_FLOW_DIR)/stage_setup.tcl $(TOP_FLOW_DIR)/common.tcl \
+$(call top_stamp,$(1),$(TOP_FLOW_DIR)/$(1).tcl $(TOP_FLOW_DIR)/stage_setup.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_ROOT)/flow/scripts/corner_spef.tcl \
 	$(5) $(TOP_RESULTS)/$(2) $(TOP_SDC_FILES) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS),)
 $(TOP_RESULTS)/$(3): $(TOP_STAMPS)/$(1).sha
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
@@ -163,7 +163,7 @@ top-route: top-gds
 top-image-routed: $(TOP_REPORTS)/6_final.png
 
 # TRIAL GLOBAL ROUTE OF THE PLACED TOP
-$(eval $(call top_stamp,route_trial,$(TOP_FLOW_DIR)/route_trial.tcl $(TOP_FLOW_DIR)/common.tcl \
+$(eval $(call top_stamp,route_trial,$(TOP_FLOW_DIR)/route_trial.tcl $(TOP_FLOW_DIR)/common.tcl $(TOP_ROOT)/flow/scripts/corner_spef.tcl \
 	$(TOP_RESULTS)/3_4_detail_place.odb $(TOP_SDC_FILES) $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS),))
 
 $(TOP_REPORTS)/3_5_route_trial.log: $(TOP_STAMPS)/route_trial.sha

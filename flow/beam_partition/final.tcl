@@ -13,8 +13,10 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $base.spef
 
-# The extractor annotates one corner of the session: the SPEF read back serves both.
-read_spef $base.spef
+# The extractor annotates one corner of the session, so the SPEF is read back
+# scaled to each.
+source $::env(PROJECT_SCRIPTS)/corner_spef.tcl
+read_corner_spefs $base.spef {slow fast} [file dirname $base]
 report_slack final "extracted, functional constraints with the scan enable free"
 
 # FIGURES

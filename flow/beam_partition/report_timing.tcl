@@ -21,12 +21,14 @@ set_layer_rc -layer Metal5 {*}$metal5_rc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # PARASITICS
-# placement or global_routing estimates, or the routed layout's SPEF.
+# placement or global_routing estimates, or the routed layout's SPEF scaled to
+# each corner.
 set parasitics $::env(PARASITICS)
 if {$parasitics in {placement global_routing}} {
   estimate_parasitics -$parasitics
 } else {
-  read_spef $parasitics
+  source $::env(PROJECT_SCRIPTS)/corner_spef.tcl
+  read_corner_spefs $parasitics {slow fast} $::env(REPORTS)
 }
 
 # PATHS

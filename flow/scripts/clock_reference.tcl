@@ -31,11 +31,13 @@ foreach lib $::env(REFERENCE_FAST_LIBS) {
 }
 
 # LAYOUT AND PARASITICS
-# The extracted SPEF serves both corners. It is read before the constraints,
-# as sign-off reads it, so that the port loads are timed with it.
+# The extracted SPEF is scaled to each corner as sign-off scales it. It is read
+# before the constraints, as sign-off reads it, so that the port loads are
+# timed with it.
+source [file join [file dirname [info script]] corner_spef.tcl]
 read_db $database
 sta::redirect_string_begin
-set status [catch {read_spef $spef} message]
+set status [catch {read_corner_spefs $spef {slow fast} [file dirname $::env(REFERENCE_OUTPUT)]} message]
 set output [sta::redirect_string_end]
 set warnings [regexp -all -line -inline {^(?:Warning|Error|\[WARNING|\[ERROR).*$} $output]
 if {$status || [llength $warnings]} {
