@@ -11,13 +11,13 @@ CLOCK_CPUS ?= $(TOP_CPUS)
 CLOCK_TOP_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/4_1_cts.odb)
 CLOCK_TOP_SPEF ?= $(if $(filter %/6_final.odb,$(CLOCK_TOP_DB)),$(TOP_RESULTS)/6_final.spef)
 CLOCK_SDC := constraints/beam_engine_func.sdc
-CLOCK_OPENROAD = env TOP_PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" \
-	TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_SDC=$(CLOCK_SDC) \
+CLOCK_OPENROAD = env TOP_PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_SLOW_LIBS="$(TOP_SIGNOFF_SLOW_LIBS)" \
+	TOP_FAST_LIBS="$(TOP_SIGNOFF_FAST_LIBS)" TOP_SDC=$(CLOCK_SDC) \
 	taskset -c $(CLOCK_CPUS) openroad -no_init -no_splash -threads 1 -exit
 
 $(CLOCK_BUILD)/stamps/report.hash: FORCE
 	@$(HASH) $@ flow/scripts/clock_report.tcl flow/beam_engine/common.tcl flow/scripts/corner_spef.tcl $(CLOCK_SDC) \
-		$(TOP_SLOW_LIBS) $(TOP_FAST_LIBS) $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF)
+		$(TOP_SIGNOFF_SLOW_LIBS) $(TOP_SIGNOFF_FAST_LIBS) $(CLOCK_TOP_DB) $(CLOCK_TOP_SPEF)
 
 $(CLOCK_BUILD)/report/clock_report.txt: $(CLOCK_BUILD)/stamps/report.hash
 	@mkdir -p $(@D)

@@ -239,7 +239,7 @@ HANDOFF_TEXT_ENTRIES :=
 HANDOFF_OTHER_ENTRIES :=
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,beam_engine,$(mode),beam_engine_$(mode).sdc,$(ECO2_RESULTS),\
-	$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))))
+	$(TOP_SIGNOFF_SLOW_LIBS),$(TOP_SIGNOFF_FAST_LIBS))))
 $(eval $(call handoff_view,OTHER,beam_engine.gds,$(ECO2_RESULTS)/6_final.gds,eco2-gds))
 $(eval $(call handoff_view,OTHER,beam_engine.v,$(ECO2_SIGNOFF)/layout/final.v,eco2-signoff))
 $(eval $(call handoff_view,OTHER,beam_engine.pg.v,$(ECO2_SIGNOFF)/layout/final.pg.v,eco2-signoff))

@@ -72,7 +72,7 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,beam_partition,$(mode),beam_partition_constraints_$(mode).sdc,$(PARTITION_RESULTS),\
 	$(PARTITION_SLOW_LIBS),$(PARTITION_FAST_LIBS))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,beam_engine,$(mode),beam_engine_$(mode).sdc,$(TOP_RESULTS),\
-	$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))))
+	$(TOP_SIGNOFF_SLOW_LIBS),$(TOP_SIGNOFF_FAST_LIBS))))
 
 # GDS
 $(eval $(call handoff_view,OTHER,beam_partition.gds,$(PARTITION_RESULTS)/6_final.gds,partition-gds))
