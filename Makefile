@@ -293,6 +293,7 @@ include tests/verify.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/clock_report.mk
+include flow/boundary.mk
 include flow/antenna.mk
 include flow/power.mk
 include flow/ties_check.mk
