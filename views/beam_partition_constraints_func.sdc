@@ -35,8 +35,8 @@ set_load 0.010 [all_outputs]
 # inputs took 196 hold buffers into the pin corner, which then overflowed at
 # global route.
 # Port budgets count from the mean clock arrival at the registers. On the
-# routed layout that is the clock pin below (slow 1.365 ns, fast 0.579 ns).
-set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_coefficient_table.entry[34]$_DFF_P_/CLK}]]
+# routed layout that is the clock pin below (slow 1.407 ns, fast 0.574 ns).
+set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_window_buffer.read_sample[17]$_DFF_P_/CLK}]]
 
 # functional inputs: latest 2.48 ns at slow, earliest 0.04 ns at fast
 set functional_inputs [get_ports {rst_n bcast_* cfg_*}]

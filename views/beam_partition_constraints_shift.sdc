@@ -22,8 +22,8 @@ set_load 0.010 [all_outputs]
 # The same budgets as in functional mode, so that the four instances share one
 # constraint set in both modes.
 # Port budgets count from the mean clock arrival at the registers. On the
-# routed layout that is the clock pin below (slow 1.365 ns, fast 0.579 ns).
-set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_coefficient_table.entry[34]$_DFF_P_/CLK}]]
+# routed layout that is the clock pin below (slow 1.407 ns, fast 0.574 ns).
+set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_window_buffer.read_sample[17]$_DFF_P_/CLK}]]
 
 # scan
 # scan_out leaves the last lockup latch on the falling edge. The top adds its

@@ -20,7 +20,7 @@ set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
 # Port budgets count from the mean clock arrival at the registers. On the
-# routed layout that is the clock pin below (slow 2.636 ns, fast 1.138 ns).
+# routed layout that is the clock pin below (slow 2.717 ns, fast 1.127 ns).
 set outside [list -clock [get_clocks clk] -reference_pin [get_pins {u_chain_adder.chain_out_data[45]$_DFFE_PP_/CLK}]]
 
 # scan chains
