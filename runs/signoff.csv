@@ -11,7 +11,7 @@ beam_engine,hold_slack_ns,0.064271
 beam_engine,max_delays_ns,12
 beam_engine,period_ns,8.333
 beam_engine,power_mw,88.7384
-beam_engine,setup_slack_ns,0.813038
+beam_engine,setup_slack_ns,0.732112
 beam_engine,synth_cells,20754
 beam_engine,timed_endpoints,26555
 beam_engine,wire_length_um,2.81692e+06
@@ -43,7 +43,7 @@ beam_engine_eco2,hold_slack_ns,0.064263
 beam_engine_eco2,max_delays_ns,12
 beam_engine_eco2,period_ns,8.333
 beam_engine_eco2,power_mw,88.7467
-beam_engine_eco2,setup_slack_ns,0.813035
+beam_engine_eco2,setup_slack_ns,0.73211
 beam_engine_eco2,synth_cells,20718
 beam_engine_eco2,timed_endpoints,26559
 beam_engine_eco2,wire_length_um,2.81759e+06
