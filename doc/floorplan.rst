@@ -94,8 +94,10 @@ at most 8 sinks a buffer, the Liberty fanout limit. Its SRAMs are clocked about
 0.8 ns ahead of the registers, which the SRAM write paths can afford
 (4 ns of setup slack) and which keeps hold buffers off the read paths. The top's
 tree is balanced to the partitions' register arrivals, using the insertion
-delay of the partition's timing view, so that the boundary registers on both
-sides see the same clock. The 512x32 SRAM read path leaves about 0.8 ns, so its
+delay of the partition's slow timing view, so that the boundary registers on
+both sides see the same clock. The release top was balanced with release
+1.3's view, which the delivered view exceeds by 0.035 ns at slow (integration
+notes, section Clock). The 512x32 SRAM read path leaves about 0.8 ns, so its
 clock must not arrive later than that of its capture registers.
 
 Port budgets count from the mean register clock arrival. After the outside

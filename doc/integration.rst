@@ -9,8 +9,8 @@ the hardened partition (1004.16 x 691.74 um each) stand 2x2 about a west-east
 spine.
 
 Each figure below names the run that gave it: a run record in ``runs/``, or
-the IR check described under Supply. Figures that the final run will give are
-collected at the end.
+the IR check described under Supply. The figures are those of release 1.5,
+the delivered release, unless a release's own section names another.
 
 Outline and placement
 ---------------------
@@ -82,17 +82,25 @@ Clock
 the only clock and drives every register and SRAM port, at 120 MHz in
 functional use and at up to 50 MHz in scan shift.
 
-The top's tree is balanced to the partitions' register arrivals, using the
-insertion delay that the partition's timing view gives (1.256 ns at most at
-the slow corner, ``2026-12-25_beam_partition_clock_tree``). Both levels build
-their trees of ``sg13g2_buf_8`` and ``sg13g2_buf_4``, with a trunk of
-``sg13g2_buf_16`` along the engine's spine.
+The top's tree was balanced to the partitions' register arrivals with the
+insertion delay of the partition's release 1.3 timing view at slow (1.255 ns,
+the mean of rise and fall). The delivered view is timed with each corner's
+wire capacitance and gives the partition's registers 0.669 to 1.302 ns after
+its pin at slow and 0.279 to 0.556 ns at fast. Through it the partitions'
+registers arrive 0.032 to 0.065 ns after the mean of the top's registers at
+slow, and 0.016 to 0.050 ns after it at fast (``make eco2-clock-report``, run
+``2026-12-26_partition_views``). Both levels build their trees of
+``sg13g2_buf_8`` and ``sg13g2_buf_4``, with a trunk of ``sg13g2_buf_16``
+along the engine's spine.
 
 The port budgets count from the mean clock arrival at the engine's registers.
 The die must therefore clock the link receiver's launching registers and the
 chain transmitter's capturing registers at that same time, which means that its
 tree treats the engine's ``clk`` pin as a sink with the engine's insertion
-delay, 2.87 ns at slow and 1.19 ns at fast (figures at the end).
+delay, 2.72 ns at slow and 1.13 ns at fast. These are the mean arrivals of the
+top's 6,068 registers (2.717 and 1.127 ns, skew 0.738 and 0.269 ns), from
+``make eco2-clock-report`` on the routed release top (run
+``2026-12-26_partition_views``).
 In the hand-off constraint files that arrival is the clock pin of the
 register nearest the mean at both corners of the routed layout, given as the
 ``-reference_pin`` of every port delay, so that the files need no other script.
@@ -403,9 +411,8 @@ spares). For the die:
   at slow, 0.579 ns at fast; top 2.636 and 1.138 ns).
 - At the typical corner the workload power is 88.74 mW for the engine and
   14.93 mW for each partition. The top's registers have 2.716 ns of mean
-  clock insertion at slow and 0.738 ns of skew, so the die's tree should
-  treat ``clk`` as a sink with 2.72 ns of insertion at slow and 1.13 ns at
-  fast. Flat timing passes, with the least port margin
+  clock insertion at slow and 0.738 ns of skew. Flat timing passes, with the
+  least port margin
   +0.157 ns (``u_partition0/sum_data[13]``, earliest at fast). Static IR drop
   is 0.24% at the top and 0.08% in the partition (run
   ``2026-12-25_release_1.3``).
@@ -436,6 +443,29 @@ ECO on the routed top of release 1.3 (``2026-12-26_eco2``). For the die:
   override flop counted. Flat timing with the unchanged partition passes, and
   the least port margin stays +0.157 ns (``u_partition0/sum_data[13]``,
   earliest at fast).
+
+Release 1.5
+-----------
+
+Release 1.5 delivers the partition's slow and fast timing views timed with
+each corner's wire capacitance, as sign-off times the partition (run
+``2026-12-26_partition_views``). For the die:
+
+- The GDS, netlists, parasitics, LEF and pin maps of both levels are release
+  1.4's. The partition's typical view is unchanged.
+- The partition's slow view gives its registers 0.669 to 1.302 ns after its
+  clock pin (0.644 to 1.267 ns in release 1.4), and the fast view 0.279 to
+  0.556 ns (0.290 to 0.568 ns). Its outputs leave about 0.04 ns later at
+  slow and 0.02 ns earlier at fast.
+- The hand-off SDC views keep their budgets. The partition's clock reference
+  is now ``u_window_buffer.read_sample[17]`` (1.407 ns at slow, 0.574 ns at
+  fast), and the engine's stays ``u_chain_adder.chain_out_data[45]``, with
+  its arrival now given at each corner's capacitance (2.717 and 1.127 ns).
+- With these views the engine's worst setup at slow is +0.732 ns (+0.813 ns
+  in release 1.4), on ``scan_out[1]`` out of ``u_partition3``, and hold at
+  fast stays +0.064 ns. Flat timing is unchanged, since it never read the
+  views. The views and their manifest come from ``make handoff``, in
+  ``build/handoff_eco2``.
 
 What the engine leaves to the die
 ---------------------------------
@@ -489,42 +519,3 @@ not stated, and the partition's own check covers it. The project also runs a
 stricter copy of the kit's antenna deck on the engine's GDS
 (``make top-antenna-strict``), in which a diode protects a gate only on the
 layers that join them.
-
-Figures of the last runs
-------------------------
-
-Figures of release 1.1, the layout of commit ``786769d`` (partition laid at
-``e3b956e``), with the clock trees sized for their loads, from the runs named. Release 1.0
-(``cdd5987``) is described by ``2026-12-25_release_1.0``.
-
-- Clock insertion delay and skew at slow, from ``make top-clock-report`` on
-  the routed top: west strip 3.032 ns mean, 0.544 ns skew; spine 2.970 ns;
-  east strip 2.746 ns, 0.333 ns; all top registers 2.873 ns, 0.735 ns;
-  partition registers (pin plus view) 2.795 to 2.822 ns; SRAM clock pins
-  2.431 to 2.463 ns. At fast the top's registers have 1.187 ns mean and
-  0.217 ns skew. The die's tree should therefore treat ``clk`` as a sink with
-  2.87 ns of insertion delay at slow and 1.19 ns at fast
-  (``2026-12-25_beam_engine_clock_tree``). The latest registers are the
-  first coarse-delay buffer's read registers beside its SRAM.
-- The partition's timing view gives its registers 0.636 to 1.256 ns after its
-  clock pin at slow (0.286 to 0.559 ns at fast).
-- Sign-off verdict: partition SIGNOFF PASS (setup +0.164 ns at slow, hold
-  +0.023 ns at fast); top SIGNOFF PASS (setup +0.249 ns at slow in ``func``,
-  hold +0.066 ns at fast, shift setup +2.705 ns, clock-pin slew 101 ps at
-  typical, port skew 0.389 ns at slow).
-- Flat timing with the partition constraint set: setup and hold pass in both
-  modes and at both corners (+0.249 ns, +0.024 ns), and every port of every
-  instance lies inside its budget (least margin +0.052 ns,
-  ``u_partition2/cfg_data[39]`` late at slow).
-- Static IR drop, fed at the straps' ends: top 0.23% (VDD) and 0.19% (VSS),
-  partition 0.17% and 0.08%, sum 0.40% and 0.27%, against 3%.
-- Workload power at the typical corner: 90.86 mW for the engine, of which
-  59.80 mW in the four partitions (14.95 mW each), about 2 mW in the two
-  coarse-delay SRAMs and 7.56 mW in the engine's own clock network. The
-  supply figures above, taken at 116.1 mW, cover it.
-- DRC and LVS of the top: clean. Antennas: none over the ratio in the sign-off
-  command's check, which reads the nets into the partitions' inputs through
-  the abstract's values. The project's strict deck finds no gate at or over
-  200; on the first 1.1 candidate (``d508b6e``) it found 2 nets over 220 on
-  hold buffers that repair had inserted on partition outputs, now with a
-  diode beside each (``2026-12-25_beam_engine_strict_antenna``).

@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 corrects the partition's slow and fast timing views, which were
+written from the nominal SPEF at every corner. They are now timed with the
+routed SPEF at each corner's wire capacitance (x1.12 at slow, x0.88 at
+fast), which is what sign-off reads, and so is the hand-off clock reference
+of the SDC views. The layouts of both levels are release 1.4's: the release
+top keeps the views that it was built against as flow input, and ``make``
+rebuilds the partition, the release 1.3 top and ECO 2 with the same routed
+DEFs (run ``2026-12-26_partition_views``).
+
+Changes
+~~~~~~~
+
+- ``flow/scripts/corner_spef.tcl`` holds the capacitance scales. The view
+  writer, the hand-off clock reference, the partition's final stage and its
+  timing reports read scaled copies of the SPEF, and the top's flow sources
+  the same scales.
+- ``flow/beam_engine/partition_views`` holds the release 1.3 views that the
+  release top was placed, balanced and repaired against. The top's clock
+  report and the engine's SDC views read the new views.
+- ``make top-boundary-timing`` reports the top's worst setup and hold into
+  and out of the partitions, through any set of views, and runs in
+  ``make signoff``.
+- The specification, interface document, integration notes and floorplan
+  document gain the rules and figures that were missing or stale (swap
+  timing, malformed packets, the partition's reset length, the arrival rule
+  as a rule on the sample source, the partition's port budgets, the die's
+  clock insertion).
+
+Figures
+~~~~~~~
+
+==========================================  ================  ================
+figure                                      release 1.4       release 1.5
+==========================================  ================  ================
+slow view insertion, max rise (ns)          1.267             1.302
+fast view insertion, max rise (ns)          0.568             0.556
+engine setup at slow, hold at fast (ns)     +0.813, +0.064    +0.732, +0.064
+engine shift setup (ns)                     +2.647            +2.566
+partition setup, hold (ns)                  +0.255, +0.042    +0.255, +0.042
+flat timing, least port margin (ns)         +0.157            +0.157
+==========================================  ================  ================
+
 Release 1.4
 -----------
 
