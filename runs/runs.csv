@@ -53,3 +53,5 @@ release_1.3_signoff,2026-12-25,beam_engine,signoff (SIGNOFF PASS; tie and spare 
 release_1.3_make_signoff_83eabc4,2026-12-25,both,signoff (clean checkout; 33 steps passed; --release PASS both levels),0.813,0.000,0.064,0,0,660786,83eabc4
 eco2_head_override,2026-12-26,beam_engine_eco2,signoff (SIGNOFF PASS; metal only on spare group 7; 23 nets rerouted; 7 masks; flat PASS),0.813,0.000,0.064,0,0,660786,221cd14
 release_1.4_make_signoff_221cd14,2026-12-26,all three,signoff (clean checkout; 52 steps passed; --release PASS for partition; engine and ECO 2),0.813,0.000,0.064,0,0,660786,221cd14
+partition_views_corner_spef,2026-12-26,all three,signoff (working build; partition views at each corner's wire capacitance; SIGNOFF PASS for partition; engine and ECO 2; layouts of 221cd14),0.732,0.000,0.064,0,0,660786,42f2a0c
+release_1.5_make_signoff_42f2a0c,2026-12-26,all three,signoff (clean checkout; 52 of 53 steps passed; top-boundary-timing ran before ECO 2 was built),0.732,0.000,0.064,0,0,660786,42f2a0c

@@ -13,7 +13,7 @@ sums of the engine to the west. The specification is
 
 ## Status
 
-Release 1.5 is commit 42f2a0c: release 1.4's layouts with the partition's
+Release 1.5 is commit 07401fc: release 1.4's layouts with the partition's
 slow and fast timing views, and the hand-off clock reference, timed on the
 routed SPEF at each corner's wire capacitance, as sign-off times them (record
 `runs/2026-12-26_partition_views.rst`). The head override of release 1.4
@@ -28,7 +28,7 @@ earlier figures are in the [release notes](doc/release_notes.rst).
 
 The run column names a whole sign-off run ("eco" is `make eco2-signoff` on
 the release top, "top" and "partition" the levels' own runs) or a make
-target, on the layouts of 42f2a0c. Runs are listed in `runs/runs.csv` and
+target, on the layouts of 07401fc. Runs are listed in `runs/runs.csv` and
 sign-off figures in `runs/signoff.csv`.
 
 | target | limit | release 1.5 | run |
@@ -49,7 +49,7 @@ sign-off figures in `runs/signoff.csv`.
 | DRC, LVS, routing, equivalence, RTL check | clean | clean, pass | eco, top, partition |
 | patched bench; coverage; mutants | all runs; 90% each; 85%, 70% | 12 runs pass; 100%, 99.6%; 93.3%, 100% | eco |
 | scan shift every chain, four-state reset, release netlist | pass | pass | `make eco2-scan-sim`, `make eco2-reset-x-gates` |
-| `make signoff`, clean checkout; `--release` | well inside 180 min; PASS | see the release record | clean checkout (42f2a0c) |
+| `make signoff`, clean checkout; `--release` | well inside 180 min; PASS | see the release record | clean checkout (07401fc) |
 
 ## Closed and open
 
@@ -115,7 +115,7 @@ folder outside the checkout on a disk with room.
 
 A release is rebuilt from a clean clone at its commit:
 
-    git checkout 42f2a0c && make signoff    # release 1.5 (rebuilds 1.3, then applies ECO 2)
+    git checkout 07401fc && make signoff    # release 1.5 (rebuilds 1.3, then applies ECO 2)
     git checkout 221cd14 && make signoff    # release 1.4
     git checkout 83eabc4 && make signoff    # release 1.3
     git checkout 87474f4 && make signoff    # release 1.2 (its ECO scripts are in eco/ and flow/eco1/ there)
