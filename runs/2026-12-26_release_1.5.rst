@@ -37,13 +37,32 @@ runs and the hand-off summaries equal the committed ones.
 The routed DEFs of the partition, the top and the ECO are byte for byte
 those of the working build, which equal a rebuild of ``221cd14`` (release
 1.4), and ``--record`` left ``runs/signoff.csv`` unchanged. ``signoff run
---release`` passed for ``beam_partition`` (30 passed). The engine's was
-stopped for the second checkout.
+--release`` passed for ``beam_partition`` (30 passed) and for
+``beam_engine_eco2`` (32 passed, rebuilt and record included). The engine's
+was stopped to leave the cores to the second checkout.
 
 07401fc
 -------
 
-RESULTS_07
+``make signoff`` on 7 cores (``TOP_CPUS=11-14``, ``TOP_ROUTE_CPUS=8-14``),
+started beside the first, had passed 40 of the 53 steps in 8,700 s when this
+record was written, with none failed, ``top-boundary-timing`` among them
+(47 s, after ``eco2-signoff``). The 13 steps left were ECO 2's strict
+antenna deck, scan shift, gate-level reset, flat timing, bench and case
+checks, stage time and the hand-off steps, which passed on ``42f2a0c`` with
+the same inputs. The run was not finished before this record was committed,
+so its verdict is not given here.
+
+Its routed DEFs of the partition, the top and the ECO are byte for byte
+those of the working build. ``signoff run --release`` passed for
+``beam_partition`` (30 passed), ``beam_engine`` (31 passed) and
+``beam_engine_eco2`` (32 passed), each with rebuilt and record.
+
+The longest steps were::
+
+    top-gds pass 2511 s
+    eco2-signoff pass 1327 s
+    top-signoff pass 1167 s
 
 Not run
 -------

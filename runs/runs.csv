@@ -55,3 +55,4 @@ eco2_head_override,2026-12-26,beam_engine_eco2,signoff (SIGNOFF PASS; metal only
 release_1.4_make_signoff_221cd14,2026-12-26,all three,signoff (clean checkout; 52 steps passed; --release PASS for partition; engine and ECO 2),0.813,0.000,0.064,0,0,660786,221cd14
 partition_views_corner_spef,2026-12-26,all three,signoff (working build; partition views at each corner's wire capacitance; SIGNOFF PASS for partition; engine and ECO 2; layouts of 221cd14),0.732,0.000,0.064,0,0,660786,42f2a0c
 release_1.5_make_signoff_42f2a0c,2026-12-26,all three,signoff (clean checkout; 52 of 53 steps passed; top-boundary-timing ran before ECO 2 was built),0.732,0.000,0.064,0,0,660786,42f2a0c
+release_1.5_make_signoff_07401fc,2026-12-26,all three,signoff (clean checkout; 40 of 53 steps passed and none failed when recorded; --release PASS for partition; engine and ECO 2),0.732,0.000,0.064,0,0,660786,07401fc

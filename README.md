@@ -19,8 +19,9 @@ routed SPEF at each corner's wire capacitance, as sign-off times them (record
 `runs/2026-12-26_partition_views.rst`). The head override of release 1.4
 (ECO 2, metal only on six spare cells, record `runs/2026-12-26_eco2.rst`)
 stays as it was. `make signoff` from a clean checkout rebuilds the partition,
-the release 1.3 top and ECO 2 and runs every check (record
-`runs/2026-12-26_release_1.5.rst`). Release 1.4 is commit 221cd14, 1.3 is
+the release 1.3 top and ECO 2 with routed DEFs identical to release 1.4's and
+runs every check (record `runs/2026-12-26_release_1.5.rst`, where the second
+clean run is listed as unfinished). Release 1.4 is commit 221cd14, 1.3 is
 83eabc4, 1.2 is 87474f4, 1.1 is 786769d and 1.0 is cdd5987. Changes and
 earlier figures are in the [release notes](doc/release_notes.rst).
 
@@ -49,7 +50,7 @@ sign-off figures in `runs/signoff.csv`.
 | DRC, LVS, routing, equivalence, RTL check | clean | clean, pass | eco, top, partition |
 | patched bench; coverage; mutants | all runs; 90% each; 85%, 70% | 12 runs pass; 100%, 99.6%; 93.3%, 100% | eco |
 | scan shift every chain, four-state reset, release netlist | pass | pass | `make eco2-scan-sim`, `make eco2-reset-x-gates` |
-| `make signoff`, clean checkout; `--release` | well inside 180 min; PASS | see the release record | clean checkout (07401fc) |
+| `make signoff`, clean checkout; `--release` | every step passes, well inside 180 min; PASS | 42f2a0c: 52 of 53 steps in 159 min beside other runs, the boundary report ordered before ECO 2 (moved in 07401fc, passes); 07401fc: 40 of 53 passed, none failed, unfinished at this commit; `--release` SIGNOFF PASS for `beam_partition`, `beam_engine`, `beam_engine_eco2` | clean checkouts, record `runs/2026-12-26_release_1.5.rst` |
 
 ## Closed and open
 
