@@ -45,7 +45,7 @@ was stopped to leave the cores to the second checkout.
 -------
 
 ``make signoff`` on 7 cores (``TOP_CPUS=11-14``, ``TOP_ROUTE_CPUS=8-14``),
-started beside the first, had passed 40 of the 53 steps in 8,700 s when this
+started beside the first, had passed 40 of the 53 steps in 8,517 s when this
 record was written, with none failed, ``top-boundary-timing`` among them
 (47 s, after ``eco2-signoff``). The 13 steps left were ECO 2's strict
 antenna deck, scan shift, gate-level reset, flat timing, bench and case
